@@ -135,59 +135,59 @@ width needs. A read returns one result of kind 5 with 32 bits. Wider values have
 address for each 32-bit part. Reads of unlisted addresses return 0, and writes to them
 are ignored. Writes to read-only addresses are ignored.
 
-==============  ============  ======  ==================================================
-Address         Name          Access  Contents
-==============  ============  ======  ==================================================
-0x000 + j       COEF_PAIR     W       coefficient j (0 to 63) of set A from ``s1``, of
-                                      set B from ``s2``
-0x000 + j       COEF_A        R       coefficient j of set A, sign-extended
-0x040 + j       COEF_B        R       coefficient j of set B, sign-extended
-0x100 + w       SPEC_LO       R       SPEC word w (0 to 255), bits [31:0]
-0x200 + w       SPEC_HI       R       SPEC word w, bits [47:32], sign-extended
-0x400 + t       TAP           R       tap t (0 to 1023), sign-extended. Taps 0 to 511
-                                      are the speaker path s_0 to s_511, taps 512 to
-                                      1023 the feedforward path p_0 to p_511.
-0x800           CONTROL       RW      [0] adaptation on, [1] residual reports on,
-                                      [2] coherence reports on, [3] scheduler on
-0x801           MU            RW      [16:0] step size, 65536 is 1.0
-0x802           DELTA         RW      [31:0] regularizer, added to the window power as
-                                      DELTA x 256
-0x803           CLIP          RW      [16:0] bound on one tap increment, in tap LSBs
-0x804           GUARD_SHIFT   RW      [3:0] smoothing shift of the guard's powers
-0x805           GUARD_RATIO   RW      [1:0] freeze ratio is 2 to this power
-0x806           GUARD_COUNT   RW      [15:0] samples over the ratio before a freeze,
-                                      0 switches the guard off
-0x807           SETTLE        RW      [15:0] samples after the sweep or a release in which
-                                      fit and margin are invalid
-0x808           BETA          RW      [3:0] smoothing shift of the band spectra
-0x809           WIND_BANDS    RW      [2:0] the wind bands are 0 to 2^n - 1 (n above 5
-                                      acts as 5)
-0x80A           WIND_COH_THR  RW      [15:0] coherence below which wind is flagged
-0x80B           WIND_PWR_THR  RW      [31:0] feedforward power above which wind is flagged
-0x80C           FIT_BANDS     RW      [2:0] the fit bands are 0 to 2^n - 1 (n above 5
-                                      acts as 5)
-0x80D           FIT_REF       RW      [15:0] fit reference, signed, 1/256 dB
-0x80E           MARGIN_THR    RW      [15:0] lowest margin for the strong set, signed
-0x80F           FIT_THR       RW      [15:0] lowest fit for the strong set, signed
-0x810           RATE          RW      [16:0] largest factor step per sample period
-0x811           SAFE_TARGET   RW      [16:0] factor target while results are invalid
-0x820           COMMAND       W       [0] release the guard, [1] commit the loaded
-                                      coefficients, [2] send the set, [3] clear the
-                                      counters. Reads return 0.
-0x840           SAMPLE_OVERRUNS  R    [15:0] saturating count
-0x841           BAND_DROPS       R    [15:0] saturating count
-0x842           BAND_MISMATCHES  R    [15:0] saturating count
-0x843           READ_DROPS       R    [15:0] saturating count
-0x844           RESULT_DROPS     R    [15:0] saturating count
-0x845           RESERVED_BEATS   R    [15:0] saturating count
-0x846           BUSY_MAX         R    [15:0] largest number of cycles from a sample's
-                                      acceptance to the identifier's idle
-0x847           STATUS           R    [16:0] morph factor, [17] frozen, [18] wind,
-                                      [19] results valid, [20] load pending
-0x848           POWER_LO         R    window power P, bits [31:0]
-0x849           POWER_HI         R    window power P, bits [47:32]
-0x84A           GUARD_STATE      R    [15:0] guard counter
-==============  ============  ======  ==================================================
+==============  ================  ======  ==================================================
+Address         Name              Access  Contents
+==============  ================  ======  ==================================================
+0x000 + j       COEF_PAIR         W       coefficient j (0 to 63) of set A from ``s1``, of
+                                          set B from ``s2``
+0x000 + j       COEF_A            R       coefficient j of set A, sign-extended
+0x040 + j       COEF_B            R       coefficient j of set B, sign-extended
+0x100 + w       SPEC_LO           R       SPEC word w (0 to 255), bits [31:0]
+0x200 + w       SPEC_HI           R       SPEC word w, bits [47:32], sign-extended
+0x400 + t       TAP               R       tap t (0 to 1023), sign-extended. Taps 0 to 511
+                                          are the speaker path s_0 to s_511, taps 512 to
+                                          1023 the feedforward path p_0 to p_511.
+0x800           CONTROL           RW      [0] adaptation on, [1] residual reports on,
+                                          [2] coherence reports on, [3] scheduler on
+0x801           MU                RW      [16:0] step size, 65536 is 1.0
+0x802           DELTA             RW      [31:0] regularizer, added to the window power as
+                                          DELTA x 256
+0x803           CLIP              RW      [16:0] bound on one tap increment, in tap LSBs
+0x804           GUARD_SHIFT       RW      [3:0] smoothing shift of the guard's powers
+0x805           GUARD_RATIO       RW      [1:0] freeze ratio is 2 to this power
+0x806           GUARD_COUNT       RW      [15:0] samples over the ratio before a freeze,
+                                          0 switches the guard off
+0x807           SETTLE            RW      [15:0] samples after the sweep or a release in which
+                                          fit and margin are invalid
+0x808           BETA              RW      [3:0] smoothing shift of the band spectra
+0x809           WIND_BANDS        RW      [2:0] the wind bands are 0 to 2^n - 1 (n above 5
+                                          acts as 5)
+0x80A           WIND_COH_THR      RW      [15:0] coherence below which wind is flagged
+0x80B           WIND_PWR_THR      RW      [31:0] feedforward power above which wind is flagged
+0x80C           FIT_BANDS         RW      [2:0] the fit bands are 0 to 2^n - 1 (n above 5
+                                          acts as 5)
+0x80D           FIT_REF           RW      [15:0] fit reference, signed, 1/256 dB
+0x80E           MARGIN_THR        RW      [15:0] lowest margin for the strong set, signed
+0x80F           FIT_THR           RW      [15:0] lowest fit for the strong set, signed
+0x810           RATE              RW      [16:0] largest factor step per sample period
+0x811           SAFE_TARGET       RW      [16:0] factor target while results are invalid
+0x820           COMMAND           W       [0] release the guard, [1] commit the loaded
+                                          coefficients, [2] send the set, [3] clear the
+                                          counters. Reads return 0.
+0x840           SAMPLE_OVERRUNS   R       [15:0] saturating count
+0x841           BAND_DROPS        R       [15:0] saturating count
+0x842           BAND_MISMATCHES   R       [15:0] saturating count
+0x843           READ_DROPS        R       [15:0] saturating count
+0x844           RESULT_DROPS      R       [15:0] saturating count
+0x845           RESERVED_BEATS    R       [15:0] saturating count
+0x846           BUSY_MAX          R       [15:0] largest number of cycles from a sample's
+                                          acceptance to the identifier's idle
+0x847           STATUS            R       [16:0] morph factor, [17] frozen, [18] wind,
+                                          [19] results valid, [20] load pending
+0x848           POWER_LO          R       window power P, bits [31:0]
+0x849           POWER_HI          R       window power P, bits [47:32]
+0x84A           GUARD_STATE       R       [15:0] guard counter
+==============  ================  ======  ==================================================
 
 Register values at reset:
 

@@ -16,23 +16,23 @@ decides any case that this page leaves unclear.
 Units
 -----
 
-==========================  ==================  ==============  ===========================
-Unit                        Module              Memories        Clock gate
-==========================  ==================  ==============  ===========================
-bus interface, result queue ``ancd_bus_if``     none            never gated
-configuration, counters     ``ancd_config``     none            not gated
-leakage-path identifier     ``ancd_identifier`` HIST_SPK,       not gated
-                                                HIST_FF
-multiply-accumulate lanes   ``ancd_lane`` x 4   TAP0 to TAP3    one gate for each lane
-band statistics             ``ancd_band_stats`` SPEC            own gate
-response evaluator          ``ancd_evaluator``  none            own gate
-gain scheduler              ``ancd_scheduler``  COEF            own gate
-shared arithmetic           ``ancd_reciprocal`` none            in its unit
-                            x 2, ``ancd_log``
-wrappers                    ``ancd_sram_*``,
-                            ``ancd_clock_gate``,
-                            ``ancd_reset_sync``
-==========================  ==================  ==============  ===========================
+============================  =====================  ==============  ======================
+Unit                          Module                 Memories        Clock gate
+============================  =====================  ==============  ======================
+bus interface, result queue   ``ancd_bus_if``        none            never gated
+configuration, counters       ``ancd_config``        none            not gated
+leakage-path identifier       ``ancd_identifier``    HIST_SPK,       not gated
+                                                     HIST_FF
+multiply-accumulate lanes     ``ancd_lane`` x 4      TAP0 to TAP3    one for each lane
+band statistics               ``ancd_band_stats``    SPEC            own gate
+response evaluator            ``ancd_evaluator``     none            own gate
+gain scheduler                ``ancd_scheduler``     COEF            own gate
+shared arithmetic             ``ancd_reciprocal``    none            in its unit
+                              x 2, ``ancd_log``
+wrappers                      ``ancd_sram_*``,
+                              ``ancd_clock_gate``,
+                              ``ancd_reset_sync``
+============================  =====================  ==============  ======================
 
 LANES is 4. Lane l owns tap memory l. TAP0 and TAP1 hold the speaker-path taps s_0 to
 s_255 and s_256 to s_511, TAP2 and TAP3 the feedforward-path taps p_0 to p_255 and
@@ -184,6 +184,32 @@ Set A is the conservative filter and set B the strong one. The evaluator forms K
 factor that was set at the previous sample, which is that of the set sent during the
 previous sample period, so the margin refers to the filter that is running.
 
+Detailed rules
+~~~~~~~~~~~~~~
+
+These rules settle the cases that the unit descriptions above leave open.
+
+* The guard freezes the model when GUARD_COUNT is not 0 and the counter is GUARD_COUNT or
+  more.
+* A band counts as settling when the settle count is not 0 at its sample's acceptance,
+  before that sample's decrement, so SETTLE = N gives exactly N settling samples. The count
+  stops at 0. A band counts as frozen when the model is frozen after step 4 of its sample.
+* The coherence and the wind sums use the smoothed values after the pair's own update.
+  ``S << z`` is exact. S_re and S_im can exceed max(S_ff, S_ee) by a few LSBs, so the
+  shifted value needs 50 bits before ``sat_17``.
+* An imaginary beat with another band number is dropped and the held real beat stays held.
+* The evaluator takes FIT_BANDS and FIT_REF when band 0 of a sweep starts.
+* A release does not restart the margin sweep.
+* The status beat carries the factor and the flags as they stand when the set's first
+  coefficient is read. The status beat of a committed set therefore still shows load
+  pending 1.
+* A commit always sends a set and restarts the margin sweep at band 0, whether or not a
+  load is pending. A send command while a load is pending sends the set from the COEF
+  contents at the held factor and leaves the load pending.
+* The bits of one COMMAND write act in the order release, set (commit and send together
+  give one set), clear.
+* FIT_REF, MARGIN_THR and FIT_THR read back as 16 bits, zero-extended.
+
 Reset and memory sweep
 ----------------------
 
@@ -217,3 +243,401 @@ filter pass and the TAP1 taps of the update pass, in ascending address, to the e
 ``k_ready`` from the evaluator lets the identifier start a filter pass. The evaluator
 reads COEF through the scheduler. Every result source has ``*_valid`` and a 32-bit payload
 into ``ancd_bus_if``, and the scheduler's set has a ready handshake.
+
+Memories
+--------
+
+The eight memories are macros of the IHP SG13G2 PDK, each behind its wrapper
+(``ancd_sram_2p_256x32``, ``ancd_sram_1p_256x64`` or ``ancd_sram_1p_64x64``). The wrappers
+tie DLY high and every BIST input off. A tap memory reads on port A and writes on port B,
+so the update pass can read one tap and write back another in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 16 20 22
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Contents
+     - Place and orientation
+   * - TAP0
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - s_0 to s_255
+     - north row, west, R0
+   * - TAP1
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - s_256 to s_511
+     - north row, east, R0
+   * - HIST_SPK
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - history of u
+     - north inner row, west, MX
+   * - SPEC
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - band spectra
+     - north inner row, east, R0
+   * - HIST_FF
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - history of f
+     - south inner row, west, R0
+   * - COEF
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - sets A and B
+     - south inner row, east, MX
+   * - TAP2
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - p_0 to p_255
+     - south row, west, MX
+   * - TAP3
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - p_256 to p_511
+     - south row, east, MX
+
+In R0 the signal pins of these macros lie along the south edge, and MX turns them to the
+north. Every memory faces its pins toward the logic that uses it: the tap and history
+memories toward their lane channel, SPEC and COEF toward the centre band.
+
+Read data leaves a macro 5.25 to 5.35 ns after its clock at the slow corner, about
+5.6 ns with the 5% derate. After the 0.2 ns setup uncertainty, about 1.0 ns of the
+6.781 ns period is left, and the setup time of the capturing flop and the wire from the
+pin must come out of it. Every read data bit is therefore registered by a flop placed at
+its pin, with no logic in between (the read register in each wrapper). Every memory clock
+pin must arrive 0 to 0.3 ns before the read registers of its memory, because a late memory
+clock takes its lateness out of this margin.
+
+The address, data and mask inputs need 0.85 to 1.05 ns of hold at the slow corner, more
+than the clock-to-output of a flop and a short wire provide. Every driver of these pins is
+a flop. Data and mask bits that never change are tied in the wrapper or its user (the
+unused upper bits of a tap word, for example), and the flow inserts delay cells on the
+rest.
+About 500 to 860 driven input pins remain, and 1,000 to 1,700 hold cells are expected
+along the pin edges of the memories. The region densities under Floorplan allow for them.
+
+Floorplan
+---------
+
+The macros cover 715,097 um2. The standard cells are estimated at 0.5 mm2 from the unit
+estimates (about 30,000 cells), and this figure is an estimate until the first synthesis
+gives the area. At the starting utilization of 53%, taken as the cells and macros of the
+synthesized netlist over the core, the core needs (0.715 + 0.5) / 0.53 = 2.29 mm2. The
+aspect ratio of 1.6 makes that 1,915 by 1,197 um, which is rounded up to a die of 1,920
+by 1,200 um. The core is the die less a margin of about 2 um, trimmed to whole rows. When
+the first synthesis replaces the cell area, the die is derived again by the same rule.
+
+The rows are stacked from north to south as follows. Halos are 5 um on every macro edge
+that faces logic, and the edge rows keep 5 um from the north and south die edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Region
+     - Height (um)
+     - Contents
+   * - clearance
+     - 5
+     -
+   * - north row
+     - 136.97
+     - TAP0, TAP1
+   * - halo
+     - 5
+     -
+   * - north lane channel
+     - 150
+     - lanes 0 and 1, read registers and hold cells of TAP0, TAP1 and HIST_SPK
+   * - halo
+     - 5
+     -
+   * - north inner row
+     - 118.78
+     - HIST_SPK, SPEC
+   * - halo
+     - 5
+     -
+   * - centre band
+     - 348.5
+     - both buses, bus interface, configuration, result queue, evaluator, band
+       statistics, scheduler
+   * - halo
+     - 5
+     -
+   * - south inner row
+     - 118.78
+     - HIST_FF, COEF
+   * - halo
+     - 5
+     -
+   * - south lane channel
+     - 150
+     - lanes 2 and 3, read registers and hold cells of TAP2, TAP3 and HIST_FF
+   * - halo
+     - 5
+     -
+   * - south row
+     - 136.97
+     - TAP2, TAP3
+   * - clearance
+     - 5
+     -
+   * - total
+     - 1,200
+     -
+
+The macro rows take 511.5 um and the halos and clearances 40 um. Each lane channel gets
+150 um, and the centre band takes the remaining 348.5 um. COEF is 54.42 um shorter than
+HIST_FF and is placed against the centre band, so the strip below it joins the south lane
+channel.
+
+Each row has one macro at its west end and one at its east end, at least 20 um inside
+the west and east die edges. With the outer macro edges at 20 um, the gaps between the
+macros line up as a central spine from north to south, 311 um wide at the inner rows and
+474 um at the edge rows. The spine carries the clock trunk and the identifier's
+sequencer, residual, step and guard logic, and it joins the lane channels to the centre
+band.
+
+The centre band carries both buses straight across, with the west port registers at the
+west edge, the middle stage on the spine and the east port registers at the east edge.
+Its west half holds the bus interface, the configuration registers, the result queue and
+the evaluator. Its east half holds the band statistics below SPEC and the scheduler above
+COEF. The bus thus never shares a channel with the read-modify-write traffic of the lanes,
+which stays between each lane and its memories, and neither half of the band is much
+fuller than the other.
+
+Every region must stay below 60% density with the cells of the synthesized netlist,
+before clock tree synthesis and repair add cells. The estimates below use 0.5 mm2 of cells
+and the unit estimates, and the floorplan check reports the real figures for the placed
+design.
+
+===============================  ==========  ==================
+Region                           Area (mm2)  Density (estimate)
+===============================  ==========  ==================
+each lane channel                0.29        29%
+centre band, west half           0.33        45%
+centre band, east half           0.33        41%
+spine, within the macro rows     0.22        33%
+===============================  ==========  ==================
+
+The bus pins are on Metal3 within the centre band. Each bit has the same offset from the
+south die edge on both sides (``smp_in[i]`` opposite ``smp_out[i]``, ``res_in[i]``
+opposite ``res_out[i]``), so a row of instances joins pin to pin. ``clk``, ``rst_n``,
+``inst_tag``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are on Metal2 or
+Metal4 in the north edge's gap between TAP0 and TAP1, with ``clk`` at the centre above
+the clock trunk.
+
+Signals route on Metal2 to Metal5, and Metal1 is used only inside cells and for the
+follow-pins. The supply grid consists of Metal1 follow-pins along the rows, Metal5 straps
+over each macro row that join the Metal4 supply pins of its memories, and TopMetal1
+stripes that run north to south across the die and are the block's supply pins. There is
+no ring, and TopMetal2 is left to the chip.
+
+Every instance is the same macro, so rows, stripes and pins repeat exactly. The
+TopMetal1 pitch divides the die width, with half a pitch at each end, so the stripes keep
+one pitch along a row of abutted instances. Nothing but the bus pins reaches the west or
+east die edge, and abutted instances touch only pin to pin.
+
+Clocking
+--------
+
+``ancd`` has one clock domain, ``clk``. Its period is 6.781 ns in mode ``func``
+(147.456 MHz, whose exact period of 6.7817 ns is rounded down) and 40 ns in mode
+``shift``.
+
+The clock enters at the centre of the north edge. A trunk of placed buffers runs down
+the spine on Metal4 and Metal5, with taps for the north lane channel, the west and east
+halves of the centre band and the south lane channel. Clock tree synthesis builds the
+leaf trees below the taps. The west and east port registers hang from mirror-image
+branches that leave the trunk at one point on the spine in the centre band, where the
+middle bus stage also hangs. Each memory clock pin hangs from the branch of its read
+registers and is balanced to arrive before them.
+
+==========================================================  ====================
+Target, slow corner, routed database                        Limit
+==========================================================  ====================
+insertion delay                                             at most 2.7 ns
+skew, memory clock pins included                            at most 0.6 ns
+west port registers against east port registers             within 0.3 ns
+memory clock pin against the read registers of its memory   0 to 0.3 ns earlier
+fanout of a clock buffer                                    at most 8
+==========================================================  ====================
+
+The clock script measures the first four on the routed database. An estimated 10,000
+sinks at a fanout of 8 need five levels below the taps, and the trunk from the north edge
+to the south lane channel is about 1,000 um long. The insertion delay is estimated at
+2.0 to 2.3 ns at the slow corner.
+
+Clock gates (``ancd_clock_gate`` around the kit's ``sg13g2_slgcp_1``) stop each lane, the
+band statistics, the evaluator and the scheduler while they are idle. Each gate sits at
+the tap of its unit and takes its test enable from ``scan_en``. The 348 bus registers are
+never gated. The memory clocks are not gated either, and an idle memory is disabled by its
+enable.
+
+Timing budgets
+--------------
+
+External delays are counted from the mean clock arrival at the port registers, so the
+insertion delay does not enter them and every instance sees the same reference.
+
+=======  ==========  =================  ============  ============  ================
+Mode     Period      Uncertainty        Input delay   Output delay  Internal budget
+                     (setup, hold)      (west)        (east)        (each side)
+=======  ==========  =================  ============  ============  ================
+func     6.781 ns    0.2 ns, 0.05 ns    0 to 3.7 ns   0 to 3.7 ns   2.881 ns
+shift    40 ns       0.2 ns, 0.05 ns    0 to 10 ns    0 to 10 ns    29.8 ns
+=======  ==========  =================  ============  ============  ================
+
+The output delay of 3.7 ns stands for the part of the path that lies outside the
+instance, which in a row is the neighbour's path from its west pin to its west port
+register. The input delay of 3.7 ns stands for the neighbour's east port register and its
+wire to the pin. Adding the two (7.4 ns, more than the period) counts that boundary twice.
+Each side keeps its own internal budget of 6.781 - 3.7 - 0.2 = 2.881 ns, from the clock at
+the east port register to the east pin, and from the west pin to the setup of the west
+port register.
+
+Between two abutted instances the real path is the east part of one and the west part of
+the next, with no wire between the pins. Its worst case is 2 x 2.881 = 5.762 ns against
+6.781 - 0.2 = 6.581 ns. The 0.819 ns left over is the most by which the chip's clock may
+reach the west instance later than its east neighbour. The 0.3 ns allowed between the
+west and east port registers of one instance is already inside each side's budget. If you
+time a row, this is the figure to hold the chip's clock to.
+
+For hold, the minimum input and output delays are 0 ns. Each instance must hold with
+data changing at its pins at the mean clock arrival, so an abutted pair holds with the
+sum of both sides' hold slack. In mode ``shift`` the bus chains between abutted instances
+are the same paths, already held to 2.881 ns by mode ``func``.
+
+Scan and test
+-------------
+
+Every flop except the 348 bus stages and the first stage of the reset synchronizer is on
+one of eight internal chains, from ``scan_in[c]`` to ``scan_out[c]``. The flow stitches
+them by location into chains of about equal length, which shift at 25 MHz in mode
+``shift`` (``test_mode`` 1, ``scan_en`` 1).
+
+The bus stages are chains of their own. The slot fill is forced off while ``scan_en`` is
+1, so each bus bit is a three-flop shift register from its west pin to its east pin,
+which gives 116 chains and 348 flops that the tester drives and observes at the bus pins.
+Because the bus stages are the same flops in every mode, a beat takes three cycles from
+west to east in ``func``, in capture (``test_mode`` 1, ``scan_en`` 0) and in ``shift``.
+
+``test_mode`` bypasses the reset synchronizer, so ``rst_n`` drives the asynchronous
+resets directly and must be held high during shift. The clock gates take their test
+enable from ``scan_en``, so every gated flop shifts. The memory enables are held off
+while ``scan_en`` is 1, and a shift neither reads nor writes a memory.
+
+Sample period budget
+--------------------
+
+A sample period is 768 cycles. With four lanes the identifier uses it as follows.
+
+=====================================================  ==========
+Step                                                   Cycles
+=====================================================  ==========
+accept the sample, update the window power             2
+filter pass, 1,024 taps on four lanes                  256
+drain the lane pipeline                                8
+residual, reciprocal, step and guard                   30 to 40
+update pass                                            256
+drain the write pipeline                               8
+busy                                                   560 to 570
+idle                                                   about 200
+=====================================================  ==========
+
+The two passes make the 2,048 multiply-accumulates of a sample in 512 cycles, two thirds
+of the period. The reciprocal takes 17 of the step's cycles, one quotient bit a cycle. The
+evaluator accumulates S on the taps that the passes read, which costs no cycles. It forms
+K for the next band in the idle part, 64 products on each of its two multipliers in about
+70 cycles, so ``k_ready`` is set before the next sample arrives. That leaves a margin of
+about 130 cycles. A release clears the taps in 256 cycles. That delays at most the next
+two samples, the idle time of their periods absorbs the delay, and no sample is dropped.
+
+Each instance owns one result slot in four, 192 a period. One coefficient set takes 65
+of them and a residual report one. With band pairs at their closest, 16 cycles apart,
+coherence and wind reports add at most 48 each. With margin, fit and a read, the busiest
+period needs about 165 slots for one set.
+
+LANES is 4. More lanes would stand idle, because the four tap memories give four reads a
+cycle. Three lanes would need about 2 x 342 + 40 = 724 cycles. The first synthesis at
+LANES = 4 counts logic cells, without buffers and ties. If the count exceeds 32,000 by
+more than half of one lane's cells, LANES = 3 is nearer to the planned size, and its lane
+mapping, history access and floorplan must be written into this specification and
+reviewed before its RTL. Otherwise LANES stays at 4, and the count corrects the planned
+size.
+
+The cycle counts above are estimates until the workload run measures ``BUSY_MAX``, which
+you can also read from the configuration space of a running instance.
+
+Verification
+------------
+
+The self-checking testbench drives the bus ports of one instance and compares every
+result beat with the reference model. Each run is selected by its name
+(``+test=workload``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - sustained traffic at one sample per period with band pairs and configuration
+       mixed in, every result against the model, the three figures below, and the
+       activity for power
+   * - ``config``
+     - every register and coefficient written and read back in full, reset values,
+       unlisted and read-only addresses, reserved beats, ``READ_DROPS``
+   * - ``identify``
+     - convergence on known paths, taps and residual reports bit for bit against the
+       model, tap reads
+   * - ``guard``
+     - a freeze by ratio and count, a release that keeps the window power and the
+       histories, reconvergence without a second freeze
+   * - ``overrun``
+     - samples closer than a period, the sample buffer, ``SAMPLE_OVERRUNS``,
+       ``BUSY_MAX``, a full result queue, ``RESULT_DROPS``, the clear command
+   * - ``bands``
+     - spectra, coherence and wind against the model, back-to-back pairs, mismatched
+       imaginary beats, ``BAND_DROPS``, ``BAND_MISMATCHES``
+   * - ``reset``
+     - a reset of minimum length alone in mid-traffic from a random state, other tags
+       passing unchanged with their latency, the first beat consumed after the sweep
+   * - ``modes``
+     - west-to-east latency on both buses in ``func``, capture and ``shift``, no slot
+       filled while ``scan_en`` is 1
+   * - ``coefset``
+     - a set sent with a steady factor, load pending, commit, a set cut short, exactly
+       A and B at the ends of the factor
+   * - ``margin``
+     - margin and fit against the model, the critical point, validity with SETTLE and
+       a freeze, SAFE_TARGET, thresholds and RATE
+   * - ``tests/row``
+     - four abutted instances behind a slot source, slot ownership, and a reset of the
+       row together and of one instance alone
+   * - scan shift simulation
+     - a pattern through each of the eight internal chains and the 116 bus chains of
+       the netlist after scan insertion
+
+The workload run prints ``FIGURE sample_busy_cycles``, ``FIGURE sample_overruns`` and
+``FIGURE bus_latency_cycles``, which the goals in the locked limits hold to at most 768,
+0 and 3.
+
+The reference model ``model/ancd_model.py`` takes the beats on ``smp_in``
+and gives the result beats and counters that an instance produces. The vector generator
+``tests/gen_cases.py`` draws the stimulus of each run from a fixed seed, runs the model on
+it, and writes both to ``tests/cases/``, where the testbench reads them. These files are
+committed with the generator and name it in their first line. Because the order between result kinds is
+free, the testbench compares the results of each kind in their own order.
+
+On every landing CI runs the testbench through the sign-off tool, with mutants from the
+first landing at which every run passes and coverage from RTL freeze on. A short
+four-state simulation in Icarus checks that no control output is unknown after reset.

@@ -7,7 +7,7 @@ module ancd_clock_gate (
     output logic gclk
 );
 
-    sg13g2_slgcp_1 cell (
+    sg13g2_slgcp_1 gate (
         .CLK(clk),
         .GATE(enable),
         .SCE(test_enable),

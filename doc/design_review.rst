@@ -1,0 +1,149 @@
+Design review
+=============
+
+Before design work the plan was given, with the requirements and nothing else, to three
+reviewers who had no part in it. One worked concrete cases through ordinary operation,
+one through limits, errors and mode changes, and one through the budgets, and each
+reported only faults that a failing case shows. Findings R2-1 to R2-5 come from a second
+review, and every fix below is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 33 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - In mode ``shift``, with every flop on the location-stitched chains, a beat driven
+       on ``smp_in`` leaves ``smp_out`` as chain data, so the bus latency differs between
+       modes.
+     - serious
+     - The 348 bus stages stay off the internal chains and form 116 three-flop chains
+       from west pin to east pin, with the slot fill forced off while ``scan_en`` is 1.
+     - ``modes``, scan shift simulation
+   * - DR-2
+     - An instance is reset while a configuration write for a tag further east passes
+       through it. Clearing its east stage hands on a beat with valid 1 and zeroed data,
+       and the owner writes a wrong coefficient pair.
+     - serious
+     - The bus stages take no reset. The fill is switched off synchronously during
+       reset, the memory sweep and shift, and the minimum reset covers the synchronizer
+       and the bus stages.
+     - ``reset``
+   * - DR-3
+     - After reset the factor stays at 0. The host writes sets A and B, no set is ever
+       sent, and the evaluator scores set A as if it were running.
+     - serious
+     - A set is sent when the factor changes, on a commit and on a send command, and K
+       is formed from the set last sent in full.
+     - ``coefset``
+   * - DR-4
+     - An upstream sends 64 bands as 128 back-to-back beats, one pair every two cycles
+       against eight SPEC accesses a pair. An imaginary beat whose real beat was lost is
+       paired with a stale real part.
+     - serious
+     - An imaginary beat is taken only when its band matches the held real beat. Pairs
+       must be 16 cycles apart, one early pair waits in a buffer, and further pairs are
+       dropped and counted. One configuration read may be outstanding, and further reads
+       are dropped and counted.
+     - ``bands``, ``config``
+   * - DR-5
+     - Band statistics, scheduler and evaluator (about 12,500 cells), with the SPEC and
+       COEF read registers and hold cells, fill the east half of the centre band to about
+       86% at synthesis, while the west half holds little more than port registers.
+     - serious
+     - The bus interface, configuration, result queue and evaluator are in the west half,
+       and region heights are derived after halos so that every region stays below 60%.
+     - floorplan check in CI
+   * - DR-6
+     - A read path with 5.6 ns of derated clock-to-output keeps about 0.6 ns after setup,
+       all of which a memory clock 0.6 ns later than its read registers uses up.
+     - minor
+     - Every memory clock pin arrives 0 to 0.3 ns before the read registers of its
+       memory.
+     - clock script
+   * - DR-7
+     - The data inputs need as much hold as the masks, 1.03 to 1.05 ns at the slow corner,
+       and 500 to 860 driven input pins need 1,000 to 1,700 delay cells that the plan did
+       not count.
+     - minor
+     - The hold cells are counted in the region densities, and data and mask bits that
+       never change are tied.
+     - first routed run's record in ``runs/``
+   * - DR-8
+     - A release left the diverged taps in place, so the freeze condition still held and
+       the guard froze again within its count.
+     - minor
+     - A release clears the taps, the guard's smoothed powers, its counter and the frozen
+       flag.
+     - ``guard``
+   * - DR-9
+     - A coefficient pair write carries 48 bits, but a configuration read returns 32, so
+       the written pair cannot be read back.
+     - minor
+     - Every value wider than 32 bits has one read address for each part.
+     - ``config``
+   * - DR-10
+     - B - A rounded to 18 bits loses 7 bits, so at full factor the set misses B by up to
+       64 LSB, and a signed 18-bit factor cannot hold 1.0.
+     - minor
+     - The factor runs from 0 to 65536, and at its ends the set is A or B itself.
+     - ``coefset``
+   * - DR-11
+     - With three lanes, forming K after the S accumulation ends near cycle 788, inside
+       the next filter pass.
+     - minor
+     - K is formed in the idle cycles before the taps of its band arrive, and the
+       identifier waits for ``k_ready``.
+     - ``workload``
+   * - DR-12
+     - A third lane would serve TAP1 and TAP3 across the centre band with no floorplan
+       for it, and the row stack was 4.5 um taller than the derived core.
+     - minor
+     - Three lanes, if the first synthesis selects them, are specified and reviewed
+       before their RTL. The row heights are derived after halos and close at the die
+       height.
+     - floorplan check in CI
+   * - R2-1
+     - A release that clears the running-sum window power but keeps the histories makes
+       every later sample subtract the square of a value never added. P falls below the
+       true sum and can go negative, and every later step is too large.
+     - serious
+     - A release keeps the window power and both histories and clears only the taps and
+       the guard's state.
+     - ``guard``
+   * - R2-2
+     - With the real part of L below -1 the loop is past the critical point, yet
+       \|1 + L\| can be large (L = -3 gives +6 dB), so the margin reads safe while the
+       loop howls.
+     - serious
+     - Where Re L <= -1 the margin is forced to its most negative value, -32768.
+     - ``margin``
+   * - R2-3
+     - After reset or a release the taps are still converging, and before a freeze they
+       are diverging, yet fit and margin taken from them can move the scheduler to the
+       strong set.
+     - serious
+     - A report is valid only when its whole sweep had an unfrozen model and an expired
+       SETTLE count. Results turn invalid when the model freezes, and while they are
+       invalid the scheduler targets SAFE_TARGET.
+     - ``margin``
+   * - R2-4
+     - The host loads a new set pair by pair. A factor change in between sends a set
+       that mixes old and new coefficients, and the receiver applies a filter that was
+       never designed.
+     - serious
+     - The loaded set is sent only on a commit. While a load is pending the factor is
+       held, a set being sent is cut short without its status beat, and the margin sweep
+       is suspended.
+     - ``coefset``
+   * - R2-5
+     - At power-up the 12 bus stages of a row of four hold random beats. An eight-cycle
+       reset with the source idle flushes only eight of them, so the receiver at the end
+       of the row can take a power-up beat as a result.
+     - minor
+     - The minimum reset is 16 cycles, which flushes the whole row.
+     - ``tests/row``

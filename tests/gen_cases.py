@@ -1,0 +1,870 @@
+#!/usr/bin/env python3
+# Vector generator for the ancd testbench
+
+import math
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model.ancd_model import Ancd, beat, R18  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+DUT_TAG = 2
+PERIOD = 768
+
+# The first beat consumed after a reset is the one sampled at this west port edge, counted
+# from the first edge at which rst_n is seen high (two synchronizer stages, the 256-cycle
+# sweep and the cycle that ends it)
+FIRST_CONSUMED = 259
+
+# Stimulus entry control bits
+WAIT_READS = 0x01
+NOT_CONSUMED = 0x02
+COMMAND = 0x80
+
+# Bench commands, code in bits [3:0] and argument from bit 8
+CMD_SLOTS = 1
+CMD_MODE = 2
+CMD_RESET = 3
+CMD_RANDOM_DELAY = 4
+CMD_FILLER = 5
+
+# Expectation flags
+EXACT = 0
+OPTIONAL = 1
+DROP_COUNT = 2
+CAPTURE = 8
+
+# Beat types and result kinds
+SAMPLE, BAND_RE, BAND_IM, WRITE, READ = range(5)
+K_STATUS, K_MARGIN, K_FIT, K_WIND, K_COEF, K_READ, K_RESIDUAL, K_COHERENCE = range(8)
+
+# Configuration space
+CONTROL = 0x800
+MU = 0x801
+DELTA = 0x802
+CLIP = 0x803
+GUARD_SHIFT = 0x804
+GUARD_RATIO = 0x805
+GUARD_COUNT = 0x806
+SETTLE = 0x807
+BETA = 0x808
+WIND_BANDS = 0x809
+WIND_COH_THR = 0x80A
+WIND_PWR_THR = 0x80B
+FIT_BANDS = 0x80C
+FIT_REF = 0x80D
+MARGIN_THR = 0x80E
+FIT_THR = 0x80F
+RATE = 0x810
+SAFE_TARGET = 0x811
+COMMAND_REG = 0x820
+SAMPLE_OVERRUNS = 0x840
+BAND_DROPS = 0x841
+BAND_MISMATCHES = 0x842
+READ_DROPS = 0x843
+RESULT_DROPS = 0x844
+RESERVED_BEATS = 0x845
+BUSY_MAX = 0x846
+STATUS = 0x847
+POWER_LO = 0x848
+POWER_HI = 0x849
+GUARD_STATE = 0x84A
+SPEC_LO = 0x100
+SPEC_HI = 0x200
+TAP = 0x400
+
+# Register widths and reset values from the interface
+REGISTERS = {
+    CONTROL: (4, 0x9), MU: (17, 0), DELTA: (32, 0x10000), CLIP: (17, 0x1FFFF),
+    GUARD_SHIFT: (4, 6), GUARD_RATIO: (2, 1), GUARD_COUNT: (16, 0), SETTLE: (16, 1024),
+    BETA: (4, 4), WIND_BANDS: (3, 3), WIND_COH_THR: (16, 0x8000), WIND_PWR_THR: (32, 0),
+    FIT_BANDS: (3, 3), FIT_REF: (16, 0), MARGIN_THR: (16, 1536), FIT_THR: (16, 0x8000),
+    RATE: (17, 64), SAFE_TARGET: (17, 0),
+}
+READ_ONLY = [SAMPLE_OVERRUNS, BAND_DROPS, BAND_MISMATCHES, READ_DROPS, RESULT_DROPS,
+             RESERVED_BEATS, STATUS, POWER_LO, POWER_HI, GUARD_STATE]
+
+RELEASE, COMMIT, SEND, CLEAR = 1, 2, 4, 8
+
+# Figures that the workload captures
+FIGURE_BUSY = 0
+FIGURE_OVERRUNS = 1
+
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+class Case:
+    """Stimulus of one run and the model's results for it"""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = Ancd(inst_tag=DUT_TAG)
+        self.entries = []
+        self.expected = []
+        self.cursor = 0
+        self.flag = EXACT
+        self.optional_kinds = set()
+        self.samples = 0
+        self.pending = []
+
+    # Add a beat at cycle `at` or at the next free cycle
+    def put(self, word, at=None, ctrl=0, consumed=True):
+        cycle = self.cursor if at is None else max(at, self.cursor)
+        idle = cycle - self.cursor
+        assert idle < 1 << 16
+        self.cursor = cycle + 1
+        if not consumed:
+            ctrl |= NOT_CONSUMED
+        self.entries.append((ctrl, idle, word))
+        if consumed:
+            count = len(self.model.results)
+            self.model.step(word)
+            for kind, payload in self.model.results[count:]:
+                flag = OPTIONAL if kind in self.optional_kinds else EXACT
+                self.expected.append([flag, kind, payload & 0xFFFFFFFF])
+        return cycle
+
+    # Collect beats out of order, then add them sorted by cycle
+    def later(self, at, method, *args, **kwargs):
+        self.pending.append((at, len(self.pending), method, args, kwargs))
+
+    def flush(self):
+        for at, _, method, args, kwargs in sorted(self.pending, key=lambda p: p[:2]):
+            method(*args, at=at, **kwargs)
+        self.pending = []
+
+    def command(self, code, argument=0, at=None):
+        cycle = self.cursor if at is None else max(at, self.cursor)
+        self.entries.append((COMMAND, cycle - self.cursor, code | (argument << 8)))
+        self.cursor = cycle
+        return cycle
+
+    # Beats for the instance under test
+    def sample(self, u, f, e, at=None, tag=DUT_TAG, consumed=True):
+        if tag == DUT_TAG and consumed:
+            self.samples += 1
+        return self.put(beat(SAMPLE, u, f, e, tag=tag), at, consumed=consumed)
+
+    def band(self, k, fre, fim, ere, eim, at=None, tag=DUT_TAG, gap=0, consumed=True):
+        cycle = self.put(beat(BAND_RE, fre, ere, k, tag=tag), at, consumed=consumed)
+        self.put(beat(BAND_IM, fim, eim, k, tag=tag), cycle + 1 + gap, consumed=consumed)
+        return cycle
+
+    def write(self, address, data, at=None, tag=DUT_TAG, consumed=True):
+        data &= (1 << 48) - 1
+        s1 = signed(data, 24)
+        s2 = signed(data >> 24, 24)
+        return self.put(beat(WRITE, address, s1, s2, tag=tag), at, consumed=consumed)
+
+    def read(self, address, at=None, tag=DUT_TAG, wait=True, consumed=True, expect=None,
+             flag=None):
+        count = len(self.expected)
+        cycle = self.put(beat(READ, address, tag=tag), at, ctrl=WAIT_READS if wait else 0,
+                         consumed=consumed)
+        if consumed and tag == DUT_TAG:
+            entry = [e for e in self.expected[count:] if e[1] == K_READ][0]
+            if expect is not None:
+                entry[2] = expect & 0xFFFFFFFF
+            if flag is not None:
+                entry[0] = flag
+        return cycle
+
+    def expect_read(self, address):
+        return self.model.read(address)
+
+    # Output files
+    def save(self):
+        CASES.mkdir(parents=True, exist_ok=True)
+        header = f"// generated by tests/gen_cases.py, run {self.name}\n"
+        with open(CASES / f"{self.name}.stim", "w") as out:
+            out.write(header)
+            out.write(f"{len(self.entries):026x}\n")
+            for ctrl, idle, word in self.entries:
+                out.write(f"{(ctrl << 94) | (idle << 78) | word:026x}\n")
+        with open(CASES / f"{self.name}.exp", "w") as out:
+            out.write(header)
+            out.write(f"{len(self.expected):010x}\n")
+            for flag, kind, payload in self.expected:
+                out.write(f"{(flag << 36) | (kind << 32) | payload:010x}\n")
+        kinds = [0] * 8
+        for _, kind, _ in self.expected:
+            kinds[kind] += 1
+        print(f"{self.name}: {len(self.entries)} beats, {self.samples} samples, "
+              f"{self.cursor} cycles, results by kind {kinds}")
+
+
+# Synthetic acoustic paths
+
+class Paths:
+    def __init__(self, rng, speaker, feedforward, u_level=1 << 20, f_level=1 << 19,
+                 noise=1 << 10):
+        self.rng = rng
+        self.speaker = speaker
+        self.feedforward = feedforward
+        self.u_level = u_level
+        self.f_level = f_level
+        self.noise = noise
+        self.u = [0] * 16
+        self.f = [0] * 16
+        self.filtered = 0.0
+
+    def next(self):
+        self.filtered = 0.7 * self.filtered + self.rng.uniform(-1, 1)
+        u = int(self.filtered * self.u_level * 0.5)
+        f = int(self.rng.uniform(-1, 1) * self.f_level)
+        self.u = [u] + self.u[:-1]
+        self.f = [f] + self.f[:-1]
+        e = sum(g * x for g, x in zip(self.speaker, self.u))
+        e += sum(g * x for g, x in zip(self.feedforward, self.f))
+        e += self.rng.uniform(-1, 1) * self.noise
+        return sat(u, 24), sat(f, 24), sat(int(e), 24)
+
+
+SPEAKER_PATH = [0.0, 0.45, 0.3, -0.12, 0.06, -0.03, 0.015]
+FEEDFORWARD_PATH = [0.2, -0.1, 0.05, 0.02]
+
+
+def spectrum(rng, band, coherent=True, level=1 << 20):
+    amplitude = level * (1.5 - band / 64)
+    angle = rng.uniform(0, 2 * math.pi)
+    fre = int(amplitude * math.cos(angle))
+    fim = int(amplitude * math.sin(angle))
+    if coherent:
+        gain = 0.6 - band / 200
+        shift = band * 0.3
+        ere = gain * (fre * math.cos(shift) - fim * math.sin(shift))
+        eim = gain * (fre * math.sin(shift) + fim * math.cos(shift))
+        ere += rng.uniform(-1, 1) * level / 64
+        eim += rng.uniform(-1, 1) * level / 64
+    else:
+        ere = rng.uniform(-1, 1) * level
+        eim = rng.uniform(-1, 1) * level
+    return fre, fim, sat(int(ere), 24), sat(int(eim), 24)
+
+
+def random_coefficients(rng, level=1 << 21):
+    return [rng.randint(-level, level) for _ in range(64)]
+
+
+def resonant_coefficients(band, amplitude, phase):
+    omega = math.pi * (2 * band + 1) / 128
+    return [sat(int(amplitude * math.cos(omega * j + phase)), 24) for j in range(64)]
+
+
+def write_coefficients(case, set_a, set_b, at=None):
+    cycle = None
+    for j in range(64):
+        data = (set_a[j] & 0xFFFFFF) | ((set_b[j] & 0xFFFFFF) << 24)
+        cycle = case.write(j, data, at if j == 0 else None)
+    return cycle
+
+
+def last_set(case, count):
+    """Coefficients and status of the latest complete set among the expectations"""
+    coefficients = [e[2] for e in case.expected if e[1] == K_COEF]
+    statuses = [e[2] for e in case.expected if e[1] == K_STATUS]
+    assert len(statuses) == count, (len(statuses), count)
+    values = [signed(word, 24) for word in coefficients[-64:]]
+    indices = [(word >> 24) & 63 for word in coefficients[-64:]]
+    assert indices == list(range(64))
+    return values, statuses[-1]
+
+
+# Run 1: sustained workload of four tags
+
+def workload():
+    case = Case("workload", 1)
+    rng = case.rng
+    paths = [Paths(random.Random(10 + tag), SPEAKER_PATH, FEEDFORWARD_PATH) for tag in range(4)]
+
+    # set up the instance under test
+    case.write(CONTROL, 0xF, at=8)
+    case.write(MU, 8192)
+    case.write(DELTA, 0x100)
+    case.write(WIND_PWR_THR, 0xFFFFFFFF)
+    case.write(SAFE_TARGET, 65536)
+    case.write(RATE, 2048)
+    write_coefficients(case, random_coefficients(rng), random_coefficients(rng))
+    case.write(COMMAND_REG, COMMIT)
+
+    start = case.cursor + 900
+    periods = 66
+    band = 0
+    for n in range(periods):
+        base = start + n * PERIOD
+        for tag in range(4):
+            u, f, e = paths[tag].next()
+            case.later(base + 192 * ((tag - DUT_TAG) % 4), case.sample, u, f, e, tag=tag)
+
+        # band pairs, two for each tag in a period
+        for slot in range(2):
+            for tag in range(4):
+                fre, fim, ere, eim = spectrum(rng, band, coherent=band > 3)
+                case.later(base + 60 + slot * 260 + tag * 24, case.band, band, fre, fim, ere, eim,
+                           tag=tag)
+            band = (band + 1) % 64
+
+        # configuration traffic
+        for tag in range(4):
+            if tag != DUT_TAG:
+                case.later(base + 640 + tag * 8, case.write, MU, rng.randint(0, 65536), tag=tag)
+                case.later(base + 644 + tag * 8, case.read, STATUS, tag=tag, wait=False)
+        if n % 8 == 7:
+            case.later(base + 690, case.read, STATUS, wait=False)
+            case.later(base + 720, case.read, POWER_LO, wait=False)
+        if n == 40:
+            case.later(base + 740, case.write, MU, 4096)
+        case.flush()
+
+    # read the figures and the counters
+    end = start + periods * PERIOD + 40
+    case.read(BUSY_MAX, at=end, flag=CAPTURE + FIGURE_BUSY)
+    case.read(SAMPLE_OVERRUNS, at=end + 16, flag=CAPTURE + FIGURE_OVERRUNS)
+    for address in (BAND_DROPS, READ_DROPS, RESULT_DROPS, BAND_MISMATCHES, STATUS):
+        case.read(address, at=case.cursor + 16)
+    assert any(e[1] == K_MARGIN for e in case.expected)
+    case.save()
+
+
+# Run 2: configuration space
+
+def config():
+    case = Case("config", 2)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+
+    # reset values
+    for address, (width, reset) in REGISTERS.items():
+        assert case.expect_read(address) == reset & ((1 << width) - 1), hex(address)
+        case.read(address)
+    for address in READ_ONLY + [COMMAND_REG, 0x812, 0x84B, 0x080, 0x0FF, 0x300, 0xFFF]:
+        case.read(address)
+    for j in range(0, 64, 9):
+        case.read(j)
+        case.read(0x40 + j)
+    for word in (0, 77, 255):
+        case.read(SPEC_LO + word)
+        case.read(SPEC_HI + word)
+    for tap in (0, 300, 511, 512, 1023):
+        case.read(TAP + tap)
+
+    # write every register with random data, ignored addresses too
+    values = {}
+    for address, (width, _) in REGISTERS.items():
+        data = rng.getrandbits(48)
+        values[address] = data & ((1 << width) - 1)
+        case.write(address, data)
+    for address in READ_ONLY + [0x812, 0x0A0, 0x3FF]:
+        case.write(address, rng.getrandbits(48))
+    set_a = [rng.randint(-(1 << 23), (1 << 23) - 1) for _ in range(64)]
+    set_b = [rng.randint(-(1 << 23), (1 << 23) - 1) for _ in range(64)]
+    set_a[0], set_b[0] = -(1 << 23), (1 << 23) - 1
+    set_a[1], set_b[1] = (1 << 23) - 1, -(1 << 23)
+    write_coefficients(case, set_a, set_b, at=case.cursor + 8)
+
+    # read everything back in full
+    for address, value in values.items():
+        assert case.expect_read(address) == value
+        case.read(address, at=case.cursor + 4)
+    for address in READ_ONLY + [COMMAND_REG, 0x812]:
+        case.read(address)
+    for j in range(64):
+        assert case.expect_read(j) == set_a[j] & 0xFFFFFFFF
+        assert case.expect_read(0x40 + j) == set_b[j] & 0xFFFFFFFF
+        case.read(j)
+        case.read(0x40 + j)
+
+    # commit and read the coefficients once more
+    case.write(CONTROL, 0x0, at=case.cursor + 4)
+    case.write(COMMAND_REG, COMMIT)
+    case.read(STATUS, at=case.cursor + 1000)
+    for j in range(0, 64, 5):
+        case.read(j)
+        case.read(0x40 + j)
+    case.save()
+
+
+# Run 3: identification of a known path
+
+def identify():
+    case = Case("identify", 3)
+    case.command(CMD_FILLER, 1)
+    paths = Paths(case.rng, SPEAKER_PATH, FEEDFORWARD_PATH, u_level=1 << 21, f_level=1 << 20)
+    case.write(CONTROL, 0xB, at=8)
+    case.write(MU, 49152)
+    case.write(DELTA, 0x40)
+    case.write(CLIP, 40000)
+
+    start = 100
+    for n in range(56):
+        u, f, e = paths.next()
+        case.sample(u, f, e, at=start + n * PERIOD)
+        if n % 14 == 13:
+            case.read(POWER_LO, at=start + n * PERIOD + 640)
+            case.read(GUARD_STATE)
+    residuals = [signed(e[2], 24) for e in case.expected if e[1] == K_RESIDUAL]
+    assert len(residuals) == 56
+    early = sum(abs(r) for r in residuals[:10])
+    late = sum(abs(r) for r in residuals[-10:])
+    print(f"identify: mean residual {early // 10} at the start, {late // 10} at the end")
+    assert late < early
+
+    # read back every tap and the window power
+    case.read(POWER_LO, at=case.cursor + 700)
+    case.read(POWER_HI)
+    for tap in range(1024):
+        case.read(TAP + tap)
+    assert any(case.model.taps)
+    case.read(STATUS)
+    case.save()
+
+
+# Run 4: stability guard, freeze and release
+
+def guard():
+    case = Case("guard", 4)
+    case.command(CMD_FILLER, 1)
+    rng = case.rng
+    paths = Paths(rng, SPEAKER_PATH, FEEDFORWARD_PATH, u_level=1 << 21, f_level=1 << 20)
+    case.write(CONTROL, 0xB, at=8)
+    case.write(MU, 65536)
+    case.write(DELTA, 0x10)
+    case.write(GUARD_SHIFT, 1)
+    case.write(GUARD_RATIO, 0)
+    case.write(GUARD_COUNT, 3)
+
+    watched = [0, 1, 2, 3, 5, 100, 511, 512, 513, 600]
+    start = 100
+    n = 0
+
+    # adapt on the path, then turn it over so that the residual exceeds the error
+    while n < 16:
+        case.sample(*paths.next(), at=start + n * PERIOD)
+        n += 1
+    paths.speaker = [-3 * g for g in SPEAKER_PATH]
+    paths.feedforward = [-3 * g for g in FEEDFORWARD_PATH]
+    while not case.model.frozen:
+        case.sample(*paths.next(), at=start + n * PERIOD)
+        n += 1
+        assert n < 30, "guard did not freeze"
+    print(f"guard: frozen after sample {n}")
+
+    # frozen taps stay as they are
+    base = start + (n - 1) * PERIOD
+    case.read(STATUS, at=base + 640)
+    frozen_taps = list(case.model.taps)
+    for tap in watched:
+        case.read(TAP + tap)
+    for _ in range(3):
+        case.sample(*paths.next(), at=start + n * PERIOD)
+        n += 1
+    assert case.model.taps == frozen_taps and case.model.frozen
+    base = start + (n - 1) * PERIOD
+    for tap in watched:
+        case.read(TAP + tap, at=base + 640 if tap == 0 else None)
+    case.read(GUARD_STATE)
+
+    # release clears the taps and keeps the window power
+    case.write(MU, 16384)
+    case.write(GUARD_RATIO, 1)
+    case.write(COMMAND_REG, RELEASE)
+    assert not any(case.model.taps) and not case.model.frozen
+    history = case.model.history_u18 + case.model.history_f18
+    assert case.model.power == sum(x * x for x in history)
+    assert case.model.power > 0
+    case.read(STATUS, at=case.cursor + 300)
+    case.read(POWER_LO)
+    case.read(POWER_HI)
+    case.read(GUARD_STATE)
+    for tap in watched:
+        case.read(TAP + tap)
+    resume = case.cursor + 100
+
+    # reconverge on the new path without a freeze
+    for index in range(24):
+        case.sample(*paths.next(), at=resume + index * PERIOD)
+        n += 1
+        assert not case.model.frozen, "guard froze again"
+    assert case.model.read(STATUS) >> 17 & 1 == 0
+    base = resume + 23 * PERIOD
+    case.read(STATUS, at=base + 640)
+    case.read(POWER_LO)
+    case.read(POWER_HI)
+    for tap in watched:
+        case.read(TAP + tap)
+    residuals = [signed(e[2], 24) for e in case.expected if e[1] == K_RESIDUAL]
+    print(f"guard: mean residual after release {sum(map(abs, residuals[-24:-18])) // 6} "
+          f"then {sum(map(abs, residuals[-6:])) // 6}")
+    case.save()
+
+
+# Run 5: overruns and drops
+
+def overrun():
+    case = Case("overrun", 5)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    case.write(CONTROL, 0xF, at=8)
+    case.write(MU, 8192)
+    paths = Paths(rng, SPEAKER_PATH, FEEDFORWARD_PATH)
+
+    # three back-to-back samples, the third is dropped
+    case.sample(*paths.next(), at=100)
+    case.sample(*paths.next())
+    case.sample(*paths.next(), consumed=False)
+    case.read(SAMPLE_OVERRUNS, at=100 + 3 * PERIOD, expect=1)
+
+    # three pairs back to back, the third is dropped
+    for slot in range(3):
+        fre, fim, ere, eim = spectrum(rng, 20 + slot)
+        case.band(20 + slot, fre, fim, ere, eim, at=case.cursor + 40 if slot == 0 else None,
+                  consumed=slot < 2)
+    case.read(BAND_DROPS, at=case.cursor + 40, expect=1)
+
+    # two reads back to back, the second is dropped
+    case.read(CONTROL, at=case.cursor + 40, wait=True)
+    case.read(MU, wait=False, consumed=False)
+    case.read(READ_DROPS, at=case.cursor + 40, expect=1)
+
+    # withhold the slots while coherence reports pile up
+    case.command(CMD_SLOTS, 0, at=case.cursor + 40)
+    case.optional_kinds = {K_COHERENCE}
+    reports = 40
+    for slot in range(reports):
+        band = 8 + slot
+        fre, fim, ere, eim = spectrum(rng, band)
+        case.band(band, fre, fim, ere, eim, at=case.cursor + 20)
+    case.optional_kinds = set()
+    case.command(CMD_SLOTS, 1, at=case.cursor + 20)
+
+    # counters after the queue drained
+    case.read(RESULT_DROPS, at=case.cursor + 200, flag=DROP_COUNT)
+    case.read(SAMPLE_OVERRUNS, expect=1)
+    case.read(BAND_DROPS, expect=1)
+    case.read(READ_DROPS, expect=1)
+    case.read(BAND_MISMATCHES)
+    for word in range(80, 88):
+        case.read(SPEC_LO + word)
+        case.read(SPEC_HI + word)
+
+    # clear the counters
+    case.write(COMMAND_REG, CLEAR, at=case.cursor + 8)
+    for address in (SAMPLE_OVERRUNS, BAND_DROPS, READ_DROPS, RESULT_DROPS):
+        case.read(address, at=case.cursor + 4, expect=0)
+    case.sample(*paths.next(), at=case.cursor + 20)
+    case.read(SAMPLE_OVERRUNS, at=case.cursor + 700, expect=0)
+    case.save()
+
+
+# Run 6: band statistics
+
+def bands():
+    case = Case("bands", 6)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    case.write(CONTROL, 0xD, at=8)
+    case.write(BETA, 2)
+    case.write(WIND_BANDS, 2)
+    case.write(WIND_PWR_THR, 16)
+
+    # three frames, wind in the low bands of the second
+    for frame in range(3):
+        for k in range(64):
+            if (k * 7 + frame) % 5 == 0:
+                continue
+            coherent = not (frame == 1 and k < 4)
+            fre, fim, ere, eim = spectrum(rng, k, coherent=coherent)
+            case.band(k, fre, fim, ere, eim, at=case.cursor + 20)
+
+    # reserved types, for this instance and for others
+    for kind in (5, 6, 7):
+        case.put(beat(kind, rng.getrandbits(23), 5, 3, tag=DUT_TAG), at=case.cursor + 20)
+        case.put(beat(kind, 1, 2, 3, tag=(DUT_TAG + 1) % 4), at=case.cursor + 3)
+
+    # imaginary beat alone, then one for another band
+    case.put(beat(BAND_IM, 1000, 2000, 9, tag=DUT_TAG), at=case.cursor + 20)
+    fre, fim, ere, eim = spectrum(rng, 10)
+    case.put(beat(BAND_RE, fre, ere, 10, tag=DUT_TAG), at=case.cursor + 20)
+    case.put(beat(BAND_IM, 5, 6, 11, tag=DUT_TAG), at=case.cursor + 20)
+    case.put(beat(BAND_IM, fim, eim, 10, tag=DUT_TAG), at=case.cursor + 20)
+
+    # a real beat replaced by another
+    case.put(beat(BAND_RE, 123456, -98765, 12, tag=DUT_TAG), at=case.cursor + 20)
+    fre, fim, ere, eim = spectrum(rng, 13)
+    case.band(13, fre, fim, ere, eim, at=case.cursor + 1)
+
+    # band beats back to back, the third pair is dropped
+    for slot in range(3):
+        fre, fim, ere, eim = spectrum(rng, 30 + slot)
+        case.band(30 + slot, fre, fim, ere, eim, at=case.cursor + 40 if slot == 0 else None,
+                  consumed=slot < 2)
+    assert case.model.read(BAND_MISMATCHES) == 3
+    assert case.model.read(RESERVED_BEATS) == 3
+
+    # counters and the spectra of every band
+    case.read(BAND_MISMATCHES, at=case.cursor + 40)
+    case.read(RESERVED_BEATS)
+    case.read(BAND_DROPS, expect=1)
+    for word in range(256):
+        case.read(SPEC_LO + word)
+        case.read(SPEC_HI + word)
+    print(f"bands: wind flag at the end {case.model.wind_flag}, "
+          f"wind reports {sum(1 for e in case.expected if e[1] == K_WIND)}")
+    case.save()
+
+
+# Run 7: reset of the instance alone in mid-traffic
+
+def reset():
+    case = Case("reset", 7)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    paths = Paths(rng, SPEAKER_PATH, FEEDFORWARD_PATH)
+    case.write(CONTROL, 0xB, at=8)
+    case.write(MU, 20000)
+    case.write(RATE, 300)
+    case.write(SAFE_TARGET, 4000)
+    for n in range(3):
+        case.sample(*paths.next(), at=100 + n * PERIOD)
+    case.read(STATUS, at=case.cursor + 640)
+    case.read(MU)
+
+    # one more sample without results, then reset at a random point of its pass
+    case.write(CONTROL, 0x1, at=case.cursor + 40)
+    case.sample(*paths.next(), at=case.cursor + 40)
+    case.command(CMD_RANDOM_DELAY, 511)
+    length = 16
+    start = case.command(CMD_RESET, length)
+    case.model = Ancd(inst_tag=DUT_TAG)
+    release = start + length
+
+    # traffic for other tags straight through the reset
+    for index in range(40):
+        tag = (DUT_TAG + 1 + index % 3) % 4
+        case.later(start + 3 * index, case.put,
+                   beat(rng.randint(0, 4), rng.getrandbits(23), rng.getrandbits(23),
+                        rng.getrandbits(23), tag=tag))
+
+    # beats for this instance during reset and the sweep are lost
+    case.later(start + 2, case.write, MU, 777, consumed=False)
+    case.later(start + 7, case.read, CONTROL, wait=False, consumed=False)
+    case.later(release + 10, case.sample, 1000, 2000, 3000, consumed=False)
+    case.later(release + 100, case.write, RATE, 999, consumed=False)
+    case.later(release + 200, case.read, RATE, wait=False, consumed=False)
+    case.later(release + FIRST_CONSUMED - 2, case.write, SAFE_TARGET, 555, consumed=False)
+    case.flush()
+
+    # the first consumed beat sits in the west port register after the sweep
+    case.read(CONTROL, at=release + FIRST_CONSUMED - 1, wait=False, consumed=False)
+    case.read(FIT_BANDS, at=release + FIRST_CONSUMED, wait=False)
+    case.read(READ_DROPS, at=case.cursor + 30)
+    for address in (MU, RATE, SAFE_TARGET, CONTROL, STATUS, POWER_LO, GUARD_STATE,
+                    SAMPLE_OVERRUNS, TAP + 1, TAP + 513):
+        case.read(address)
+    case.sample(*paths.next(), at=case.cursor + 20)
+    case.read(POWER_LO, at=case.cursor + 700)
+    case.save()
+
+
+# Run 8: latency in every mode, no fill while shifting
+
+def modes():
+    case = Case("modes", 8)
+    case.command(CMD_FILLER, 1)
+    case.write(SETTLE, 5, at=8)
+    case.read(SETTLE, at=40)
+    case.read(CONTROL)
+
+    # capture mode
+    case.command(CMD_MODE, 1, at=case.cursor + 20)
+    case.read(SETTLE, at=case.cursor + 40)
+    case.read(RATE, at=case.cursor + 100)
+
+    # results queued before the shift, held while scan_en is 1
+    case.command(CMD_SLOTS, 0, at=case.cursor + 20)
+    for address in (CONTROL, MU, DELTA, CLIP, SETTLE):
+        case.read(address, at=case.cursor + 12, wait=False)
+    case.command(CMD_MODE, 3 | 4, at=case.cursor + 20)
+    case.command(CMD_SLOTS, 1, at=case.cursor + 10)
+    case.command(CMD_SLOTS, 0, at=case.cursor + 120)
+    case.command(CMD_MODE, 0, at=case.cursor + 10)
+    case.command(CMD_SLOTS, 1, at=case.cursor + 10)
+
+    # functional again
+    case.read(RATE, at=case.cursor + 100)
+    case.write(RATE, 1234)
+    case.read(RATE, at=case.cursor + 10)
+    case.save()
+
+
+# Run 9: coefficient sets with a steady factor
+
+def coefset():
+    case = Case("coefset", 9)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    paths = Paths(rng, SPEAKER_PATH, FEEDFORWARD_PATH)
+    case.write(CONTROL, 0x8, at=8)
+    case.write(RATE, 8192)
+    gap = 1400
+    sets = 0
+
+    def samples(count):
+        for _ in range(count):
+            case.sample(*paths.next(), at=case.cursor + gap)
+
+    # steady factor 0: no set before the commit
+    set_a = random_coefficients(rng, 1 << 22)
+    set_b = random_coefficients(rng, 1 << 22)
+    samples(2)
+    write_coefficients(case, set_a, set_b, at=case.cursor + 800)
+    samples(2)
+    case.read(STATUS, at=case.cursor + 600)
+    assert case.model.load_pending
+    assert not any(e[1] in (K_COEF, K_STATUS) for e in case.expected)
+
+    # commit gives set A exactly
+    case.write(COMMAND_REG, COMMIT, at=case.cursor + 10)
+    sets += 1
+    values, status = last_set(case, sets)
+    assert values == set_a and status & 0x1FFFF == 0
+    samples(1)
+    case.read(STATUS, at=case.cursor + 600)
+
+    # a new target while a load is pending holds the factor
+    case.write(SAFE_TARGET, 32768, at=case.cursor + 10)
+    set_a = random_coefficients(rng, 1 << 23)
+    set_b = random_coefficients(rng, 1 << 23)
+    write_coefficients(case, set_a, set_b, at=case.cursor + 10)
+    samples(2)
+    assert case.model.factor == 0
+    case.read(STATUS, at=case.cursor + 600)
+    case.write(COMMAND_REG, COMMIT, at=case.cursor + 10)
+    sets += 1
+    assert last_set(case, sets)[0] == set_a
+
+    # climb to B
+    samples(4)
+    sets += 4
+    assert case.model.factor == 32768
+    case.write(SAFE_TARGET, 65536, at=case.cursor + 600)
+    samples(5)
+    sets += 4
+    values, status = last_set(case, sets)
+    assert values == set_b and status & 0x1FFFF == 65536
+    case.read(STATUS, at=case.cursor + 600)
+
+    # the send command repeats the set
+    case.write(COMMAND_REG, SEND, at=case.cursor + 10)
+    sets += 1
+    assert last_set(case, sets)[0] == set_b
+
+    # back to A
+    case.write(SAFE_TARGET, 0, at=case.cursor + 600)
+    case.write(RATE, 20000)
+    samples(4)
+    sets += 4
+    values, status = last_set(case, sets)
+    assert values == set_a and status & 0x1FFFF == 0
+    case.read(STATUS, at=case.cursor + 600)
+    for j in (0, 31, 63):
+        case.read(j)
+        case.read(0x40 + j)
+    case.save()
+
+
+# Run 10: howling margin at a resonance
+
+def margin():
+    band = 40
+    amplitude = 0.9 * (1 << 17)
+    omega = math.pi * (2 * band + 1) / 128
+
+    def build(coefficients, with_freeze):
+        case = Case("margin", 10)
+        case.command(CMD_FILLER, 1)
+        case.write(CONTROL, 0xB, at=8)
+        case.write(MU, 65536)
+        case.write(DELTA, 1)
+        case.write(SETTLE, 0)
+        case.write(SAFE_TARGET, 32768)
+        case.write(RATE, 4096)
+        case.write(FIT_BANDS, 2)
+        case.write(COMMAND_REG, RELEASE)
+        write_coefficients(case, coefficients, coefficients, at=case.cursor + 300)
+        case.write(COMMAND_REG, COMMIT)
+
+        # an impulse on u writes the resonance into the taps one delay a sample
+        start = case.cursor + 900
+        for n in range(64):
+            u = (1 << 23) - 1 if n == 0 else 0
+            e = int(amplitude * 0.99 ** n * math.cos(omega * n))
+            case.sample(u, 0, e, at=start + n * PERIOD)
+            if n in (3, 12, 62):
+                case.read(STATUS, at=start + n * PERIOD + 640)
+        if not with_freeze:
+            return case
+
+        # a valid sweep moves the factor to 0, a freeze back to the safe target
+        n = 64
+        case.sample(0, 0, 0, at=start + n * PERIOD)
+        case.read(STATUS, at=start + n * PERIOD + 640)
+        case.write(RATE, 0)
+        case.write(GUARD_COUNT, 1)
+        case.write(GUARD_SHIFT, 0)
+        case.write(GUARD_RATIO, 0)
+        n += 1
+        case.sample((1 << 23) - 1, 0, -(1 << 16), at=start + n * PERIOD)
+        assert case.model.frozen
+        case.read(STATUS, at=start + n * PERIOD + 640)
+        case.write(RATE, 4096)
+        for _ in range(4):
+            n += 1
+            case.sample(0, 0, 0, at=start + n * PERIOD)
+        case.read(STATUS, at=start + n * PERIOD + 640)
+        case.read(GUARD_STATE)
+        return case
+
+    # find S of the band from a first pass, then aim K beyond the critical point
+    probe = build([0] * 64, False)
+    taps = [R18(w) for w in probe.model.taps[:band]]
+    s_re = sum(t * math.cos(omega * d) for d, t in enumerate(taps))
+    s_im = -sum(t * math.sin(omega * d) for d, t in enumerate(taps))
+    size = math.hypot(s_re, s_im)
+    level = 1.5 * (1 << 35) / size
+    assert level / 32 < 120000, "K would saturate"
+    coefficients = resonant_coefficients(band, level, math.pi - math.atan2(s_im, s_re))
+    case = build(coefficients, True)
+
+    reports = [e[2] for e in case.expected if e[1] == K_MARGIN]
+    assert len(reports) == 1, reports
+    report = reports[0]
+    print(f"margin: report {signed(report, 16)} at band {(report >> 16) & 63}, "
+          f"valid {report >> 31}")
+    assert signed(report, 16) == -32768 and (report >> 16) & 63 == band and report >> 31
+    case.save()
+
+
+RUNS = {
+    "workload": workload, "config": config, "identify": identify, "guard": guard,
+    "overrun": overrun, "bands": bands, "reset": reset, "modes": modes,
+    "coefset": coefset, "margin": margin,
+}
+
+if __name__ == "__main__":
+    names = sys.argv[1:] or list(RUNS)
+    for name in names:
+        RUNS[name]()
