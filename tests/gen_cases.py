@@ -548,7 +548,9 @@ def overrun():
         fre, fim, ere, eim = spectrum(rng, band)
         case.band(band, fre, fim, ere, eim, at=case.cursor + 20)
     case.optional_kinds = set()
-    case.command(CMD_SLOTS, 1, at=case.cursor + 20)
+
+    # release the slots once the last coherence report has left the band statistics
+    case.command(CMD_SLOTS, 1, at=case.cursor + 120)
 
     # counters after the queue drained
     case.read(RESULT_DROPS, at=case.cursor + 200, flag=DROP_COUNT)

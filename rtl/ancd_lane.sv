@@ -1,0 +1,159 @@
+// Multiply-accumulate lane
+
+module ancd_lane (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        enable,
+    input  logic        rd_en,
+    input  logic [7:0]  rd_addr,
+    output logic [23:0] tap,
+    input  logic        wr_en,
+    input  logic [7:0]  wr_addr,
+    input  logic        wr_zero,
+    input  logic [23:0] window,
+    input  logic        update,
+    input  logic [17:0] step,
+    input  logic [17:0] clip,
+    input  logic [17:0] clip_neg,
+    input  logic        acc_clear,
+    input  logic        acc_en,
+    output logic [47:0] acc
+);
+
+    logic        gclk;
+    logic [31:0] rd_data;
+    logic [23:0] new_tap;
+
+    logic [17:0] operand_a;
+    logic [17:0] operand_x;
+    logic signed [26:0] partial_low;
+    logic signed [26:0] partial_high;
+    logic signed [26:0] multiplicand;
+    logic signed [26:0] multiplier_low;
+    logic signed [26:0] multiplier_high;
+    logic [35:0] product;
+    logic [19:0] increment_round;
+    logic [17:0] increment;
+    logic [23:0] tap_delay [1:5];
+
+    logic [48:0] acc_sum;
+    logic [36:0] round_sum;
+    logic        above_clip;
+    logic        below_clip;
+    logic [24:0] tap_sum;
+
+    // Round a 24-bit value to 18 bits
+    function automatic logic [17:0] round18(input logic [23:0] value);
+        logic [24:0] sum;
+        sum = {value[23], value} + 25'd32;
+        if (sum[24] == sum[23]) begin
+            round18 = sum[23:6];
+        end else if (sum[24]) begin
+            round18 = 18'h20000;
+        end else begin
+            round18 = 18'h1ffff;
+        end
+    endfunction
+
+    ancd_clock_gate gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gclk(gclk)
+    );
+
+    // Port A reads taps, port B writes them back
+    ancd_sram_2p_256x32 memory (
+        .clk(clk),
+        .rd_en(rd_en),
+        .rd_addr(rd_addr),
+        .rd_data(rd_data),
+        .wr_en(wr_en),
+        .wr_addr(wr_addr),
+        .wr_data({8'h00, new_tap})
+    );
+
+    assign tap = rd_data[23:0];
+
+    // Operands
+    always_ff @(posedge gclk) begin
+        operand_a <= update ? step : round18(rd_data[23:0]);
+        operand_x <= round18(window);
+        tap_delay[1] <= rd_data[23:0];
+    end
+
+    // Multiply in two stages
+    assign multiplicand = {{9{operand_a[17]}}, operand_a};
+    assign multiplier_low = {18'd0, operand_x[8:0]};
+    assign multiplier_high = {{18{operand_x[17]}}, operand_x[17:9]};
+
+    always_ff @(posedge gclk) begin
+        partial_low <= multiplicand * multiplier_low;
+        partial_high <= multiplicand * multiplier_high;
+        tap_delay[2] <= tap_delay[1];
+    end
+
+    always_ff @(posedge gclk) begin
+        product <= {partial_high, 9'd0} + {{9{partial_low[26]}}, partial_low};
+        tap_delay[3] <= tap_delay[2];
+    end
+
+    // Accumulate with saturation
+    assign acc_sum = {acc[47], acc} + {{13{product[35]}}, product};
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc <= 48'd0;
+        end else if (acc_clear) begin
+            acc <= 48'd0;
+        end else if (acc_en) begin
+            if (acc_sum[48] == acc_sum[47]) begin
+                acc <= acc_sum[47:0];
+            end else if (acc_sum[48]) begin
+                acc <= {1'b1, 47'd0};
+            end else begin
+                acc <= {1'b0, {47{1'b1}}};
+            end
+        end
+    end
+
+    // Round the increment
+    assign round_sum = {product[35], product} + 37'h10000;
+
+    always_ff @(posedge gclk) begin
+        increment_round <= round_sum[36:17];
+        tap_delay[4] <= tap_delay[3];
+    end
+
+    // Clip the increment
+    assign above_clip = $signed(increment_round) > $signed({{2{clip[17]}}, clip});
+    assign below_clip = $signed(increment_round) < $signed({{2{clip_neg[17]}}, clip_neg});
+
+    always_ff @(posedge gclk) begin
+        if (above_clip) begin
+            increment <= clip;
+        end else if (below_clip) begin
+            increment <= clip_neg;
+        end else begin
+            increment <= increment_round[17:0];
+        end
+        tap_delay[5] <= tap_delay[4];
+    end
+
+    // Add and saturate the new tap
+    assign tap_sum = {tap_delay[5][23], tap_delay[5]} + {{7{increment[17]}}, increment};
+
+    always_ff @(posedge gclk) begin
+        if (wr_zero) begin
+            new_tap <= 24'd0;
+        end else if (tap_sum[24] == tap_sum[23]) begin
+            new_tap <= tap_sum[23:0];
+        end else if (tap_sum[24]) begin
+            new_tap <= 24'h800000;
+        end else begin
+            new_tap <= 24'h7fffff;
+        end
+    end
+
+endmodule
