@@ -125,7 +125,7 @@ For a pair of band k with feedforward value F and error value E, with ``fr = r18
 * Wind. With n = WIND_BANDS, a pair of band 0 restarts the sums with its coherence and
   S_ff. A pair of band 1 to 2^n - 1 adds its coherence to the coherence sum and its S_ff to
   the power sum (``sat_48``). A pair of band 2^n - 1 then gives the mean coherence
-  ``csum >> n`` and the wind flag ``mean < WIND_COH_THR`` and
+  ``min(65535, csum >> n)`` (a frame that repeats bands can push the sum past 16 bits) and the wind flag ``mean < WIND_COH_THR`` and
   ``(psum >> 16) > WIND_PWR_THR``, sent as kind 3 and held for the scheduler. Bands above
   2^n - 1 do not touch the sums. With n = 0, band 0 alone gives the decision.
 

@@ -612,7 +612,7 @@ class Ancd:
             self.coherence_sum += value
             self.power_sum = sat(self.power_sum + s_ff, 48)
         if band == last:
-            mean = self.coherence_sum >> wind_bands
+            mean = min(65535, self.coherence_sum >> wind_bands)
             self.wind_flag = mean < self.reg("WIND_COH_THR") \
                 and (self.power_sum >> 16) > self.reg("WIND_PWR_THR")
             self.results.append((KIND_WIND, mean | (self.wind_flag << 16)))

@@ -126,7 +126,7 @@ module ancd (
     logic [31:0] set_payload;
     logic        set_ready;
 
-    logic        result_drop;
+    logic [2:0]  result_drop;
 
     // Hold scan outputs low until the chains are stitched
     assign scan_out = 8'd0;

@@ -39,7 +39,7 @@ module ancd_bus_if (
     input  logic [31:0] set_payload,
     output logic        set_ready,
 
-    output logic        result_drop
+    output logic [2:0]  result_drop
 );
 
     localparam int SOURCES = 7;
@@ -76,6 +76,7 @@ module ancd_bus_if (
     logic [2:0]           hold_kind [SOURCES];
     logic [SOURCES-1:0]   grant;
     logic [SOURCES-1:0]   drop;
+    logic [2:0]           drop_count;
     logic                 push;
     logic [34:0]          push_entry;
 
@@ -178,16 +179,24 @@ module ancd_bus_if (
     // Load the holding registers
     assign drop = source_valid & hold_valid & ~grant;
 
+    // Count the drops of one cycle
+    always_comb begin
+        drop_count = 3'd0;
+        for (int i = 0; i < SOURCES; i++) begin
+            drop_count = drop_count + {2'd0, drop[i]};
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_valid <= '0;
-            result_drop <= 1'b0;
+            result_drop <= 3'd0;
             for (int i = 0; i < SOURCES; i++) begin
                 hold_payload[i] <= 32'd0;
                 hold_kind[i] <= 3'd0;
             end
         end else begin
-            result_drop <= |drop;
+            result_drop <= drop_count;
             for (int i = 0; i < SOURCES; i++) begin
                 if (source_valid[i] && (!hold_valid[i] || grant[i])) begin
                     hold_valid[i] <= 1'b1;

@@ -50,7 +50,7 @@ module ancd_config (
     input  logic        sample_overrun,
     input  logic        band_drop,
     input  logic        band_mismatch,
-    input  logic        result_drop,
+    input  logic [2:0]  result_drop,
     input  logic        busy_done,
     input  logic [15:0] busy_cycles,
 
@@ -146,6 +146,7 @@ module ancd_config (
     logic [15:0] band_mismatches;
     logic [15:0] read_drops;
     logic [15:0] result_drops;
+    logic [16:0] result_drops_sum;
     logic [15:0] reserved_beats;
     logic [15:0] busy_max;
 
@@ -287,6 +288,9 @@ module ancd_config (
     assign read_drop = read & read_busy;
     assign reserved_beat = beat_valid & (beat_type >= 3'd5);
 
+    // Add the drops of one cycle
+    assign result_drops_sum = {1'b0, result_drops} + {14'd0, result_drop};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_overruns <= 16'd0;
@@ -317,8 +321,10 @@ module ancd_config (
             if (read_drop && read_drops != 16'hFFFF) begin
                 read_drops <= read_drops + 16'd1;
             end
-            if (result_drop && result_drops != 16'hFFFF) begin
-                result_drops <= result_drops + 16'd1;
+            if (result_drops_sum[16]) begin
+                result_drops <= 16'hFFFF;
+            end else begin
+                result_drops <= result_drops_sum[15:0];
             end
             if (reserved_beat && reserved_beats != 16'hFFFF) begin
                 reserved_beats <= reserved_beats + 16'd1;

@@ -73,6 +73,7 @@ module ancd_scheduler (
     logic        status_phase;
     logic [5:0]  index;
     logic [16:0] set_factor;
+    logic [3:0]  set_flags;
     logic [6:0]  flight;
     logic [23:0] base;
     logic signed [24:0] difference;
@@ -331,6 +332,7 @@ module ancd_scheduler (
             status_phase <= 1'b0;
             index <= 6'd0;
             set_factor <= 17'd0;
+            set_flags <= 4'd0;
             flight <= 7'd0;
             set_valid <= 1'b0;
             set_kind <= 3'd0;
@@ -373,9 +375,10 @@ module ancd_scheduler (
                     send_request <= 1'b1;
                 end
 
-                // Take the factor at the first read
+                // Take the factor and the flags at the first read
                 if (send_issue && (index == 6'd0)) begin
                     set_factor <= factor;
+                    set_flags <= {load_pending, results_valid, wind_flag, frozen};
                 end
 
                 // Present a coefficient beat
@@ -390,7 +393,7 @@ module ancd_scheduler (
                     if (index == 6'd63) begin
                         set_valid <= 1'b1;
                         set_kind <= 3'd0;
-                        set_payload <= {11'd0, load_pending, results_valid, wind_flag, frozen, set_factor};
+                        set_payload <= {11'd0, set_flags, set_factor};
                         status_phase <= 1'b1;
                     end else begin
                         set_valid <= 1'b0;
