@@ -106,7 +106,8 @@ the sample buffer.
 The identifier is busy from a sample's acceptance until the last tap write of its update
 pass. It starts the filter pass of the next sample only with an empty write pipeline and
 once the evaluator has formed K for its band (below). ``BUSY_MAX`` records the longest busy
-time. At four lanes it is about 560 cycles of the 768.
+time. At four lanes a sample whose filter pass starts without waiting for the evaluator is
+busy for exactly 544 of the 768 cycles, and a wait for K adds its own length.
 
 Band statistics
 ~~~~~~~~~~~~~~~
