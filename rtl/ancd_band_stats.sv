@@ -88,12 +88,15 @@ module ancd_band_stats (
     logic [15:0] pair_coh_thr;
     logic [31:0] pair_pwr_thr;
     logic signed [17:0] operand_a;
+    logic signed [17:0] operand_a_low;
     logic signed [17:0] operand_b;
     logic signed [26:0] partial_high;
     logic signed [27:0] partial_low;
     logic signed [35:0] product;
     logic signed [35:0] product_hold;
     logic signed [36:0] spectrum_input;
+    logic        spectrum_add;
+    logic        spectrum_subtract;
     logic signed [48:0] difference;
     logic signed [47:0] smooth_base;
     logic signed [48:0] smooth_step;
@@ -169,11 +172,16 @@ module ancd_band_stats (
     logic [15:0] coherence;
     logic [47:0] read_word;
     logic signed [36:0] spec_value;
-    logic signed [49:0] smooth_sum;
-    logic signed [48:0] power_next;
+    logic [47:0] power_next;
+    logic [31:0] power_top;
     logic [5:0]  zeros_next;
     logic signed [47:0] scale_input;
-    logic signed [64:0] rounded;
+    logic signed [64:0] shifted;
+    logic [16:0] rounded_unsigned;
+    logic [17:0] rounded_signed;
+    logic        above_unsigned;
+    logic        above_signed;
+    logic        below_signed;
     logic [2:0]  wind_shift;
     logic [21:0] coh_sum_next;
     logic [20:0] coh_quotient;
@@ -352,6 +360,8 @@ module ancd_band_stats (
             partial_low <= 28'sd0;
             product <= 36'sd0;
             product_hold <= 36'sd0;
+            spectrum_add <= 1'b0;
+            spectrum_subtract <= 1'b0;
             spectrum_input <= 37'sd0;
         end else begin
             case (step[2:0])
@@ -390,35 +400,40 @@ module ancd_band_stats (
             endcase
 
             partial_high <= operand_a * $signed(operand_b[17:9]);
-            partial_low <= operand_a * $signed({1'b0, operand_b[8:0]});
+            partial_low <= operand_a_low * $signed({1'b0, operand_b[8:0]});
             product <= $signed({partial_high, 9'd0}) + $signed({{8{partial_low[27]}}, partial_low});
 
             // Pair the products into the four spectrum inputs
             if (busy && (step == 4'd3 || step == 4'd5 || step == 4'd7 || step == 4'd9)) begin
                 product_hold <= product;
             end
-            if (busy && (step == 4'd4 || step == 4'd6 || step == 4'd8)) begin
+            // Decode the pairing steps one cycle early
+            spectrum_add <= busy && (step == 4'd3 || step == 4'd5 || step == 4'd7);
+            spectrum_subtract <= busy && step == 4'd9;
+            if (spectrum_add) begin
                 spectrum_input <= 37'(product_hold) + 37'(product);
             end
-            if (busy && step == 4'd10) begin
+            if (spectrum_subtract) begin
                 spectrum_input <= 37'(product_hold) - 37'(product);
             end
         end
     end
 
+    // Copy operand a for the low partial product to halve its fanout. The copy has no reset, so
+    // that synthesis does not merge it with operand_a.
+    always_ff @(posedge gclk) begin
+        case (step[2:0])
+            3'd0, 3'd4, 3'd7: operand_a_low <= pair_fr;
+            3'd1, 3'd5, 3'd6: operand_a_low <= pair_fi;
+            3'd2: operand_a_low <= pair_er;
+            default: operand_a_low <= pair_ei;
+        endcase
+    end
+
     // Smooth each spectrum word in three stages
     assign spec_value = spectrum_input;
-    assign smooth_sum = 50'(smooth_keep) + 50'(smooth_step);
-
-    always_comb begin
-        if (smooth_sum > 50'sh7fff_ffff_ffff) begin
-            smoothed = 48'sh7fff_ffff_ffff;
-        end else if (smooth_sum < -50'sh8000_0000_0000) begin
-            smoothed = 48'sh8000_0000_0000;
-        end else begin
-            smoothed = smooth_sum[47:0];
-        end
-    end
+    // The new value lies between S and x, so the sum never needs saturation
+    assign smoothed = smooth_keep + smooth_step[47:0];
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -479,7 +494,9 @@ module ancd_band_stats (
     end
 
     // Sum the feedforward power of the wind bands
-    assign power_next = 49'(power_sum) + 49'(smooth_out);
+    // Add unsigned, with bit 47 as the overflow, because S_ff and the sum are never negative
+    assign power_next = power_sum + smooth_out;
+    assign power_top = power_sum[47] ? 32'h7fff_ffff : power_sum[47:16];
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -490,11 +507,16 @@ module ancd_band_stats (
                 if (pair_band == 6'd0) begin
                     power_sum <= smooth_out;
                 end else if ((pair_band >> pair_shift) == 6'd0) begin
-                    power_sum <= power_next[48] != power_next[47] ? 48'sh7fff_ffff_ffff : power_next[47:0];
+                    power_sum <= power_next;
                 end
             end
+
+            // Saturate the sum one step after the add
             if (busy && step == 4'd9) begin
-                power_high <= 32'(power_sum >>> 16) > pair_pwr_thr;
+                if (power_sum[47]) begin
+                    power_sum <= 48'sh7fff_ffff_ffff;
+                end
+                power_high <= power_top > pair_pwr_thr;
             end
         end
     end
@@ -548,7 +570,13 @@ module ancd_band_stats (
         endcase
     end
 
-    assign rounded = ($signed(scaled[95:31]) + 65'sd1) >>> 1;
+    // Round with a short increment and test the range on the unrounded value
+    assign shifted = scaled[95:31];
+    assign rounded_unsigned = shifted[16:0] + 17'd1;
+    assign rounded_signed = shifted[17:0] + 18'd1;
+    assign above_unsigned = !shifted[64] && ((|shifted[63:17]) || (&shifted[16:0]));
+    assign above_signed = above_unsigned;
+    assign below_signed = shifted[64] && !((&shifted[63:18]) && (shifted[17] || (&shifted[16:0])));
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -582,20 +610,20 @@ module ancd_band_stats (
             // Shift one word a step, then round it
             scaled <= 96'(scale_input) <<< zeros;
             if (front_busy && (front_step == 4'd3 || front_step == 4'd4)) begin
-                if (rounded > 65'sd65535) begin
+                if (above_unsigned) begin
                     norm_ee <= 16'hffff;
                 end else begin
-                    norm_ee <= rounded[15:0];
+                    norm_ee <= rounded_unsigned[16:1];
                 end
                 norm_ff <= norm_ee;
             end
             if (front_busy && (front_step == 4'd5 || front_step == 4'd6)) begin
-                if (rounded > 65'sd65535) begin
+                if (above_signed) begin
                     norm_im <= 17'sd65535;
-                end else if (rounded < -65'sd65536) begin
+                end else if (below_signed) begin
                     norm_im <= -17'sd65536;
                 end else begin
-                    norm_im <= rounded[16:0];
+                    norm_im <= rounded_signed[17:1];
                 end
                 norm_re <= norm_im;
             end
@@ -663,11 +691,12 @@ module ancd_band_stats (
             if (front_busy && front_step == 4'd11 && front_meta.divide) begin
                 stage_valid <= 1'b1;
                 stage_meta <= front_meta;
-            end else if (stage_valid && (!divide_valid || divide_start)) begin
+            end else if (stage_valid && !divide_valid) begin
                 stage_valid <= 1'b0;
             end
 
-            if (stage_valid && (!divide_valid || divide_start)) begin
+            // Move a pair on only into an empty slot, which keeps the done pulse off the slot enables
+            if (stage_valid && !divide_valid) begin
                 divide_valid <= 1'b1;
                 divide_den <= stage_den;
                 divide_num <= stage_num;

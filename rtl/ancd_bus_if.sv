@@ -82,6 +82,7 @@ module ancd_bus_if (
 
     logic                 fill_en;
     logic                 fill;
+    logic [1:0]           own_tag;
 
     // Pass the sample bus
     always_ff @(posedge clk) begin
@@ -92,6 +93,13 @@ module ancd_bus_if (
 
     assign smp_out = smp_east;
 
+    // Register the strap
+    // inst_tag is timed as a late west input, so only this register may read it. It
+    // has no reset, and the fill and the decode stay off until long after it settles.
+    always_ff @(posedge clk) begin
+        own_tag <= inst_tag;
+    end
+
     // Decode beats for this instance
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -101,7 +109,7 @@ module ancd_bus_if (
             beat_s1 <= 24'd0;
             beat_s2 <= 24'd0;
         end else begin
-            beat_valid <= consume_en & smp_west[77] & (smp_west[73:72] == inst_tag);
+            beat_valid <= consume_en & smp_west[77] & (smp_west[73:72] == own_tag);
             beat_type <= smp_west[76:74];
             beat_s0 <= smp_west[23:0];
             beat_s1 <= smp_west[47:24];
@@ -116,7 +124,7 @@ module ancd_bus_if (
 
     // Fill an empty slot of this instance. scan_en stops the fill at once and not
     // through fill_en, so that every bus bit is a plain three-flop shift chain in shift.
-    assign fill = fill_en & ~scan_en & ~res_west[37] & (res_west[36:35] == inst_tag) & head_valid;
+    assign fill = fill_en & ~scan_en & ~res_west[37] & (res_west[36:35] == own_tag) & head_valid;
 
     // Pass the result bus
     always_ff @(posedge clk) begin

@@ -144,12 +144,13 @@ module ancd_evaluator (
     logic [6:0]  request_index;
     logic [2:0]  ack_pipe;
     logic [3:0]  morph_valid;
-    logic [23:0] morph_base [4];
+    logic [23:0] morph_base [3];
     logic signed [24:0] morph_diff;
     logic signed [17:0] morph_step;
+    logic signed [17:0] morph_step_low;
     logic signed [25:0] morph_high;
     logic signed [25:0] morph_low;
-    logic signed [34:0] morph_product;
+    logic signed [35:0] morph_sum;
     logic [7:0]  coef_index;
 
     // Tap streams
@@ -170,6 +171,7 @@ module ancd_evaluator (
     logic [1:0]  quadrant;
     logic        operand_valid;
     logic signed [17:0] operand_x_a;
+    logic signed [17:0] operand_x_a_low;
     logic signed [17:0] operand_x_b;
     logic signed [17:0] operand_cos;
     logic signed [17:0] operand_sin;
@@ -181,8 +183,10 @@ module ancd_evaluator (
     logic        product_valid;
     logic signed [35:0] product_a;
     logic signed [35:0] product_b;
-    logic signed [47:0] acc_re;
-    logic signed [47:0] acc_im;
+    logic signed [35:0] finish_a;
+    logic signed [35:0] finish_b;
+    logic signed [43:0] acc_re;
+    logic signed [43:0] acc_im;
     logic [9:0]  acc_count;
 
     // Band result
@@ -229,20 +233,19 @@ module ancd_evaluator (
     logic        take_tap0;
     logic        take_tap1;
     logic signed [25:0] morph_rounded;
-    logic signed [35:0] morph_sum;
+    logic signed [17:0] morph_step_next;
     logic signed [26:0] morph_value;
     logic [23:0] morph_result;
     logic signed [24:0] round_sum;
     logic [5:0]  quarter_m;
     logic signed [17:0] cos_value;
     logic signed [17:0] sin_value;
-    logic signed [48:0] sum_re;
-    logic signed [48:0] sum_im;
-    logic signed [47:0] next_re;
-    logic signed [47:0] next_im;
     logic signed [18:0] level_db;
     logic signed [18:0] margin_db;
     logic signed [22:0] fit_raw;
+    logic signed [22:0] fit_scaled;
+    logic signed [22:0] fit_high;
+    logic signed [22:0] fit_low;
     logic [2:0]  fit_bands;
 
     // Gate the unit clock when idle
@@ -275,8 +278,17 @@ module ancd_evaluator (
 
     // Morph the coefficients at the held factor
     assign morph_rounded = ($signed({morph_diff[24], morph_diff}) + 26'sd64) >>> 7;
-    assign morph_sum = {{3{morph_base[3][23]}}, morph_base[3], 9'h100} + {morph_product[34], morph_product};
     assign morph_value = 27'(morph_sum >>> 9);
+
+    always_comb begin
+        if (morph_rounded > 26'sd131071) begin
+            morph_step_next = 18'sd131071;
+        end else if (morph_rounded < -26'sd131072) begin
+            morph_step_next = -18'sd131072;
+        end else begin
+            morph_step_next = morph_rounded[17:0];
+        end
+    end
 
     always_comb begin
         if (morph_value > 27'sd8388607) begin
@@ -294,12 +306,11 @@ module ancd_evaluator (
             morph_base[0] <= 24'd0;
             morph_base[1] <= 24'd0;
             morph_base[2] <= 24'd0;
-            morph_base[3] <= 24'd0;
             morph_diff <= 25'sd0;
             morph_step <= 18'sd0;
             morph_high <= 26'sd0;
             morph_low <= 26'sd0;
-            morph_product <= 35'sd0;
+            morph_sum <= 36'sd0;
         end else begin
             if (state == FORM && request_index == 7'd0) begin
                 form_factor <= factor;
@@ -316,21 +327,17 @@ module ancd_evaluator (
 
             // Round the difference to 18 bits
             morph_base[1] <= morph_base[0];
-            if (morph_rounded > 26'sd131071) begin
-                morph_step <= 18'sd131071;
-            end else if (morph_rounded < -26'sd131072) begin
-                morph_step <= -18'sd131072;
-            end else begin
-                morph_step <= morph_rounded[17:0];
-            end
+            morph_step <= morph_step_next;
 
             // Multiply by the factor
             morph_base[2] <= morph_base[1];
             morph_high <= morph_step * $signed({1'b0, form_factor[15:8]});
-            morph_low <= morph_step * $signed({1'b0, form_factor[7:0]});
+            morph_low <= morph_step_low * $signed({1'b0, form_factor[7:0]});
 
-            morph_base[3] <= morph_base[2];
-            morph_product <= $signed({morph_high[25], morph_high, 8'd0}) + $signed({{9{morph_low[25]}}, morph_low});
+            // Add the base and the rounding bit with the partial products, so that only saturation follows
+            morph_sum <= $signed({{3{morph_base[2][23]}}, morph_base[2], 9'h100})
+                       + $signed({{2{morph_high[25]}}, morph_high, 8'd0})
+                       + $signed({{10{morph_low[25]}}, morph_low});
         end
     end
 
@@ -357,6 +364,8 @@ module ancd_evaluator (
             band_settling <= 1'b0;
             fit_shift <= 3'd0;
             fit_ref <= 16'sd0;
+            fit_high <= 23'sd32767;
+            fit_low <= -23'sd32768;
         end else begin
             settling_before <= settling;
             if (sample_start) begin
@@ -368,6 +377,8 @@ module ancd_evaluator (
             if (state == WAIT && take_tap0 && band == 6'd0) begin
                 fit_shift <= fit_bands;
                 fit_ref <= $signed(cfg_fit_ref);
+                fit_high <= 23'sd32767 + 23'($signed(cfg_fit_ref));
+                fit_low <= -23'sd32768 + 23'($signed(cfg_fit_ref));
             end
         end
     end
@@ -402,21 +413,6 @@ module ancd_evaluator (
         endcase
     end
 
-    assign sum_re = $signed({acc_re[47], acc_re}) + $signed({{13{product_a[35]}}, product_a});
-    assign sum_im = $signed({acc_im[47], acc_im}) - $signed({{13{product_b[35]}}, product_b});
-
-    always_comb begin
-        if (sum_re[48] != sum_re[47]) begin
-            next_re = sum_re[48] ? {1'b1, 47'd0} : {1'b0, {47{1'b1}}};
-        end else begin
-            next_re = sum_re[47:0];
-        end
-        if (sum_im[48] != sum_im[47]) begin
-            next_im = sum_im[48] ? {1'b1, 47'd0} : {1'b0, {47{1'b1}}};
-        end else begin
-            next_im = sum_im[47:0];
-        end
-    end
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -505,7 +501,7 @@ module ancd_evaluator (
             // Multiply in two stages
             partial_valid <= operand_valid && !abort;
             partial_a_high <= operand_x_a * $signed(operand_cos[17:9]);
-            partial_a_low <= operand_x_a * $signed({1'b0, operand_cos[8:0]});
+            partial_a_low <= operand_x_a_low * $signed({1'b0, operand_cos[8:0]});
             partial_b_high <= operand_x_b * $signed(operand_sin[17:9]);
             partial_b_low <= operand_x_b * $signed({1'b0, operand_sin[8:0]});
 
@@ -513,6 +509,22 @@ module ancd_evaluator (
             product_a <= $signed({partial_a_high, 9'd0}) + $signed({{8{partial_a_low[27]}}, partial_a_low});
             product_b <= $signed({partial_b_high, 9'd0}) + $signed({{8{partial_b_low[27]}}, partial_b_low});
         end
+    end
+
+    // Copy the low multiplier operands and the products for the band result to cut their
+    // fanout. The copies have no reset, so that synthesis does not merge them with the originals.
+    always_ff @(posedge gclk) begin
+        morph_step_low <= morph_step_next;
+        if (state == FINISH) begin
+            case (finish_step)
+                4'd1, 4'd2, 4'd3: operand_x_a_low <= s_re;
+                default: operand_x_a_low <= x_re;
+            endcase
+        end else begin
+            operand_x_a_low <= round_value;
+        end
+        finish_a <= $signed({partial_a_high, 9'd0}) + $signed({{8{partial_a_low[27]}}, partial_a_low});
+        finish_b <= $signed({partial_b_high, 9'd0}) + $signed({{8{partial_b_low[27]}}, partial_b_low});
     end
 
     // Band sequencing
@@ -527,8 +539,8 @@ module ancd_evaluator (
             tap0_taken <= 9'd0;
             tap1_taken <= 9'd0;
             tap_index <= 8'd0;
-            acc_re <= 48'sd0;
-            acc_im <= 48'sd0;
+            acc_re <= 44'sd0;
+            acc_im <= 44'sd0;
             acc_count <= 10'd0;
             finish_step <= 4'd0;
             k_re <= 18'sd0;
@@ -545,9 +557,10 @@ module ancd_evaluator (
         end else begin
             ack_pipe <= {ack_pipe[1:0], request_grant};
             morph_valid <= {morph_valid[2:0], ack_pipe[2]};
+            // At most 512 products of magnitude 2^33 or less reach a sum, so 44 bits never overflow
             if (product_valid) begin
-                acc_re <= next_re;
-                acc_im <= next_im;
+                acc_re <= acc_re + 44'(product_a);
+                acc_im <= acc_im - 44'(product_b);
                 acc_count <= acc_count + 10'd1;
             end
 
@@ -559,8 +572,8 @@ module ancd_evaluator (
                 ack_pipe <= 3'd0;
                 morph_valid <= 4'd0;
                 coef_index <= 8'd0;
-                acc_re <= 48'sd0;
-                acc_im <= 48'sd0;
+                acc_re <= 44'sd0;
+                acc_im <= 44'sd0;
                 acc_count <= 10'd0;
             end else begin
                 case (state)
@@ -580,8 +593,8 @@ module ancd_evaluator (
                         if (acc_count == 10'd64) begin
                             k_re <= limit18((49'(acc_re) + 49'sd524288) >>> 20);
                             k_im <= limit18((49'(acc_im) + 49'sd524288) >>> 20);
-                            acc_re <= 48'sd0;
-                            acc_im <= 48'sd0;
+                            acc_re <= 44'sd0;
+                            acc_im <= 44'sd0;
                             acc_count <= 10'd0;
                             state <= WAIT;
                         end
@@ -621,26 +634,26 @@ module ancd_evaluator (
                                 s_im <= limit18((49'(acc_im) + 49'sd524288) >>> 20);
                             end
                             4'd4: begin
-                                l_re <= 37'(product_a) - 37'(product_b);
+                                l_re <= 37'(finish_a) - 37'(finish_b);
                             end
                             4'd5: begin
-                                l_im <= 37'(product_a) + 37'(product_b);
+                                l_im <= 37'(finish_a) + 37'(finish_b);
                                 l_negative <= (l_re <= -37'sd67108864);
                                 x_re <= limit18((49'(l_re) + 49'sd67112960) >>> 13);
                             end
                             4'd6: begin
-                                magnitude <= 36'(product_a + product_b);
+                                magnitude <= 36'(finish_a + finish_b);
                                 x_im <= limit18((49'(l_im) + 49'sd4096) >>> 13);
                             end
                             4'd10: begin
-                                response <= 36'(product_a + product_b);
+                                response <= 36'(finish_a + finish_b);
                             end
                             4'd11: begin
                                 band <= band + 6'd1;
                                 request_index <= 7'd0;
                                 coef_index <= 8'd0;
-                                acc_re <= 48'sd0;
-                                acc_im <= 48'sd0;
+                                acc_re <= 44'sd0;
+                                acc_im <= 44'sd0;
                                 acc_count <= 10'd0;
                                 state <= FORM;
                             end
@@ -670,7 +683,9 @@ module ancd_evaluator (
         .db(log_db)
     );
 
-    assign fit_raw = (23'(level_sum) >>> fit_shift) - 23'(fit_ref);
+    // Compare the scaled sum with limits moved by FIT_REF, in parallel with the subtraction
+    assign fit_scaled = 23'(level_sum) >>> fit_shift;
+    assign fit_raw = fit_scaled - 23'(fit_ref);
     assign fit_bands = (cfg_fit_bands > 3'd5) ? 3'd5 : cfg_fit_bands;
 
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -769,10 +784,10 @@ module ancd_evaluator (
                         report <= 1'b1;
                         report_margin <= min_margin;
                         report_ok <= sweep_ok;
-                        if (fit_raw > 23'sd32767) begin
+                        if (fit_scaled > fit_high) begin
                             fit_payload <= {sweep_ok, 15'd0, 16'h7fff};
                             report_fit <= 16'h7fff;
-                        end else if (fit_raw < -23'sd32768) begin
+                        end else if (fit_scaled < fit_low) begin
                             fit_payload <= {sweep_ok, 15'd0, 16'h8000};
                             report_fit <= 16'h8000;
                         end else begin

@@ -52,6 +52,7 @@ module ancd_identifier (
     localparam logic [9:0] T_MUL_U_OLD = 10'd5;
     localparam logic [9:0] T_MUL_F_OLD = 10'd6;
     localparam logic [9:0] T_MUL_E = 10'd7;
+    localparam logic [9:0] T_POWER_LOAD = 10'd5;
     localparam logic [9:0] T_POWER_U = 10'd6;
     localparam logic [9:0] T_POWER_F = 10'd7;
     localparam logic [9:0] T_POWER_U_OLD = 10'd8;
@@ -63,9 +64,9 @@ module ancd_identifier (
     localparam logic [9:0] T_NORM_BYTE = 10'd14;
     localparam logic [9:0] T_NORM_BIT = 10'd15;
     localparam logic [9:0] T_RECIP = 10'd16;
-    localparam logic [9:0] T_SUM_01 = 10'd264;
-    localparam logic [9:0] T_SUM_2 = 10'd265;
-    localparam logic [9:0] T_SUM_3 = 10'd266;
+    localparam logic [9:0] T_SUM_PAIRS = 10'd264;
+    localparam logic [9:0] T_SUM = 10'd265;
+    localparam logic [9:0] T_ROUND = 10'd266;
     localparam logic [9:0] T_ESTIMATE = 10'd267;
     localparam logic [9:0] T_RESIDUAL = 10'd268;
     localparam logic [9:0] T_RESIDUAL18 = 10'd269;
@@ -92,6 +93,43 @@ module ancd_identifier (
     logic        accept;
     logic        start_clear;
 
+    // Steps decoded one cycle ahead
+    logic        at_mul_u;
+    logic        at_mul_f;
+    logic        at_mul_u_old;
+    logic        at_mul_f_old;
+    logic        at_mul_e;
+    logic        at_power_load;
+    logic        at_power_u;
+    logic        at_power_f;
+    logic        at_power_u_old;
+    logic        at_power_f_old;
+    logic        at_error_old;
+    logic        at_delta;
+    logic        at_dmax;
+    logic        at_lzc_group;
+    logic        at_lzc;
+    logic        at_norm_byte;
+    logic        at_norm_bit;
+    logic        at_recip;
+    logic        at_sum_pairs;
+    logic        at_sum;
+    logic        at_round;
+    logic        at_estimate;
+    logic        at_residual;
+    logic        at_residual18;
+    logic        at_mul_q;
+    logic        at_mul_rr;
+    logic        at_step_a;
+    logic        at_residual_old;
+    logic        at_mul_mu;
+    logic        at_pr_diff;
+    logic        at_pr_shift;
+    logic        at_pr_next;
+    logic        at_step_b;
+    logic        at_guard;
+    logic        at_step_g;
+
     // Sample buffer and working sample
     logic        take;
     logic        buffer_full;
@@ -116,6 +154,7 @@ module ancd_identifier (
     // Window power and step
     logic [8:0]  position;
     logic [47:0] power_work;
+    logic        power_subtract;
     logic [17:0] u18;
     logic [17:0] f18;
     logic [17:0] e18;
@@ -144,9 +183,10 @@ module ancd_identifier (
     logic [35:0] mul_product;
 
     // Residual and step
+    logic [47:0] pair_low;
+    logic [47:0] pair_high;
     logic [47:0] lane_sum;
-    logic [47:0] lane_sum_a;
-    logic [47:0] lane_sum_b;
+    logic [37:0] rounded;
     logic [23:0] estimate;
     logic [23:0] residual;
     logic [17:0] residual18;
@@ -163,6 +203,7 @@ module ancd_identifier (
     logic [47:0] guard_residual;
     logic [47:0] guard_error;
     logic [47:0] guard_old;
+    logic [48:0] guard_diff_next;
     logic [48:0] guard_diff;
     logic [47:0] guard_shifted;
     logic [47:0] error_next;
@@ -228,19 +269,6 @@ module ancd_identifier (
         end
     endfunction
 
-    // Add two 48-bit values with saturation
-    function automatic logic [47:0] add_sat48(input logic [47:0] a, input logic [47:0] b);
-        logic [48:0] sum;
-        sum = {a[47], a} + {b[47], b};
-        if (sum[48] == sum[47]) begin
-            add_sat48 = sum[47:0];
-        end else if (sum[48]) begin
-            add_sat48 = {1'b1, 47'd0};
-        end else begin
-            add_sat48 = {1'b0, {47{1'b1}}};
-        end
-    endfunction
-
     // Round a product by 16 bits and limit it to 18 bits
     function automatic logic [17:0] round_product(input logic [35:0] value);
         logic [36:0] sum;
@@ -251,19 +279,6 @@ module ancd_identifier (
             round_product = 18'h20000;
         end else begin
             round_product = 18'h1ffff;
-        end
-    endfunction
-
-    // Round the filter output by 11 bits and limit it to 24 bits
-    function automatic logic [23:0] round_estimate(input logic [47:0] value);
-        logic [48:0] sum;
-        sum = {value[47], value} + 49'd1024;
-        if (&sum[48:34] || ~|sum[48:34]) begin
-            round_estimate = sum[34:11];
-        end else if (sum[48]) begin
-            round_estimate = 24'h800000;
-        end else begin
-            round_estimate = 24'h7fffff;
         end
     endfunction
 
@@ -386,6 +401,85 @@ module ancd_identifier (
         end
     end
 
+    // Decode the datapath steps one cycle early
+    // Past T_WAIT the count advances every cycle, so a strobe taken from the count
+    // before its step is exact. The step that follows T_WAIT also waits for k_ready.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            at_mul_u <= 1'b0;
+            at_mul_f <= 1'b0;
+            at_mul_u_old <= 1'b0;
+            at_mul_f_old <= 1'b0;
+            at_mul_e <= 1'b0;
+            at_power_load <= 1'b0;
+            at_power_u <= 1'b0;
+            at_power_f <= 1'b0;
+            at_power_u_old <= 1'b0;
+            at_power_f_old <= 1'b0;
+            at_error_old <= 1'b0;
+            at_delta <= 1'b0;
+            at_dmax <= 1'b0;
+            at_lzc_group <= 1'b0;
+            at_lzc <= 1'b0;
+            at_norm_byte <= 1'b0;
+            at_norm_bit <= 1'b0;
+            at_recip <= 1'b0;
+            at_sum_pairs <= 1'b0;
+            at_sum <= 1'b0;
+            at_round <= 1'b0;
+            at_estimate <= 1'b0;
+            at_residual <= 1'b0;
+            at_residual18 <= 1'b0;
+            at_mul_q <= 1'b0;
+            at_mul_rr <= 1'b0;
+            at_step_a <= 1'b0;
+            at_residual_old <= 1'b0;
+            at_mul_mu <= 1'b0;
+            at_pr_diff <= 1'b0;
+            at_pr_shift <= 1'b0;
+            at_pr_next <= 1'b0;
+            at_step_b <= 1'b0;
+            at_guard <= 1'b0;
+            at_step_g <= 1'b0;
+        end else begin
+            at_mul_u <= busy && tick == T_MUL_U - 10'd1 && k_ready;
+            at_mul_f <= busy && tick == T_MUL_F - 10'd1;
+            at_mul_u_old <= busy && tick == T_MUL_U_OLD - 10'd1;
+            at_mul_f_old <= busy && tick == T_MUL_F_OLD - 10'd1;
+            at_mul_e <= busy && tick == T_MUL_E - 10'd1;
+            at_power_load <= busy && tick == T_POWER_LOAD - 10'd1;
+            at_power_u <= busy && tick == T_POWER_U - 10'd1;
+            at_power_f <= busy && tick == T_POWER_F - 10'd1;
+            at_power_u_old <= busy && tick == T_POWER_U_OLD - 10'd1;
+            at_power_f_old <= busy && tick == T_POWER_F_OLD - 10'd1;
+            at_error_old <= busy && tick == T_DELTA - 10'd2;
+            at_delta <= busy && tick == T_DELTA - 10'd1;
+            at_dmax <= busy && tick == T_DMAX - 10'd1;
+            at_lzc_group <= busy && tick == T_LZC_GROUP - 10'd1;
+            at_lzc <= busy && tick == T_LZC - 10'd1;
+            at_norm_byte <= busy && tick == T_NORM_BYTE - 10'd1;
+            at_norm_bit <= busy && tick == T_NORM_BIT - 10'd1;
+            at_recip <= busy && tick == T_RECIP - 10'd1;
+            at_sum_pairs <= busy && tick == T_SUM_PAIRS - 10'd1;
+            at_sum <= busy && tick == T_SUM - 10'd1;
+            at_round <= busy && tick == T_ROUND - 10'd1;
+            at_estimate <= busy && tick == T_ESTIMATE - 10'd1;
+            at_residual <= busy && tick == T_RESIDUAL - 10'd1;
+            at_residual18 <= busy && tick == T_RESIDUAL18 - 10'd1;
+            at_mul_q <= busy && tick == T_MUL_Q - 10'd1;
+            at_mul_rr <= busy && tick == T_MUL_RR - 10'd1;
+            at_step_a <= busy && tick == T_STEP_A - 10'd1;
+            at_residual_old <= busy && tick == T_PR_DIFF - 10'd2;
+            at_mul_mu <= busy && tick == T_MUL_MU - 10'd1;
+            at_pr_diff <= busy && tick == T_PR_DIFF - 10'd1;
+            at_pr_shift <= busy && tick == T_PR_SHIFT - 10'd1;
+            at_pr_next <= busy && tick == T_PR_NEXT - 10'd1;
+            at_step_b <= busy && tick == T_STEP_B - 10'd1;
+            at_guard <= busy && tick == T_GUARD - 10'd1;
+            at_step_g <= busy && tick == T_STEP_G - 10'd1;
+        end
+    end
+
     // Release the guard when idle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -465,7 +559,7 @@ module ancd_identifier (
                 read_update <= 1'b0;
                 read_addr <= 8'd0;
                 window_pos <= position;
-            end else if (busy && tick == T_STEP_G) begin
+            end else if (at_step_g) begin
                 reading <= 1'b1;
                 read_update <= 1'b1;
                 read_addr <= 8'd0;
@@ -481,19 +575,22 @@ module ancd_identifier (
     end
 
     // Pipeline stages behind the reads
+    // The accumulators clear in the first cycle at T_WAIT, long after the last
+    // accumulation of the previous sample.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid <= 7'd0;
             stage_update <= 7'd0;
             stage_half <= 2'd0;
+            acc_clear <= 1'b0;
         end else begin
+            acc_clear <= busy && tick == T_HIST_WRITE;
             stage_valid <= {stage_valid[6:1], reading};
             stage_update <= {stage_update[6:1], read_update};
             stage_half <= {stage_half[1], window_pos[8]};
         end
     end
 
-    assign acc_clear = busy & (tick == T_WAIT);
     assign acc_en = stage_valid[5] & ~stage_update[5];
     assign lane_enable = busy | clearing | sweep;
     assign tap_wr_zero = sweep | clearing;
@@ -513,7 +610,7 @@ module ancd_identifier (
             end else begin
                 tap_wr_addr <= write_count;
             end
-            if (busy && tick == T_STEP_G) begin
+            if (at_step_g) begin
                 write_count <= 8'd0;
             end else if (stage_valid[7] && stage_update[7]) begin
                 write_count <= write_count + 8'd1;
@@ -603,43 +700,30 @@ module ancd_identifier (
         if (!rst_n) begin
             mul_a <= 18'd0;
             mul_b <= 18'd0;
-        end else if (busy) begin
-            case (tick)
-                T_MUL_U: begin
-                    mul_a <= u18;
-                    mul_b <= u18;
-                end
-                T_MUL_F: begin
-                    mul_a <= f18;
-                    mul_b <= f18;
-                end
-                T_MUL_U_OLD: begin
-                    mul_a <= u_old18;
-                    mul_b <= u_old18;
-                end
-                T_MUL_F_OLD: begin
-                    mul_a <= f_old18;
-                    mul_b <= f_old18;
-                end
-                T_MUL_E: begin
-                    mul_a <= e18;
-                    mul_b <= e18;
-                end
-                T_MUL_Q: begin
-                    mul_a <= residual18;
-                    mul_b <= {2'b00, inverse};
-                end
-                T_MUL_RR: begin
-                    mul_a <= residual18;
-                    mul_b <= residual18;
-                end
-                T_MUL_MU: begin
-                    mul_a <= step_a;
-                    mul_b <= {1'b0, mu};
-                end
-                default: begin
-                end
-            endcase
+        end else if (at_mul_u) begin
+            mul_a <= u18;
+            mul_b <= u18;
+        end else if (at_mul_f) begin
+            mul_a <= f18;
+            mul_b <= f18;
+        end else if (at_mul_u_old) begin
+            mul_a <= u_old18;
+            mul_b <= u_old18;
+        end else if (at_mul_f_old) begin
+            mul_a <= f_old18;
+            mul_b <= f_old18;
+        end else if (at_mul_e) begin
+            mul_a <= e18;
+            mul_b <= e18;
+        end else if (at_mul_q) begin
+            mul_a <= residual18;
+            mul_b <= {2'b00, inverse};
+        end else if (at_mul_rr) begin
+            mul_a <= residual18;
+            mul_b <= residual18;
+        end else if (at_mul_mu) begin
+            mul_a <= step_a;
+            mul_b <= {1'b0, mu};
         end
     end
 
@@ -676,20 +760,26 @@ module ancd_identifier (
     end
 
     // Update the window power
+    // power_work is loaded first, so that the adder takes both operands from flops.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             power_work <= 48'd0;
+            power_subtract <= 1'b0;
             power <= 48'd0;
-        end else if (busy) begin
-            case (tick)
-                T_POWER_U: power_work <= power + {12'd0, mul_product};
-                T_POWER_F: power_work <= power_work + {12'd0, mul_product};
-                T_POWER_U_OLD: power_work <= power_work - {12'd0, mul_product};
-                T_POWER_F_OLD: power_work <= power_work - {12'd0, mul_product};
-                T_DELTA: power <= power_work;
-                default: begin
+        end else begin
+            if (at_power_load) begin
+                power_work <= power;
+            end else if (at_power_u || at_power_f || at_power_u_old || at_power_f_old) begin
+                if (power_subtract) begin
+                    power_work <= power_work - {12'd0, mul_product};
+                end else begin
+                    power_work <= power_work + {12'd0, mul_product};
                 end
-            endcase
+            end
+            power_subtract <= at_power_f | at_power_u_old;
+            if (at_delta) begin
+                power <= power_work;
+            end
         end
     end
 
@@ -714,29 +804,29 @@ module ancd_identifier (
             shift_left <= 1'b0;
             left_shift <= 5'd0;
             right_shift <= 3'd0;
-        end else if (busy) begin
-            if (tick == T_DELTA) begin
+        end else begin
+            if (at_delta) begin
                 regularized <= power_work + {8'd0, delta, 8'd0};
             end
-            if (tick == T_DMAX) begin
+            if (at_dmax) begin
                 regularized[0] <= regularized[0] | (regularized == 48'd0);
             end
-            if (tick == T_LZC_GROUP) begin
+            if (at_lzc_group) begin
                 for (int g = 0; g < 6; g++) begin
                     group_nonzero[g] <= |regularized[8 * g +: 8];
                     group_zeros[g] <= lead_zeros8(regularized[8 * g +: 8]);
                 end
             end
-            if (tick == T_LZC) begin
+            if (at_lzc) begin
                 zeros <= zeros_next;
             end
-            if (tick == T_NORM_BYTE) begin
+            if (at_norm_byte) begin
                 regularized <= regularized << {zeros[5:3], 3'b000};
                 shift_left <= zeros >= 6'd7;
                 left_shift <= zeros >= 6'd25 ? 5'd18 : 5'(zeros - 6'd7);
                 right_shift <= 3'd7 - zeros[2:0];
             end
-            if (tick == T_NORM_BIT) begin
+            if (at_norm_bit) begin
                 regularized <= regularized << zeros[2:0];
             end
         end
@@ -745,7 +835,7 @@ module ancd_identifier (
     ancd_reciprocal reciprocal (
         .clk(clk),
         .rst_n(rst_n),
-        .start(busy && tick == T_RECIP),
+        .start(at_recip),
         .num({1'b1, 47'd0}),
         .den(regularized),
         .busy(recip_busy),
@@ -754,33 +844,43 @@ module ancd_identifier (
     );
 
     // Residual
-    assign lane_sum_a = tick == T_SUM_01 ? lane_acc[0] : lane_sum;
-
-    always_comb begin
-        case (tick)
-            T_SUM_01: lane_sum_b = lane_acc[1];
-            T_SUM_2: lane_sum_b = lane_acc[2];
-            default: lane_sum_b = lane_acc[3];
-        endcase
-    end
-
+    // Each lane sums 256 products of at most 2^34, so no sum below can reach the
+    // 48-bit limits and the additions need no saturation.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            pair_low <= 48'd0;
+            pair_high <= 48'd0;
             lane_sum <= 48'd0;
+            rounded <= 38'd0;
             estimate <= 24'd0;
             residual <= 24'd0;
             residual18 <= 18'd0;
-        end else if (busy) begin
-            case (tick)
-                T_SUM_01: lane_sum <= add_sat48(lane_sum_a, lane_sum_b);
-                T_SUM_2: lane_sum <= add_sat48(lane_sum_a, lane_sum_b);
-                T_SUM_3: lane_sum <= add_sat48(lane_sum_a, lane_sum_b);
-                T_ESTIMATE: estimate <= round_estimate(lane_sum);
-                T_RESIDUAL: residual <= sub_sat24(sample_e, estimate);
-                T_RESIDUAL18: residual18 <= round18(residual);
-                default: begin
+        end else begin
+            if (at_sum_pairs) begin
+                pair_low <= lane_acc[0] + lane_acc[1];
+                pair_high <= lane_acc[2] + lane_acc[3];
+            end
+            if (at_sum) begin
+                lane_sum <= pair_low + pair_high;
+            end
+            if (at_round) begin
+                rounded <= lane_sum[47:10] + 38'd1;
+            end
+            if (at_estimate) begin
+                if (&rounded[37:24] || ~|rounded[37:24]) begin
+                    estimate <= rounded[24:1];
+                end else if (rounded[37]) begin
+                    estimate <= 24'h800000;
+                end else begin
+                    estimate <= 24'h7fffff;
                 end
-            endcase
+            end
+            if (at_residual) begin
+                residual <= sub_sat24(sample_e, estimate);
+            end
+            if (at_residual18) begin
+                residual18 <= round18(residual);
+            end
         end
     end
 
@@ -795,18 +895,18 @@ module ancd_identifier (
             step_left <= 36'd0;
             step_right <= 18'd0;
             step <= 18'd0;
-        end else if (busy) begin
-            if (tick == T_STEP_A) begin
+        end else begin
+            if (at_step_a) begin
                 step_a <= round_product(mul_product);
             end
-            if (tick == T_STEP_B) begin
+            if (at_step_b) begin
                 step_b <= round_product(mul_product);
             end
-            if (tick == T_GUARD) begin
+            if (at_guard) begin
                 step_left <= {{18{step_b[17]}}, step_b} << left_shift;
                 step_right <= 18'($signed(right_sum) >>> right_shift);
             end
-            if (tick == T_STEP_G) begin
+            if (at_step_g) begin
                 if (!shift_left) begin
                     step <= step_right;
                 end else if (&step_left[35:17] || ~|step_left[35:17]) begin
@@ -821,32 +921,39 @@ module ancd_identifier (
     end
 
     // Stability guard
-    assign guard_old = tick < T_SUM_01 ? guard_error : guard_residual;
     assign counter_plus = guard_counter == 16'hffff ? guard_counter : guard_counter + 16'd1;
+    assign guard_diff_next = {13'd0, mul_product} - {1'b0, guard_old};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            guard_old <= 48'd0;
             guard_diff <= 49'd0;
             guard_shifted <= 48'd0;
             error_next <= 48'd0;
             residual_next <= 48'd0;
             count_reached <= 1'b0;
             over_ratio <= 1'b0;
-        end else if (busy) begin
-            if (tick == T_DELTA || tick == T_PR_DIFF) begin
-                guard_diff <= {13'd0, mul_product} - {1'b0, guard_old};
+        end else begin
+            if (at_error_old) begin
+                guard_old <= guard_error;
             end
-            if (tick == T_DMAX || tick == T_PR_SHIFT) begin
+            if (at_residual_old) begin
+                guard_old <= guard_residual;
+            end
+            if (at_delta || at_pr_diff) begin
+                guard_diff <= guard_diff_next;
+            end
+            if (at_dmax || at_pr_shift) begin
                 guard_shifted <= 48'($signed(guard_diff) >>> guard_shift);
             end
-            if (tick == T_LZC_GROUP) begin
+            if (at_lzc_group) begin
                 error_next <= guard_error + guard_shifted;
             end
-            if (tick == T_PR_NEXT) begin
+            if (at_pr_next) begin
                 residual_next <= guard_residual + guard_shifted;
                 count_reached <= counter_plus >= guard_count;
             end
-            if (tick == T_STEP_B) begin
+            if (at_step_b) begin
                 over_ratio <= {3'd0, residual_next} > ({3'd0, error_next} << guard_ratio);
             end
         end
@@ -866,7 +973,7 @@ module ancd_identifier (
         end else begin
             invalidate <= 1'b0;
             sweep_delay <= sweep;
-            if (busy && tick == T_GUARD && !frozen) begin
+            if (at_guard && !frozen) begin
                 guard_residual <= residual_next;
                 guard_error <= error_next;
                 guard_counter <= over_ratio ? counter_plus : 16'd0;
@@ -875,7 +982,7 @@ module ancd_identifier (
                     invalidate <= 1'b1;
                 end
             end
-            if (busy && tick == T_STEP_G) begin
+            if (at_step_g) begin
                 update_write <= adapt & ~frozen;
             end
             if (clearing && clear_addr == 8'hff) begin
@@ -901,8 +1008,8 @@ module ancd_identifier (
             res_valid <= 1'b0;
             res_payload <= 32'd0;
         end else begin
-            res_valid <= busy & (tick == T_STEP_G) & report_res;
-            if (busy && tick == T_STEP_G) begin
+            res_valid <= at_step_g & report_res;
+            if (at_step_g) begin
                 res_payload <= {6'd0, adapt & ~frozen, frozen, residual};
             end
         end

@@ -34,14 +34,19 @@ module ancd_lane (
     logic signed [26:0] multiplier_high;
     logic [35:0] product;
     logic [19:0] increment_round;
-    logic [17:0] increment;
-    logic [23:0] tap_delay [1:5];
+    logic [23:0] tap_delay [1:4];
 
-    logic [48:0] acc_sum;
+    logic [47:0] acc_sum;
     logic [36:0] round_sum;
     logic        above_clip;
     logic        below_clip;
+    logic [24:0] sum_clip;
+    logic [24:0] sum_clip_neg;
+    logic [24:0] sum_increment;
     logic [24:0] tap_sum;
+    logic        use_clip;
+    logic        use_clip_neg;
+    logic        use_increment;
 
     // Round a 24-bit value to 18 bits
     function automatic logic [17:0] round18(input logic [23:0] value);
@@ -99,8 +104,10 @@ module ancd_lane (
         tap_delay[3] <= tap_delay[2];
     end
 
-    // Accumulate with saturation
-    assign acc_sum = {acc[47], acc} + {{13{product[35]}}, product};
+    // Accumulate
+    // A pass adds 256 products of at most 2^34 to a cleared accumulator, so the sum
+    // stays far inside 48 bits and the saturation of the contract never acts.
+    assign acc_sum = acc + {{12{product[35]}}, product};
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -108,13 +115,7 @@ module ancd_lane (
         end else if (acc_clear) begin
             acc <= 48'd0;
         end else if (acc_en) begin
-            if (acc_sum[48] == acc_sum[47]) begin
-                acc <= acc_sum[47:0];
-            end else if (acc_sum[48]) begin
-                acc <= {1'b1, 47'd0};
-            end else begin
-                acc <= {1'b0, {47{1'b1}}};
-            end
+            acc <= acc_sum;
         end
     end
 
@@ -126,24 +127,26 @@ module ancd_lane (
         tap_delay[4] <= tap_delay[3];
     end
 
-    // Clip the increment
+    // Clip the increment and add it to the tap
+    // The three possible sums are formed beside the clip compare, so that the
+    // saturation of the new tap gets a cycle of its own. The selection is written as
+    // an AND-OR, because synthesis turns a plain mux of the three sums into one adder
+    // behind an operand mux.
     assign above_clip = $signed(increment_round) > $signed({{2{clip[17]}}, clip});
     assign below_clip = $signed(increment_round) < $signed({{2{clip_neg[17]}}, clip_neg});
+    assign sum_clip = {tap_delay[4][23], tap_delay[4]} + {{7{clip[17]}}, clip};
+    assign sum_clip_neg = {tap_delay[4][23], tap_delay[4]} + {{7{clip_neg[17]}}, clip_neg};
+    assign sum_increment = {tap_delay[4][23], tap_delay[4]} + {{7{increment_round[17]}}, increment_round[17:0]};
+
+    assign use_clip = above_clip;
+    assign use_clip_neg = below_clip;
+    assign use_increment = ~above_clip & ~below_clip;
 
     always_ff @(posedge gclk) begin
-        if (above_clip) begin
-            increment <= clip;
-        end else if (below_clip) begin
-            increment <= clip_neg;
-        end else begin
-            increment <= increment_round[17:0];
-        end
-        tap_delay[5] <= tap_delay[4];
+        tap_sum <= ({25{use_clip}} & sum_clip) | ({25{use_clip_neg}} & sum_clip_neg) | ({25{use_increment}} & sum_increment);
     end
 
-    // Add and saturate the new tap
-    assign tap_sum = {tap_delay[5][23], tap_delay[5]} + {{7{increment[17]}}, increment};
-
+    // Saturate the new tap
     always_ff @(posedge gclk) begin
         if (wr_zero) begin
             new_tap <= 24'd0;

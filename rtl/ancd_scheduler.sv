@@ -78,9 +78,10 @@ module ancd_scheduler (
     logic [23:0] base;
     logic signed [24:0] difference;
     logic signed [17:0] step_diff;
+    logic signed [17:0] step_diff_low;
     logic signed [25:0] partial_high;
     logic signed [25:0] partial_low;
-    logic signed [34:0] product;
+    logic signed [35:0] morph_sum;
 
     logic        sweep_write;
     logic        send_issue;
@@ -90,6 +91,7 @@ module ancd_scheduler (
     logic        factor_request;
     logic        new_request;
     logic [16:0] rate;
+    logic        rate_zero;
     logic [16:0] safe_target;
     logic [17:0] factor_up;
     logic [17:0] factor_down;
@@ -97,7 +99,7 @@ module ancd_scheduler (
     logic signed [24:0] coef_a;
     logic signed [24:0] coef_b;
     logic signed [25:0] rounded_diff;
-    logic signed [35:0] morph_sum;
+    logic signed [17:0] step_next;
     logic signed [26:0] morph_value;
     logic [23:0] morph_result;
 
@@ -225,7 +227,6 @@ module ancd_scheduler (
     end
 
     // Choose the target and step the factor
-    assign rate = (cfg_rate > FACTOR_ONE) ? FACTOR_ONE : cfg_rate;
     assign safe_target = (cfg_safe_target > FACTOR_ONE) ? FACTOR_ONE : cfg_safe_target;
     assign factor_up = {1'b0, factor} + {1'b0, rate};
     assign factor_down = {1'b0, factor} - {1'b0, rate};
@@ -245,7 +246,13 @@ module ancd_scheduler (
             update_step <= 1'b0;
             target <= 17'd0;
             factor <= 17'd0;
+            rate <= 17'd0;
+            rate_zero <= 1'b1;
         end else begin
+            // Register RATE to keep the register file off the control paths
+            rate <= (cfg_rate > FACTOR_ONE) ? FACTOR_ONE : cfg_rate;
+            rate_zero <= (cfg_rate == 17'd0);
+
             update_step <= sample_start && cfg_sched_en && !load_pending;
             if (!results_valid) begin
                 target <= safe_target;
@@ -262,15 +269,25 @@ module ancd_scheduler (
         end
     end
 
-    assign factor_request = update_step && !load_pending && (factor_next != factor);
+    // The factor moves exactly when it is off target and RATE is not 0
+    assign factor_request = update_step && !load_pending && (target != factor) && !rate_zero;
     assign new_request = factor_request || cmd_commit || cmd_send;
 
     // Morph the coefficient read for the set
     assign coef_a = {mem_rdata[23], mem_rdata[23:0]};
     assign coef_b = {mem_rdata[55], mem_rdata[55:32]};
     assign rounded_diff = ($signed({difference[24], difference}) + 26'sd64) >>> 7;
-    assign morph_sum = {{3{base[23]}}, base, 9'h100} + {product[34], product};
     assign morph_value = 27'(morph_sum >>> 9);
+
+    always_comb begin
+        if (rounded_diff > 26'sd131071) begin
+            step_next = 18'sd131071;
+        end else if (rounded_diff < -26'sd131072) begin
+            step_next = -18'sd131072;
+        end else begin
+            step_next = rounded_diff[17:0];
+        end
+    end
 
     always_comb begin
         if (morph_value > 27'sd8388607) begin
@@ -289,7 +306,7 @@ module ancd_scheduler (
             step_diff <= 18'sd0;
             partial_high <= 26'sd0;
             partial_low <= 26'sd0;
-            product <= 35'sd0;
+            morph_sum <= 36'sd0;
         end else begin
             if (flight[2]) begin
                 if (set_factor == FACTOR_ONE) begin
@@ -301,21 +318,27 @@ module ancd_scheduler (
                 end
             end
             if (flight[3]) begin
-                if (rounded_diff > 26'sd131071) begin
-                    step_diff <= 18'sd131071;
-                end else if (rounded_diff < -26'sd131072) begin
-                    step_diff <= -18'sd131072;
-                end else begin
-                    step_diff <= rounded_diff[17:0];
-                end
+                step_diff <= step_next;
             end
             if (flight[4]) begin
                 partial_high <= step_diff * $signed({1'b0, set_factor[15:8]});
-                partial_low <= step_diff * $signed({1'b0, set_factor[7:0]});
+                partial_low <= step_diff_low * $signed({1'b0, set_factor[7:0]});
             end
+
+            // Add the base and the rounding bit with the partial products, so that only saturation follows
             if (flight[5]) begin
-                product <= $signed({partial_high[25], partial_high, 8'd0}) + $signed({{9{partial_low[25]}}, partial_low});
+                morph_sum <= $signed({{3{base[23]}}, base, 9'h100})
+                           + $signed({{2{partial_high[25]}}, partial_high, 8'd0})
+                           + $signed({{10{partial_low[25]}}, partial_low});
             end
+        end
+    end
+
+    // Copy the rounded difference for the low partial product to halve its fanout. The copy has
+    // no reset, so that synthesis does not merge it with step_diff.
+    always_ff @(posedge gclk) begin
+        if (flight[3]) begin
+            step_diff_low <= step_next;
         end
     end
 
