@@ -598,11 +598,12 @@ result beat with the reference model. Each run is selected by its name
      - every register and coefficient written and read back in full, reset values,
        unlisted and read-only addresses, reserved beats, ``READ_DROPS``
    * - ``identify``
-     - convergence on known paths, taps and residual reports bit for bit against the
-       model, tap reads
+     - adaptation on known paths, taps and residual reports bit for bit against the
+       model, tap reads, ``BUSY_MAX`` exactly 544
    * - ``guard``
-     - a freeze by ratio and count, a release that keeps the window power and the
-       histories, reconvergence without a second freeze
+     - a freeze by ratio and count, the guard counter after every sample, a release
+       that clears the taps and keeps the window power and the histories, and no second
+       freeze in the 24 samples after it (too few to show reconvergence)
    * - ``overrun``
      - samples closer than a period, the sample buffer, ``SAMPLE_OVERRUNS``,
        ``BUSY_MAX``, a full result queue, ``RESULT_DROPS``, the clear command
@@ -621,12 +622,19 @@ result beat with the reference model. Each run is selected by its name
    * - ``margin``
      - margin and fit against the model, the critical point, validity with SETTLE and
        a freeze, SAFE_TARGET, thresholds and RATE
+   * - ``power``
+     - window power and DELTA over their whole range, from tiny to full-scale signals,
+       residuals and ``POWER`` reads against the model
+   * - ``sweeps``
+     - margins that depend on the imaginary part of L, full-scale coefficients,
+       validity exactly SETTLE samples after a release, the fit threshold acting on
+       the factor
    * - ``tests/row``
-     - four abutted instances behind a slot source, slot ownership, and a reset of the
-       row together and of one instance alone
+     - four abutted instances with random bus contents, all reset for the minimum 16
+       cycles with the source idle, and no valid beat reaching the east end afterwards
    * - scan shift simulation
      - a pattern through each of the eight internal chains and the 116 bus chains of
-       the netlist after scan insertion
+       the netlist after scan insertion (not written yet)
 
 The workload run prints ``FIGURE sample_busy_cycles``, ``FIGURE sample_overruns`` and
 ``FIGURE bus_latency_cycles``, which the goals in the locked limits hold to at most 768,

@@ -9,11 +9,17 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model.ancd_model import Ancd, beat, R18  # noqa: E402
+from model.ancd_model import Ancd, beat, R18, band_transform  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 DUT_TAG = 2
 PERIOD = 768
+
+# Busy time of a sample whose filter pass starts without waiting for K
+BUSY_CYCLES = 544
+
+# Spacing of samples that arrive before K of their band is formed
+EARLY_SPACING = 629
 
 # The first beat consumed after a reset is the one sampled at this west port edge, counted
 # from the first edge at which rst_n is seen high (two synchronizer stages, the 256-cycle
@@ -422,8 +428,11 @@ def identify():
     print(f"identify: mean residual {early // 10} at the start, {late // 10} at the end")
     assert late < early
 
+    # every pass started without a wait, so the longest busy time is exact
+    case.read(BUSY_MAX, at=case.cursor + 700, expect=BUSY_CYCLES)
+
     # read back every tap and the window power
-    case.read(POWER_LO, at=case.cursor + 700)
+    case.read(POWER_LO)
     case.read(POWER_HI)
     for tap in range(1024):
         case.read(TAP + tap)
@@ -447,20 +456,30 @@ def guard():
     case.write(GUARD_COUNT, 3)
 
     watched = [0, 1, 2, 3, 5, 100, 511, 512, 513, 600]
-    start = 100
     n = 0
+    sample_at = 0
+
+    # Send the samples before K of their band is formed, so that each filter pass waits a
+    # few cycles for it. The spacing alternates by one cycle to give waits of both parities.
+    def early_sample():
+        nonlocal n, sample_at
+        sample_at = 100 if n == 0 else sample_at + EARLY_SPACING + n % 2
+        case.sample(*paths.next(), at=sample_at)
+        n += 1
+        if not case.model.frozen:
+            case.read(GUARD_STATE, at=sample_at + 580)
 
     # adapt on the path, then turn it over so that the residual exceeds the error
     while n < 16:
-        case.sample(*paths.next(), at=start + n * PERIOD)
-        n += 1
+        early_sample()
     paths.speaker = [-3 * g for g in SPEAKER_PATH]
     paths.feedforward = [-3 * g for g in FEEDFORWARD_PATH]
     while not case.model.frozen:
-        case.sample(*paths.next(), at=start + n * PERIOD)
-        n += 1
+        early_sample()
         assert n < 30, "guard did not freeze"
     print(f"guard: frozen after sample {n}")
+    case.read(SAMPLE_OVERRUNS, at=sample_at + 600, expect=0)
+    start = sample_at - (n - 1) * PERIOD
 
     # frozen taps stay as they are
     base = start + (n - 1) * PERIOD
@@ -590,6 +609,16 @@ def bands():
             coherent = not (frame == 1 and k < 4)
             fre, fim, ere, eim = spectrum(rng, k, coherent=coherent)
             case.band(k, fre, fim, ere, eim, at=case.cursor + 20)
+
+    # Send pairs whose coherence divides by zero, each closely followed by an ordinary pair.
+    # BETA 0 takes each product as it is, so S_ff is 0 or far below S_ee.
+    case.write(BETA, 0, at=case.cursor + 20)
+    for k in (44, 45, 46):
+        fre, fim = (0, 0) if k == 44 else (100, -60)
+        case.band(k, fre, fim, 1 << 22, -(1 << 22), at=case.cursor + 40)
+        fre, fim, ere, eim = spectrum(rng, k + 10)
+        case.band(k + 10, fre, fim, ere, eim, at=case.cursor + 15)
+    case.write(BETA, 2, at=case.cursor + 40)
 
     # reserved types, for this instance and for others
     for kind in (5, 6, 7):
@@ -774,6 +803,13 @@ def coefset():
     sets += 1
     assert last_set(case, sets)[0] == set_b
 
+    # send again while the result queue is full, so the scheduler must wait for every beat
+    case.command(CMD_SLOTS, 0, at=case.cursor + 600)
+    case.write(COMMAND_REG, SEND, at=case.cursor + 40)
+    sets += 1
+    case.command(CMD_SLOTS, 1, at=case.cursor + 300)
+    assert last_set(case, sets)[0] == set_b
+
     # back to A
     case.write(SAFE_TARGET, 0, at=case.cursor + 600)
     case.write(RATE, 20000)
@@ -860,10 +896,154 @@ def margin():
     case.save()
 
 
+# Run 11: window power and regularizer over their whole range
+
+def power():
+    case = Case("power", 11)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    case.write(CONTROL, 0x3, at=8)
+    case.write(MU, 16384)
+    case.write(DELTA, 0)
+    at = 100
+
+    def step(u, f, e, reads=False):
+        nonlocal at
+        case.sample(u, f, e, at=at)
+        if reads:
+            case.read(POWER_LO, at=at + 600)
+            case.read(POWER_HI)
+        at += PERIOD
+
+    # an empty window with no regularizer, then tiny signals
+    step(0, 0, 0, reads=True)
+    for n in range(6):
+        level = 1 << (2 * n)
+        u = rng.randint(-level, level)
+        f = rng.randint(-level, level)
+        step(u, f, rng.randint(-4 * level, 4 * level), reads=True)
+
+    # one sample at each regularizer, from the smallest to the largest
+    for delta in (1, 0x3F, 0x1000, 0x2A0000, 0x5000000, 0xFFFFFFFF):
+        case.write(DELTA, delta, at=at - 100)
+        u = rng.randint(-(1 << 16), 1 << 16)
+        f = rng.randint(-(1 << 14), 1 << 14)
+        step(u, f, rng.randint(-(1 << 18), 1 << 18))
+
+    # full-scale samples until the regularized power passes 2^42
+    full = (1 << 23) - 1
+    previous = 0
+    for n in range(150):
+        u = full if rng.random() < 0.5 else -full - 1
+        f = full if rng.random() < 0.5 else -full - 1
+        e = sat(u // 3 - f // 5 + previous // 4 + rng.randint(-(1 << 20), 1 << 20), 24)
+        previous = u
+        step(u, f, e, reads=n % 16 == 15)
+    regularized = case.model.power + case.model.reg("DELTA") * 256
+    print(f"power: window power 2^{math.log2(case.model.power):.2f}, "
+          f"regularized 2^{math.log2(regularized):.2f}")
+    assert regularized >= 1 << 42
+    case.read(POWER_LO, at=at)
+    case.read(POWER_HI)
+    for tap in (0, 1, 2, 255, 256, 511, 512, 513, 1023):
+        case.read(TAP + tap)
+    case.save()
+
+
+# Run 12: validity after SETTLE, and margins that need the imaginary part of L
+
+def band_value(values, band):
+    """Rounded transform of 24-bit values at one band, as the evaluator forms S and K"""
+    real, imag = band_transform([R18(v) for v in values], band)
+    return complex(sat((real + (1 << 19)) >> 20, 18), sat((imag + (1 << 19)) >> 20, 18))
+
+
+def sweeps():
+    case = Case("sweeps", 12)
+    case.command(CMD_FILLER, 1)
+    band = 40
+    omega = math.pi * (2 * band + 1) / 128
+    full = (1 << 23) - 1
+    settle = 3
+    case.write(CONTROL, 0x3, at=8)
+    case.write(MU, 65536)
+    case.write(DELTA, 1)
+    case.write(SETTLE, settle)
+    case.write(FIT_BANDS, 2)
+
+    # a decaying resonance at the band after an impulse on u
+    def response(delay):
+        return int(0.9 * (1 << 17) * 0.99 ** delay * math.cos(omega * delay))
+
+    def samples(count, first_delay=None):
+        at = case.cursor + 800
+        for n in range(count):
+            u, e = 0, 0
+            if first_delay is not None:
+                delay = first_delay + n
+                u = full if delay == 0 else 0
+                e = response(delay)
+            case.sample(u, 0, e, at=at + n * PERIOD)
+
+    # Each commit waits for the identifier and the evaluator to finish the last sample, and
+    # the next sample waits for the committed set, because the sweep restarts when it is sent.
+    def sweep(count_before=None, impulse=False):
+        if count_before is not None:
+            case.write(COMMAND_REG, RELEASE, at=case.cursor + 800)
+            samples(count_before, 0 if impulse else None)
+        case.write(COMMAND_REG, COMMIT, at=case.cursor + 800)
+        samples(64, count_before if impulse else None)
+        case.read(STATUS, at=case.cursor + 800)
+        return [e[2] for e in case.expected if e[1] == K_MARGIN][-1]
+
+    # the sweep is invalid when its band 0 comes with the last settling sample, valid one later
+    assert sweep(settle - 1) >> 31 == 0
+    assert sweep(settle, impulse=True) >> 31 == 1
+
+    # hold the taps, so that S stays as the resonance left it, and let the scheduler hold
+    # the factor at 0 because the fit is below FIT_THR
+    case.write(CONTROL, 0xA)
+    case.write(MARGIN_THR, -32768 & 0xFFFF)
+    case.write(FIT_THR, -1000 & 0xFFFF)
+    s_band = band_value(case.model.taps[:512], band)
+    print(f"sweeps: S of band {band} is {s_band}")
+
+    def aimed(target, fixed):
+        """Resonant coefficients with the fixed ones in place, for K near target at the band"""
+        cosine = [int(1e6 * math.cos(omega * j)) for j in range(64)]
+        sine = [int(1e6 * math.sin(omega * j)) for j in range(64)]
+        k_cos = band_value(cosine, band)
+        k_sin = band_value(sine, band)
+        k_fixed = band_value([fixed.get(j, 0) for j in range(64)], band)
+        want = target - k_fixed
+        det = k_cos.real * k_sin.imag - k_cos.imag * k_sin.real
+        a = (want.real * k_sin.imag - want.imag * k_sin.real) / det
+        b = (k_cos.real * want.imag - k_cos.imag * want.real) / det
+        values = [int(1e6 * (a * math.cos(omega * j) + b * math.sin(omega * j))) for j in range(64)]
+        for j, value in fixed.items():
+            values[j] = value
+        return values
+
+    # L near -1 with a large imaginary part, then again with three coefficients at full
+    # scale, which the evaluator's rounding to 18 bits must saturate
+    loop = 0.9 * complex(math.cos(math.pi - 0.6), math.sin(math.pi - 0.6))
+    target = loop * (1 << 26) / s_band
+    for fixed in ({}, {0: full, 9: full, 17: full}):
+        coefficients = aimed(target, fixed)
+        write_coefficients(case, coefficients, coefficients, at=case.cursor + 100)
+        report = sweep()
+        print(f"sweeps: margin {signed(report, 16)} at band {(report >> 16) & 63}, "
+              f"valid {report >> 31}")
+        assert (report >> 16) & 63 == band and report >> 31
+    assert case.model.factor == 0 and case.model.results_valid
+    case.save()
+
+
 RUNS = {
     "workload": workload, "config": config, "identify": identify, "guard": guard,
     "overrun": overrun, "bands": bands, "reset": reset, "modes": modes,
-    "coefset": coefset, "margin": margin,
+    "coefset": coefset, "margin": margin, "power": power,
+    "sweeps": sweeps,
 }
 
 if __name__ == "__main__":
