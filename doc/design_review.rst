@@ -5,7 +5,7 @@ Before design work the plan was given, with the requirements and nothing else, t
 reviewers who had no part in it. One worked concrete cases through ordinary operation,
 one through limits, errors and mode changes, and one through the budgets, and each
 reported only faults that a failing case shows. Findings R2-1 to R2-5 come from a second
-review, and every fix below is in the specification.
+review, and S-1 from the first synthesis. Every fix below is in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,13 @@ review, and every fix below is in the specification.
      - minor
      - The minimum reset is 16 cycles, which flushes the whole row.
      - ``tests/row``
+   * - S-1
+     - The plan sizes the block at about 32,000 cells. The first synthesis at four
+       lanes gives 58,437 logic cells (Yosys) to 71,475 (the flow's synthesis), with the
+       evaluator, the band statistics and the identifier each two to three times their
+       estimate, so the die grows from about 1,920 x 1,200 um to about 2,365 x 1,478 um.
+     - serious
+     - The floorplan is derived from the synthesized area, so it follows the count. The
+       lane count stays at four, because three lanes would remove one lane of 3,300
+       cells and take 724 of the 768 cycles. The choice between the two remains open.
+     - ``runs/r01_first_synthesis.rst``, floorplan check
