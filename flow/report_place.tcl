@@ -2,7 +2,8 @@
 
 source flow/common.tcl
 set ::ANCD_MODE func
-load_stage $build/3_place.odb
+set stage [expr {[info exists ::env(ANCD_REPORT_STAGE)] ? $::env(ANCD_REPORT_STAGE) : "3_place"}]
+load_stage $build/$stage.odb
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -42,5 +43,5 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
 report_checks -path_delay max -corner slow -fields {fanout} -digits 3
 
 # Layout picture
-save_image -resolution 2.0 $build/3_place.png
-puts "Wrote $build/3_place.png"
+save_image -resolution 4.0 $build/$stage.png
+puts "Wrote $build/$stage.png"
