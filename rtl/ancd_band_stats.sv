@@ -97,6 +97,7 @@ module ancd_band_stats (
     logic signed [36:0] spectrum_input;
     logic        spectrum_add;
     logic        spectrum_subtract;
+    logic        product_invert;
     logic signed [48:0] difference;
     logic signed [47:0] smooth_base;
     logic signed [48:0] smooth_step;
@@ -362,6 +363,7 @@ module ancd_band_stats (
             product_hold <= 36'sd0;
             spectrum_add <= 1'b0;
             spectrum_subtract <= 1'b0;
+            product_invert <= 1'b0;
             spectrum_input <= 37'sd0;
         end else begin
             case (step[2:0])
@@ -401,7 +403,12 @@ module ancd_band_stats (
 
             partial_high <= operand_a * $signed(operand_b[17:9]);
             partial_low <= operand_a_low * $signed({1'b0, operand_b[8:0]});
-            product <= $signed({partial_high, 9'd0}) + $signed({{8{partial_low[27]}}, partial_low});
+            // Invert the product that the pair subtracts, so that the next stage only adds
+            if (product_invert) begin
+                product <= ~($signed({partial_high, 9'd0}) + $signed({{8{partial_low[27]}}, partial_low}));
+            end else begin
+                product <= $signed({partial_high, 9'd0}) + $signed({{8{partial_low[27]}}, partial_low});
+            end
 
             // Pair the products into the four spectrum inputs
             if (busy && (step == 4'd3 || step == 4'd5 || step == 4'd7 || step == 4'd9)) begin
@@ -410,11 +417,9 @@ module ancd_band_stats (
             // Decode the pairing steps one cycle early
             spectrum_add <= busy && (step == 4'd3 || step == 4'd5 || step == 4'd7);
             spectrum_subtract <= busy && step == 4'd9;
-            if (spectrum_add) begin
-                spectrum_input <= 37'(product_hold) + 37'(product);
-            end
-            if (spectrum_subtract) begin
-                spectrum_input <= 37'(product_hold) - 37'(product);
+            product_invert <= busy && step == 4'd8;
+            if (spectrum_add || spectrum_subtract) begin
+                spectrum_input <= 37'(product_hold) + 37'(product) + 37'(spectrum_subtract);
             end
         end
     end

@@ -173,6 +173,7 @@ module ancd_evaluator (
     logic signed [17:0] operand_x_a;
     logic signed [17:0] operand_x_a_low;
     logic signed [17:0] operand_x_b;
+    logic signed [17:0] operand_x_b_low;
     logic signed [17:0] operand_cos;
     logic signed [17:0] operand_sin;
     logic        partial_valid;
@@ -503,7 +504,7 @@ module ancd_evaluator (
             partial_a_high <= operand_x_a * $signed(operand_cos[17:9]);
             partial_a_low <= operand_x_a_low * $signed({1'b0, operand_cos[8:0]});
             partial_b_high <= operand_x_b * $signed(operand_sin[17:9]);
-            partial_b_low <= operand_x_b * $signed({1'b0, operand_sin[8:0]});
+            partial_b_low <= operand_x_b_low * $signed({1'b0, operand_sin[8:0]});
 
             product_valid <= partial_valid && !abort;
             product_a <= $signed({partial_a_high, 9'd0}) + $signed({{8{partial_a_low[27]}}, partial_a_low});
@@ -517,11 +518,18 @@ module ancd_evaluator (
         morph_step_low <= morph_step_next;
         if (state == FINISH) begin
             case (finish_step)
-                4'd1, 4'd2, 4'd3: operand_x_a_low <= s_re;
-                default: operand_x_a_low <= x_re;
+                4'd1, 4'd2, 4'd3: begin
+                    operand_x_a_low <= s_re;
+                    operand_x_b_low <= s_im;
+                end
+                default: begin
+                    operand_x_a_low <= x_re;
+                    operand_x_b_low <= x_im;
+                end
             endcase
         end else begin
             operand_x_a_low <= round_value;
+            operand_x_b_low <= round_value;
         end
         finish_a <= $signed({partial_a_high, 9'd0}) + $signed({{8{partial_a_low[27]}}, partial_a_low});
         finish_b <= $signed({partial_b_high, 9'd0}) + $signed({{8{partial_b_low[27]}}, partial_b_low});

@@ -44,6 +44,9 @@ module ancd_identifier (
 );
 
     // Schedule of a sample, in cycles after its acceptance
+    // The update pass starts at T_UPDATE, two cycles before the step is written at
+    // T_STEP_G. The lanes first take the step with the read data of the pass, in the
+    // cycle after T_STEP_G, so the step only has to be ready by then.
     localparam logic [9:0] T_HIST_READ = 10'd0;
     localparam logic [9:0] T_HIST_WRITE = 10'd1;
     localparam logic [9:0] T_WAIT = 10'd2;
@@ -57,29 +60,32 @@ module ancd_identifier (
     localparam logic [9:0] T_POWER_F = 10'd7;
     localparam logic [9:0] T_POWER_U_OLD = 10'd8;
     localparam logic [9:0] T_POWER_F_OLD = 10'd9;
-    localparam logic [9:0] T_DELTA = 10'd10;
-    localparam logic [9:0] T_DMAX = 10'd11;
-    localparam logic [9:0] T_LZC_GROUP = 10'd12;
-    localparam logic [9:0] T_LZC = 10'd13;
-    localparam logic [9:0] T_NORM_BYTE = 10'd14;
-    localparam logic [9:0] T_NORM_BIT = 10'd15;
-    localparam logic [9:0] T_RECIP = 10'd16;
+    localparam logic [9:0] T_DELTA = 10'd11;
+    localparam logic [9:0] T_DMAX = 10'd12;
+    localparam logic [9:0] T_LZC_GROUP = 10'd13;
+    localparam logic [9:0] T_LZC = 10'd14;
+    localparam logic [9:0] T_NORM_BYTE = 10'd15;
+    localparam logic [9:0] T_NORM_BIT = 10'd16;
+    localparam logic [9:0] T_RECIP = 10'd17;
     localparam logic [9:0] T_SUM_PAIRS = 10'd264;
     localparam logic [9:0] T_SUM = 10'd265;
-    localparam logic [9:0] T_ROUND = 10'd266;
+    localparam logic [9:0] T_SUM_HIGH = 10'd266;
     localparam logic [9:0] T_ESTIMATE = 10'd267;
     localparam logic [9:0] T_RESIDUAL = 10'd268;
     localparam logic [9:0] T_RESIDUAL18 = 10'd269;
     localparam logic [9:0] T_MUL_Q = 10'd270;
     localparam logic [9:0] T_MUL_RR = 10'd271;
-    localparam logic [9:0] T_STEP_A = 10'd273;
-    localparam logic [9:0] T_MUL_MU = 10'd274;
+    localparam logic [9:0] T_STEP_A = 10'd274;
+    localparam logic [9:0] T_MUL_MU = 10'd275;
     localparam logic [9:0] T_PR_DIFF = 10'd274;
     localparam logic [9:0] T_PR_SHIFT = 10'd275;
     localparam logic [9:0] T_PR_NEXT = 10'd276;
-    localparam logic [9:0] T_STEP_B = 10'd277;
+    localparam logic [9:0] T_RATIO = 10'd277;
     localparam logic [9:0] T_GUARD = 10'd278;
-    localparam logic [9:0] T_STEP_G = 10'd279;
+    localparam logic [9:0] T_UPDATE = 10'd279;
+    localparam logic [9:0] T_STEP_B = 10'd279;
+    localparam logic [9:0] T_STEP_SHIFT = 10'd280;
+    localparam logic [9:0] T_STEP_G = 10'd281;
     localparam logic [9:0] T_END = 10'd543;
 
     // Sequencer state
@@ -114,7 +120,7 @@ module ancd_identifier (
     logic        at_recip;
     logic        at_sum_pairs;
     logic        at_sum;
-    logic        at_round;
+    logic        at_sum_high;
     logic        at_estimate;
     logic        at_residual;
     logic        at_residual18;
@@ -126,8 +132,11 @@ module ancd_identifier (
     logic        at_pr_diff;
     logic        at_pr_shift;
     logic        at_pr_next;
-    logic        at_step_b;
+    logic        at_ratio;
     logic        at_guard;
+    logic        at_update;
+    logic        at_step_b;
+    logic        at_step_shift;
     logic        at_step_g;
 
     // Sample buffer and working sample
@@ -155,6 +164,10 @@ module ancd_identifier (
     logic [8:0]  position;
     logic [47:0] power_work;
     logic        power_subtract;
+    logic [24:0] power_low_sum;
+    logic        power_carry;
+    logic        power_high_en;
+    logic [23:0] power_high_addend;
     logic [17:0] u18;
     logic [17:0] f18;
     logic [17:0] e18;
@@ -175,17 +188,19 @@ module ancd_identifier (
     // Shared multiplier
     logic [17:0] mul_a;
     logic [17:0] mul_b;
-    logic signed [26:0] mul_multiplicand;
-    logic signed [26:0] mul_low_operand;
-    logic signed [26:0] mul_high_operand;
     logic signed [26:0] mul_low;
     logic signed [26:0] mul_high;
     logic [35:0] mul_product;
+    logic [21:0] product_sum;
+    logic [20:0] product_rounded;
 
     // Residual and step
-    logic [47:0] pair_low;
-    logic [47:0] pair_high;
-    logic [47:0] lane_sum;
+    logic [24:0] pair_low_bottom;
+    logic [24:0] pair_high_bottom;
+    logic [23:0] pair_low_top;
+    logic [23:0] pair_high_top;
+    logic [24:0] lane_sum_bottom;
+    logic [23:0] lane_sum_top;
     logic [37:0] rounded;
     logic [23:0] estimate;
     logic [23:0] residual;
@@ -207,6 +222,7 @@ module ancd_identifier (
     logic [48:0] guard_diff;
     logic [47:0] guard_shifted;
     logic [47:0] error_next;
+    logic        error_carry;
     logic [47:0] residual_next;
     logic [15:0] counter_plus;
     logic        count_reached;
@@ -269,16 +285,14 @@ module ancd_identifier (
         end
     endfunction
 
-    // Round a product by 16 bits and limit it to 18 bits
-    function automatic logic [17:0] round_product(input logic [35:0] value);
-        logic [36:0] sum;
-        sum = {value[35], value} + 37'h8000;
-        if (sum[36:33] == 4'h0 || sum[36:33] == 4'hf) begin
-            round_product = sum[33:16];
-        end else if (sum[36]) begin
-            round_product = 18'h20000;
+    // Limit a product rounded by 16 bits to 18 bits
+    function automatic logic [17:0] limit_product(input logic [20:0] value);
+        if (value[20:17] == 4'h0 || value[20:17] == 4'hf) begin
+            limit_product = value[17:0];
+        end else if (value[20]) begin
+            limit_product = 18'h20000;
         end else begin
-            round_product = 18'h1ffff;
+            limit_product = 18'h1ffff;
         end
     endfunction
 
@@ -426,7 +440,7 @@ module ancd_identifier (
             at_recip <= 1'b0;
             at_sum_pairs <= 1'b0;
             at_sum <= 1'b0;
-            at_round <= 1'b0;
+            at_sum_high <= 1'b0;
             at_estimate <= 1'b0;
             at_residual <= 1'b0;
             at_residual18 <= 1'b0;
@@ -438,8 +452,11 @@ module ancd_identifier (
             at_pr_diff <= 1'b0;
             at_pr_shift <= 1'b0;
             at_pr_next <= 1'b0;
-            at_step_b <= 1'b0;
+            at_ratio <= 1'b0;
             at_guard <= 1'b0;
+            at_update <= 1'b0;
+            at_step_b <= 1'b0;
+            at_step_shift <= 1'b0;
             at_step_g <= 1'b0;
         end else begin
             at_mul_u <= busy && tick == T_MUL_U - 10'd1 && k_ready;
@@ -462,7 +479,7 @@ module ancd_identifier (
             at_recip <= busy && tick == T_RECIP - 10'd1;
             at_sum_pairs <= busy && tick == T_SUM_PAIRS - 10'd1;
             at_sum <= busy && tick == T_SUM - 10'd1;
-            at_round <= busy && tick == T_ROUND - 10'd1;
+            at_sum_high <= busy && tick == T_SUM_HIGH - 10'd1;
             at_estimate <= busy && tick == T_ESTIMATE - 10'd1;
             at_residual <= busy && tick == T_RESIDUAL - 10'd1;
             at_residual18 <= busy && tick == T_RESIDUAL18 - 10'd1;
@@ -474,8 +491,11 @@ module ancd_identifier (
             at_pr_diff <= busy && tick == T_PR_DIFF - 10'd1;
             at_pr_shift <= busy && tick == T_PR_SHIFT - 10'd1;
             at_pr_next <= busy && tick == T_PR_NEXT - 10'd1;
-            at_step_b <= busy && tick == T_STEP_B - 10'd1;
+            at_ratio <= busy && tick == T_RATIO - 10'd1;
             at_guard <= busy && tick == T_GUARD - 10'd1;
+            at_update <= busy && tick == T_UPDATE - 10'd1;
+            at_step_b <= busy && tick == T_STEP_B - 10'd1;
+            at_step_shift <= busy && tick == T_STEP_SHIFT - 10'd1;
             at_step_g <= busy && tick == T_STEP_G - 10'd1;
         end
     end
@@ -559,7 +579,7 @@ module ancd_identifier (
                 read_update <= 1'b0;
                 read_addr <= 8'd0;
                 window_pos <= position;
-            end else if (at_step_g) begin
+            end else if (at_update) begin
                 reading <= 1'b1;
                 read_update <= 1'b1;
                 read_addr <= 8'd0;
@@ -610,7 +630,7 @@ module ancd_identifier (
             end else begin
                 tap_wr_addr <= write_count;
             end
-            if (at_step_g) begin
+            if (at_update) begin
                 write_count <= 8'd0;
             end else if (stage_valid[7] && stage_update[7]) begin
                 write_count <= write_count + 8'd1;
@@ -629,7 +649,9 @@ module ancd_identifier (
     for (genvar l = 0; l < 4; l++) begin : lanes
         assign lane_rd_en[l] = reading | (cfg_issue & (cfg_addr[9:8] == 2'(l)));
 
-        ancd_lane lane (
+        ancd_lane #(
+            .ACC_START(l == 0 ? 24'h000400 : 24'd0)
+        ) lane (
             .clk(clk),
             .rst_n(rst_n),
             .scan_en(scan_en),
@@ -728,14 +750,17 @@ module ancd_identifier (
     end
 
     // Multiply in two stages
-    assign mul_multiplicand = {{9{mul_a[17]}}, mul_a};
-    assign mul_low_operand = {18'd0, mul_b[8:0]};
-    assign mul_high_operand = {{18{mul_b[17]}}, mul_b[17:9]};
+    always_ff @(posedge clk) begin
+        mul_low <= 27'($signed(mul_a) * $signed({1'b0, mul_b[8:0]}));
+        mul_high <= $signed({{9{mul_a[17]}}, mul_a}) * $signed({{18{mul_b[17]}}, mul_b[17:9]});
+        mul_product <= {mul_high, 9'd0} + {{9{mul_low[26]}}, mul_low};
+    end
+
+    // Round the product by 16 bits
+    assign product_sum = {mul_product[35], mul_product[35:15]} + 22'd1;
 
     always_ff @(posedge clk) begin
-        mul_low <= mul_multiplicand * mul_low_operand;
-        mul_high <= mul_multiplicand * mul_high_operand;
-        mul_product <= {mul_high, 9'd0} + {{9{mul_low[26]}}, mul_low};
+        product_rounded <= product_sum[21:1];
     end
 
     // Round the inputs and the replaced samples
@@ -759,24 +784,34 @@ module ancd_identifier (
         end
     end
 
-    // Update the window power
-    // power_work is loaded first, so that the adder takes both operands from flops.
+    // Update the window power in two halves
+    // The low half adds or subtracts the product and keeps its carry, and the high
+    // half follows one cycle later with that carry, so power_work is complete in the
+    // cycle after the last product.
+    assign power_subtract = at_power_u_old | at_power_f_old;
+    assign power_low_sum = {1'b0, power_work[23:0]} + {1'b0, mul_product[23:0] ^ {24{power_subtract}}} + {24'd0, power_subtract};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             power_work <= 48'd0;
-            power_subtract <= 1'b0;
+            power_carry <= 1'b0;
+            power_high_en <= 1'b0;
+            power_high_addend <= 24'd0;
             power <= 48'd0;
         end else begin
+            power_high_en <= at_power_u | at_power_f | at_power_u_old | at_power_f_old;
+            power_carry <= power_low_sum[24];
+            power_high_addend <= {12'd0, mul_product[35:24]} ^ {24{power_subtract}};
             if (at_power_load) begin
                 power_work <= power;
-            end else if (at_power_u || at_power_f || at_power_u_old || at_power_f_old) begin
-                if (power_subtract) begin
-                    power_work <= power_work - {12'd0, mul_product};
-                end else begin
-                    power_work <= power_work + {12'd0, mul_product};
+            end else begin
+                if (at_power_u || at_power_f || at_power_u_old || at_power_f_old) begin
+                    power_work[23:0] <= power_low_sum[23:0];
+                end
+                if (power_high_en) begin
+                    power_work[47:24] <= power_work[47:24] + power_high_addend + {23'd0, power_carry};
                 end
             end
-            power_subtract <= at_power_f | at_power_u_old;
             if (at_delta) begin
                 power <= power_work;
             end
@@ -845,26 +880,33 @@ module ancd_identifier (
 
     // Residual
     // Each lane sums 256 products of at most 2^34, so no sum below can reach the
-    // 48-bit limits and the additions need no saturation.
+    // 48-bit limits and the additions need no saturation. Lane 0 starts its
+    // accumulator at 2^10, which is the rounding constant of the estimate.
+    assign rounded = {lane_sum_top, lane_sum_bottom[23:10]};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_low <= 48'd0;
-            pair_high <= 48'd0;
-            lane_sum <= 48'd0;
-            rounded <= 38'd0;
+            pair_low_bottom <= 25'd0;
+            pair_high_bottom <= 25'd0;
+            pair_low_top <= 24'd0;
+            pair_high_top <= 24'd0;
+            lane_sum_bottom <= 25'd0;
+            lane_sum_top <= 24'd0;
             estimate <= 24'd0;
             residual <= 24'd0;
             residual18 <= 18'd0;
         end else begin
             if (at_sum_pairs) begin
-                pair_low <= lane_acc[0] + lane_acc[1];
-                pair_high <= lane_acc[2] + lane_acc[3];
+                pair_low_bottom <= {1'b0, lane_acc[0][23:0]} + {1'b0, lane_acc[1][23:0]};
+                pair_high_bottom <= {1'b0, lane_acc[2][23:0]} + {1'b0, lane_acc[3][23:0]};
             end
             if (at_sum) begin
-                lane_sum <= pair_low + pair_high;
+                pair_low_top <= lane_acc[0][47:24] + lane_acc[1][47:24] + {23'd0, pair_low_bottom[24]};
+                pair_high_top <= lane_acc[2][47:24] + lane_acc[3][47:24] + {23'd0, pair_high_bottom[24]};
+                lane_sum_bottom <= {1'b0, pair_low_bottom[23:0]} + {1'b0, pair_high_bottom[23:0]};
             end
-            if (at_round) begin
-                rounded <= lane_sum[47:10] + 38'd1;
+            if (at_sum_high) begin
+                lane_sum_top <= pair_low_top + pair_high_top + {23'd0, lane_sum_bottom[24]};
             end
             if (at_estimate) begin
                 if (&rounded[37:24] || ~|rounded[37:24]) begin
@@ -897,12 +939,12 @@ module ancd_identifier (
             step <= 18'd0;
         end else begin
             if (at_step_a) begin
-                step_a <= round_product(mul_product);
+                step_a <= limit_product(product_rounded);
             end
             if (at_step_b) begin
-                step_b <= round_product(mul_product);
+                step_b <= limit_product(product_rounded);
             end
-            if (at_guard) begin
+            if (at_step_shift) begin
                 step_left <= {{18{step_b[17]}}, step_b} << left_shift;
                 step_right <= 18'($signed(right_sum) >>> right_shift);
             end
@@ -930,6 +972,7 @@ module ancd_identifier (
             guard_diff <= 49'd0;
             guard_shifted <= 48'd0;
             error_next <= 48'd0;
+            error_carry <= 1'b0;
             residual_next <= 48'd0;
             count_reached <= 1'b0;
             over_ratio <= 1'b0;
@@ -947,13 +990,16 @@ module ancd_identifier (
                 guard_shifted <= 48'($signed(guard_diff) >>> guard_shift);
             end
             if (at_lzc_group) begin
-                error_next <= guard_error + guard_shifted;
+                {error_carry, error_next[23:0]} <= {1'b0, guard_error[23:0]} + {1'b0, guard_shifted[23:0]};
+            end
+            if (at_lzc) begin
+                error_next[47:24] <= guard_error[47:24] + guard_shifted[47:24] + {23'd0, error_carry};
             end
             if (at_pr_next) begin
                 residual_next <= guard_residual + guard_shifted;
                 count_reached <= counter_plus >= guard_count;
             end
-            if (at_step_b) begin
+            if (at_ratio) begin
                 over_ratio <= {3'd0, residual_next} > ({3'd0, error_next} << guard_ratio);
             end
         end
@@ -982,7 +1028,7 @@ module ancd_identifier (
                     invalidate <= 1'b1;
                 end
             end
-            if (at_step_g) begin
+            if (at_update) begin
                 update_write <= adapt & ~frozen;
             end
             if (clearing && clear_addr == 8'hff) begin
@@ -1008,8 +1054,8 @@ module ancd_identifier (
             res_valid <= 1'b0;
             res_payload <= 32'd0;
         end else begin
-            res_valid <= at_step_g & report_res;
-            if (at_step_g) begin
+            res_valid <= at_update & report_res;
+            if (at_update) begin
                 res_payload <= {6'd0, adapt & ~frozen, frozen, residual};
             end
         end

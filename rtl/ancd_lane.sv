@@ -1,6 +1,8 @@
 // Multiply-accumulate lane
 
-module ancd_lane (
+module ancd_lane #(
+    parameter logic [23:0] ACC_START = 24'd0
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -29,14 +31,15 @@ module ancd_lane (
     logic [17:0] operand_x;
     logic signed [26:0] partial_low;
     logic signed [26:0] partial_high;
-    logic signed [26:0] multiplicand;
-    logic signed [26:0] multiplier_low;
-    logic signed [26:0] multiplier_high;
     logic [35:0] product;
     logic [19:0] increment_round;
     logic [23:0] tap_delay [1:4];
 
-    logic [47:0] acc_sum;
+    logic [24:0] acc_low_sum;
+    logic [23:0] acc_low;
+    logic [23:0] acc_high;
+    logic [23:0] product_high;
+    logic        acc_carry;
     logic [36:0] round_sum;
     logic        above_clip;
     logic        below_clip;
@@ -89,13 +92,9 @@ module ancd_lane (
     end
 
     // Multiply in two stages
-    assign multiplicand = {{9{operand_a[17]}}, operand_a};
-    assign multiplier_low = {18'd0, operand_x[8:0]};
-    assign multiplier_high = {{18{operand_x[17]}}, operand_x[17:9]};
-
     always_ff @(posedge gclk) begin
-        partial_low <= multiplicand * multiplier_low;
-        partial_high <= multiplicand * multiplier_high;
+        partial_low <= 27'($signed(operand_a) * $signed({1'b0, operand_x[8:0]}));
+        partial_high <= $signed({{9{operand_a[17]}}, operand_a}) * $signed({{18{operand_x[17]}}, operand_x[17:9]});
         tap_delay[2] <= tap_delay[1];
     end
 
@@ -104,20 +103,33 @@ module ancd_lane (
         tap_delay[3] <= tap_delay[2];
     end
 
-    // Accumulate
-    // A pass adds 256 products of at most 2^34 to a cleared accumulator, so the sum
-    // stays far inside 48 bits and the saturation of the contract never acts.
-    assign acc_sum = acc + {{12{product[35]}}, product};
+    // Accumulate in two halves
+    // The high half adds the carry of the low half one cycle late, and takes the
+    // last carry in the cycle after the final product, so acc is complete one cycle
+    // after the last acc_en. A pass adds 256 products of at most 2^34 to a start of
+    // 0 or 2^10, so the sum stays far inside 48 bits and never saturates.
+    assign acc_low_sum = {1'b0, acc_low} + {1'b0, product[23:0]};
+    assign product_high = acc_en ? {{12{product[35]}}, product[35:24]} : 24'd0;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            acc <= 48'd0;
+            acc_low <= ACC_START;
+            acc_high <= 24'd0;
+            acc_carry <= 1'b0;
         end else if (acc_clear) begin
-            acc <= 48'd0;
-        end else if (acc_en) begin
-            acc <= acc_sum;
+            acc_low <= ACC_START;
+            acc_high <= 24'd0;
+            acc_carry <= 1'b0;
+        end else begin
+            if (acc_en) begin
+                acc_low <= acc_low_sum[23:0];
+            end
+            acc_high <= acc_high + product_high + {23'd0, acc_carry};
+            acc_carry <= acc_en & acc_low_sum[24];
         end
     end
+
+    assign acc = {acc_high, acc_low};
 
     // Round the increment
     assign round_sum = {product[35], product} + 37'h10000;

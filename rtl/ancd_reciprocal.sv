@@ -15,22 +15,51 @@ module ancd_reciprocal (
     logic [47:0] remainder;
     logic [3:0]  bit_count;
     logic [48:0] first_left;
-    logic [49:0] first_trial;
+    logic [48:0] next_left;
     logic        first_fits;
-    logic [48:0] trial_left;
-    logic [49:0] trial;
-    logic        fits;
+    logic        next_fits;
+    logic [47:0] first_difference;
+    logic [47:0] next_difference;
+    logic        high_above;
+    logic        high_equal;
+    logic        low_at_least;
+    logic        clamp;
 
-    // Compare num with den and take the first quotient bit while loading, so that a
+    // Subtract the divisor from the doubled remainder in carry-select form. The high half is
+    // formed for both borrows, so that only a 25-bit chain and a select lie in the path.
+    logic [24:0] first_low;
+    logic [25:0] first_high_plain;
+    logic [25:0] first_high_borrow;
+    logic [24:0] next_low;
+    logic [25:0] next_high_plain;
+    logic [25:0] next_high_borrow;
+    logic [25:0] first_high;
+    logic [25:0] next_high;
+
+    // Take the first quotient bit while loading, straight from the num and den inputs, so that a
     // division takes 16 cycles and band pairs at the 16-cycle minimum never wait
     assign first_left = {num, 1'b0};
-    assign first_trial = {1'b0, first_left} - {2'b00, den};
-    assign first_fits = ~first_trial[49];
+    assign first_low = {1'b0, first_left[23:0]} - {1'b0, den[23:0]};
+    assign first_high_plain = {1'b0, first_left[48:24]} + {2'b11, ~den[47:24]} + 26'd1;
+    assign first_high_borrow = {1'b0, first_left[48:24]} + {2'b11, ~den[47:24]};
+    assign first_high = first_low[24] ? first_high_borrow : first_high_plain;
+    assign first_fits = ~first_high[25];
+    assign first_difference = {first_high[23:0], first_low[23:0]};
 
     // Shift one quotient bit a cycle
-    assign trial_left = {remainder, 1'b0};
-    assign trial = {1'b0, trial_left} - {2'b00, divisor};
-    assign fits = ~trial[49];
+    assign next_left = {remainder, 1'b0};
+    assign next_low = {1'b0, next_left[23:0]} - {1'b0, divisor[23:0]};
+    assign next_high_plain = {1'b0, next_left[48:24]} + {2'b11, ~divisor[47:24]} + 26'd1;
+    assign next_high_borrow = {1'b0, next_left[48:24]} + {2'b11, ~divisor[47:24]};
+    assign next_high = next_low[24] ? next_high_borrow : next_high_plain;
+    assign next_fits = ~next_high[25];
+    assign next_difference = {next_high[23:0], next_low[23:0]};
+
+    // Compare num with den in two halves
+    assign high_above = num[47:24] > den[47:24];
+    assign high_equal = num[47:24] == den[47:24];
+    assign low_at_least = num[23:0] >= den[23:0];
+    assign clamp = high_above || (high_equal && low_at_least);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -47,11 +76,11 @@ module ancd_reciprocal (
             if (start && !busy) begin
                 divisor <= den;
                 bit_count <= 4'd14;
-                remainder <= first_fits ? first_trial[47:0] : first_left[47:0];
+                remainder <= first_fits ? first_difference : first_left[47:0];
                 if (den == 48'd0) begin
                     q <= 16'd0;
                     done <= 1'b1;
-                end else if (num >= den) begin
+                end else if (clamp) begin
                     q <= 16'hffff;
                     done <= 1'b1;
                 end else begin
@@ -62,8 +91,8 @@ module ancd_reciprocal (
 
             // Take the remaining fifteen bits
             else if (busy) begin
-                remainder <= fits ? trial[47:0] : trial_left[47:0];
-                q <= {q[14:0], fits};
+                remainder <= next_fits ? next_difference : next_left[47:0];
+                q <= {q[14:0], next_fits};
                 bit_count <= bit_count - 4'd1;
                 if (bit_count == 4'd0) begin
                     busy <= 1'b0;

@@ -1,0 +1,19 @@
+Runs
+====
+
+Every placed run of the full design, newest last. Setup figures are at the slow corner in
+mode ``func`` with placement parasitics, 5% OCV and 0.2 ns uncertainty, before the clock
+tree, so they are estimates of the sign-off figures. Hold, overflow and DRC need the clock
+tree and routing, which no run has reached yet.
+
+=====  ========  =========================  =========  ========  ====  ========  ===  ==============
+Run    Commit    Stage reached              WNS (ns)   TNS (ns)  Hold  Overflow  DRC  Cell area (um2)
+=====  ========  =========================  =========  ========  ====  ========  ===  ==============
+r02    e8b523a   detailed placement         -1.420     -567.2    --    --        --   1,238,172
+r03    726fd8f   detailed placement         -1.984     -65.1     --    --        --   1,258,363
+r04a   726fd8f   placement, repair_timing   -1.401     -55.0     --    --        --   +0.1%
+r04b   726fd8f   placement (ABC speed)      -2.834     -926.1    --    --        --   1,340,559
+=====  ========  =========================  =========  ========  ====  ========  ===  ==============
+
+Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
+``r03_place_after_fixes.rst``, ``r04_synthesis_adders.rst``.
