@@ -225,8 +225,10 @@ through a reset instance passes unchanged.
 After the release, a sweep writes 0 to every word of the eight memories in 256 cycles.
 The instance consumes no beat and fills no slot until the sweep ends. Beats for the
 instance during reset or the sweep are lost, and the first beat consumed is one that is
-in the west port register in the cycle after the sweep ends. Outputs therefore never
-depend on power-up memory contents.
+in the west port register in the cycle after the sweep ends. Counting the first rising
+edge with ``rst_n`` high as edge 1, that is the beat sampled into the west port register
+at edge 259, after two synchronizer edges and the 256 sweep cycles. Outputs therefore
+never depend on power-up memory contents.
 
 The registers that select and feed the slot fill use the synchronized reset as a
 synchronous clear, so an asynchronous assertion of ``rst_n`` cannot change the fill in the
@@ -515,6 +517,12 @@ For hold, the minimum input and output delays are 0 ns. Each instance must hold 
 data changing at its pins at the mean clock arrival, so an abutted pair holds with the
 sum of both sides' hold slack. In mode ``shift`` the bus chains between abutted instances
 are the same paths, already held to 2.881 ns by mode ``func``.
+
+Inside the block every path is register to register within one period. The flow maps
+logic with ABC's area script, which builds a 48-bit adder as a chain of about 7 ns at the
+slow corner and an 18 x 9 partial product in about 5.6 ns (runs/r04). The RTL is therefore
+pipelined so that a stage holds at most a 24-bit add, or one half of a wider add with its
+carry taken from a register, and a partial product stands alone in its stage.
 
 Scan and test
 -------------

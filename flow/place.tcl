@@ -9,7 +9,10 @@ set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_placement -timing_driven -density 0.55
+# Spread cells to the starting utilization. Runs r05 raised this target: the timing
+# improves, but the east half of the centre band then fills past its bound.
+set density [expr {[info exists ::env(ANCD_PLACE_DENSITY)] ? $::env(ANCD_PLACE_DENSITY) : 0.55}]
+global_placement -timing_driven -density $density
 
 # Stitch the scan registers into eight chains by location. The die is cut
 # into eight upright stripes with equal numbers of registers, and each chain

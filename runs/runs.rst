@@ -13,7 +13,11 @@ r02    e8b523a   detailed placement         -1.420     -567.2    --    --       
 r03    726fd8f   detailed placement         -1.984     -65.1     --    --        --   1,258,363
 r04a   726fd8f   placement, repair_timing   -1.401     -55.0     --    --        --   +0.1%
 r04b   726fd8f   placement (ABC speed)      -2.834     -926.1    --    --        --   1,340,559
+r05    92e8a00   detailed placement         -3.331     -341.2    --    --        --   1,242,476
+r05a   92e8a00   placement, density 0.62    -0.666     -19.7     --    --        --   1,234,959
+r05b   92e8a00   placement, density 0.70    -0.412     -12.2     --    --        --   1,227,977
 =====  ========  =========================  =========  ========  ====  ========  ===  ==============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
-``r03_place_after_fixes.rst``, ``r04_synthesis_adders.rst``.
+``r03_place_after_fixes.rst``, ``r04_synthesis_adders.rst``,
+``r05_place_split_adders.rst``.
