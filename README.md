@@ -53,6 +53,8 @@ views have not been built yet, so the design is **not signed off**.
 - Three mutants survive the bench: a lane clock gate's test enable stuck at 1 and a
   stuck evaluator validity step, which do not change the outputs, and one bit of a
   morphed coefficient's low partial product, which the margin's resolution hides.
+- `signoff/pending` lists the sign-off checks that cannot pass before routing, with the
+  placement slack as the one measured figure.
 - The first placement has no congestion map yet (no global route); the region densities
   stand in for it.
 
