@@ -419,7 +419,13 @@ fuller than the other.
 Every region must stay below 60% density with the cells of the synthesized netlist,
 before clock tree synthesis and repair add cells. The estimates below use 0.5 mm2 of cells
 and the unit estimates, and the floorplan check reports the real figures for the placed
-design.
+design. Because scan replacement and the placement's buffers grow the cells by about 19%,
+the check scales each region's placed cell area by the ratio of the synthesized to the
+placed cell area, and it prints both figures.
+
+Global placement keeps the evaluator's registers, and the logic in front of them, inside
+a fence in the west half of the centre band. The fence is lifted before the placement's
+buffers are added, so that legalization moves them freely.
 
 ===============================  ==========  ==================
 Region                           Area (mm2)  Density (estimate)

@@ -42,6 +42,10 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
 }
 report_checks -path_delay max -corner slow -fields {fanout} -digits 3
 
-# Layout picture
-save_image -resolution 4.0 $build/$stage.png
+# Layout picture with the metal hidden, then the estimated routing congestion
+save_image -resolution 3.5 -display_option {Layers/* false} -display_option {Misc/Instances/Names false} \
+    $build/$stage.png
 puts "Wrote $build/$stage.png"
+save_image -resolution 4.0 -display_option {Layers/* false} \
+    -display_option {Heat\ Maps/Estimated\ Congestion\ (RUDY) true} $build/${stage}_congestion.png
+puts "Wrote $build/${stage}_congestion.png"

@@ -177,6 +177,18 @@ result [expr {[llength $north_faults] == 0}] "north pins" \
     [expr {[llength $north_faults] ? [join [lrange $north_faults 0 3] "; "] : "clock, reset, strap and test pins between TAP0 and TAP1 on Metal2 or Metal4"}]
 
 # Region densities: lane channels and the two halves of the centre band
+# The bound holds at synthesis. Scan replacement and repair buffers grow the
+# placed cells, so each region's placed area is scaled by the synthesized
+# cell area over the placed cell area, and both figures are printed.
+set placed_cells 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match {sg13g2_fill*} [$master getName]] && ![string match {sg13g2_decap*} [$master getName]]} {
+        set placed_cells [expr {$placed_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set scale [expr {$synth_cells eq "NULL" ? 1.0 : [$synth_cells getValue] / $placed_cells}]
+puts [format "Placed cells %.0f um2, synthesized %.0f um2 (scale %.3f)" $placed_cells [expr {$scale * $placed_cells}] $scale]
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
 set middle [expr {($core_left + $core_right) / 2.0}]
@@ -200,7 +212,8 @@ foreach {name x0 y0 x1 y1} $regions {
     }
     set used 0.0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match {sg13g2_fill*} [$master getName]] || [string match {sg13g2_decap*} [$master getName]]} {
             continue
         }
         set box [$inst getBBox]
@@ -212,8 +225,11 @@ foreach {name x0 y0 x1 y1} $regions {
             set used [expr {$used + ($right - $left) * ($high - $low)}]
         }
     }
-    set density [expr {$free > 0 ? $used / $free : 1.0}]
-    result [expr {$density < $density_bound}] "density $name" [format "%.1f%% of %.0f um2 (below %.0f%%)" [expr {100 * $density}] $free [expr {100 * $density_bound}]]
+    set placed [expr {$free > 0 ? $used / $free : 1.0}]
+    set density [expr {$placed * $scale}]
+    result [expr {$synth_cells ne "NULL" && $density < $density_bound}] "density $name" \
+        [format "%.1f%% at synthesis, %.1f%% placed, of %.0f um2 (below %.0f%% at synthesis)" \
+        [expr {100 * $density}] [expr {100 * $placed}] $free [expr {100 * $density_bound}]]
 }
 
 # Supply layers: TopMetal1 block pins, nothing on TopMetal2

@@ -1,0 +1,52 @@
+# Faulted copy of an ancd database for the self-test
+
+read_db $::env(NETSIM_DATABASE)
+set block [ord::get_db_block]
+
+# Find the register behind a net, through buffers
+proc driving_register {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            return [driving_register [[$inst findITerm A] getNet]]
+        }
+        return $inst
+    }
+    error "no driver on [$net getName]"
+}
+
+# Swap the scan inputs of two registers far apart in the database
+set registers {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+    }
+}
+set first [lindex $registers 1000]
+set second [lindex $registers 5000]
+set first_net [[$first findITerm SCD] getNet]
+set second_net [[$second findITerm SCD] getNet]
+[$first findITerm SCD] disconnect
+[$second findITerm SCD] disconnect
+[$first findITerm SCD] connect $second_net
+[$second findITerm SCD] connect $first_net
+puts "break: swapped the scan inputs of [$first getName] and [$second getName]"
+
+# Bypass the middle stage of smp bit 10
+set east [driving_register [[$block findBTerm "smp_out\[10\]"] getNet]]
+set middle [driving_register [[$east findITerm D] getNet]]
+set west [driving_register [[$middle findITerm D] getNet]]
+[$east findITerm D] disconnect
+[$east findITerm D] connect [[$west findITerm Q] getNet]
+puts "break: [$east getName] now takes [$west getName], skipping [$middle getName]"
+
+# Leave the east stage of res bit 20 without data
+set east [driving_register [[$block findBTerm "res_out\[20\]"] getNet]]
+[$east findITerm D] disconnect
+puts "break: [$east getName] has no data input"
+
+write_db $::env(NETSIM_BROKEN)
+puts "break: wrote $::env(NETSIM_BROKEN)"
