@@ -20,7 +20,7 @@ RTL_FILES = $(foreach file,$(filter %.sv %.v,$(shell cat $(ANCD_FILE_LIST))),$(f
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan grid place report-place check-floorplan test-check-floorplan early ci-flow clean-flow
+.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route extract eco final layout views report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing netsim netsim-self-test early ci-flow clean-flow
 
 # Synthesis
 synth: $(SYNTH_ODB)
@@ -47,6 +47,79 @@ place: $(BUILD)/3_place.odb report-place
 $(BUILD)/3_place.odb: $(BUILD)/2_2_grid.odb flow/place.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log
 
+# Setup repair after placement
+repair-place: $(BUILD)/3_2_repair.odb
+
+$(BUILD)/3_2_repair.odb: $(BUILD)/3_place.odb flow/repair_place.tcl flow/common.tcl flow/ancd.sdc
+	$(OPENROAD) flow/repair_place.tcl 2>&1 | tee $(BUILD)/3_2_repair.log
+
+# Clock tree and setup repair against it
+cts: $(BUILD)/4_1_cts.odb
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_2_repair.odb flow/cts.tcl flow/common.tcl flow/ancd.sdc
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
+
+# Hold repair in both modes
+hold: $(BUILD)/4_2_hold.odb
+
+$(BUILD)/4_2_hold.odb: $(BUILD)/4_1_cts.odb flow/hold.tcl flow/common.tcl flow/ancd.sdc
+	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/4_2_hold.log
+
+# Global route, repair on its parasitics and antenna diodes
+global-route: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_hold.odb flow/global_route.tcl flow/common.tcl flow/ancd.sdc
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log
+
+# Fill and detailed route
+detail-route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/common.tcl
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log
+
+# Parasitics of the routed design, then timing repair on them
+extract: $(BUILD)/5_2_route.spef
+
+$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb flow/extract.tcl flow/common.tcl flow/ancd.sdc
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_2_extract.log
+
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef flow/eco.tcl flow/common.tcl flow/ancd.sdc
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+
+# Final database, netlist, DEF, SPEF and GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+PYTHON_EXE ?= python3
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+final: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
+	ANCD_FINAL_INPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
+
+# The layout file names its LEFs from the DEF's folder
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
+		--lef-files $(BUILD)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+	klayout -zz -rd design_name=ancd -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log
+
+# Hand-off views: Liberty at each corner, the abstract, netlist, SPEF and SDC
+views: $(foreach corner,slow typ fast,$(BUILD)/ancd_$(corner).lib)
+
+$(BUILD)/ancd_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/ancd.sdc
+	ANCD_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
+
+# Every stage from the netlist to the GDS
+layout: final
+
 # Signoff-mode timing, picture and densities of the placed design
 report-place: $(BUILD)/3_place.odb flow/report_place.tcl
 	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(BUILD)/3_report.log
@@ -64,12 +137,40 @@ test-check-floorplan: $(BUILD)/3_place.odb
 		grep "FAIL COEF orientation" $(BUILD)/check_bad.log && echo "check_floorplan rejected the turned macro"; \
 	fi
 
+# Clock tree targets on the routed design
+check-clock: $(BUILD)/6_final.odb
+	$(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(BUILD)/check_clock.log
+
+# The clock check must fail on a memory clock made late
+test-check-clock: $(BUILD)/6_final.odb
+	$(OPENROAD) tests/cases/clock_late_memory.tcl
+	if ANCD_ROUTED_ODB=$(BUILD)/bad_late_memory_clock.odb $(OPENROAD) scripts/check_clock.tcl >$(BUILD)/check_clock_bad.log 2>&1; then \
+		echo "check_clock passed a late memory clock"; exit 1; \
+	else \
+		grep "FAIL memory clock scheduler" $(BUILD)/check_clock_bad.log && echo "check_clock rejected the late memory clock"; \
+	fi
+
+# Flat timing of two abutted instances, one corner a session
+abut-timing: $(BUILD)/6_final.odb
+	ANCD_CORNER=slow sta -exit scripts/abut_timing.tcl 2>&1 | tee $(BUILD)/abut_slow.log
+	ANCD_CORNER=fast sta -exit scripts/abut_timing.tcl 2>&1 | tee $(BUILD)/abut_fast.log
+
+# Scan shift, bus latency and four-state reset simulations of the netlist
+NETSIM_ODB ?= $(BUILD)/3_place.odb
+
+netsim: $(NETSIM_ODB)
+	bash tests/netlist/run.sh $(NETSIM_ODB)
+
+# The netlist simulations must fail on a netlist with broken chains and bus stages
+netsim-self-test: $(NETSIM_ODB)
+	bash tests/netlist/run.sh --self-test $(NETSIM_ODB)
+
 # Constraints and taps before routing
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ancd.toml --early $(BUILD)/3_place.odb
 
 # Flow part of CI
-ci-flow: place check-floorplan test-check-floorplan early
+ci-flow: place check-floorplan test-check-floorplan early netsim netsim-self-test
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -5,7 +5,8 @@ Before design work the plan was given, with the requirements and nothing else, t
 reviewers who had no part in it. One worked concrete cases through ordinary operation,
 one through limits, errors and mode changes, and one through the budgets, and each
 reported only faults that a failing case shows. Findings R2-1 to R2-5 come from a second
-review, and S-1 from the first synthesis. Every fix below is in the specification.
+review, S-1 from the first synthesis, and P-1 and P-2 from the first layout runs. Every
+fix below is in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,8 @@ review, and S-1 from the first synthesis. Every fix below is in the specificatio
      - serious
      - The 348 bus stages stay off the internal chains and form 116 three-flop chains
        from west pin to east pin, with the slot fill forced off while ``scan_en`` is 1.
-     - ``modes``, scan shift simulation
+     - ``modes``, ``tests/netlist`` (scan shift through the 8 internal and 116 bus
+       chains, latency in ``func``, capture and ``shift`` on the netlist)
    * - DR-2
      - An instance is reset while a configuration write for a tag further east passes
        through it. Clearing its east stage hands on a beat with valid 1 and zeroed data,
@@ -57,14 +59,17 @@ review, and S-1 from the first synthesis. Every fix below is in the specificatio
      - serious
      - The bus interface, configuration, result queue and evaluator are in the west half,
        and region heights are derived after halos so that every region stays below 60%.
-     - floorplan check in CI
+       Global placement fences the evaluator into the west half and the band statistics
+       and scheduler into the east half.
+     - floorplan check in CI, congestion map in ``runs/r06_place_fences.rst``
    * - DR-6
      - A read path with 5.6 ns of derated clock-to-output keeps about 0.6 ns after setup,
        all of which a memory clock 0.6 ns later than its read registers uses up.
      - minor
      - Every memory clock pin arrives 0 to 0.3 ns before the read registers of its
-       memory.
-     - clock script
+       memory. The clock tree stage moves each memory clock pin up the tree, ahead of
+       its earliest read register.
+     - ``scripts/check_clock.tcl``
    * - DR-7
      - The data inputs need as much hold as the masks, 1.03 to 1.05 ns at the slow corner,
        and 500 to 860 driven input pins need 1,000 to 1,700 delay cells that the plan did
@@ -157,3 +162,19 @@ review, and S-1 from the first synthesis. Every fix below is in the specificatio
        lane count stays at four, because three lanes would remove one lane of 3,300
        cells and take 724 of the 768 cycles. The choice between the two remains open.
      - ``runs/r01_first_synthesis.rst``, floorplan check
+   * - P-1
+     - With only the evaluator fenced, the placer put band statistics and scheduler
+       logic on both sides of SPEC and COEF. 313 nets had pins north and south of those
+       memories, routed round them, and the global route read -5.68 ns.
+     - serious
+     - A second fence keeps the band statistics and the scheduler in the east half of
+       the centre band during global placement.
+     - ``runs/r06_place_fences.rst``
+   * - P-2
+     - The stock clock tree balances a memory clock pin like any register, and it
+       clocked the memories up to 0.3 ns after some of their read registers, which takes that
+       time from the 5.6 ns read path.
+     - minor
+     - The clock tree stage moves each memory clock pin (DR-6). Where a memory's read
+       registers spread over more than 0.3 ns, the rule cannot hold for all of them.
+     - ``scripts/check_clock.tcl``, ``runs/r07_clock_tree.rst``

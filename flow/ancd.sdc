@@ -36,7 +36,13 @@ if {$mode eq "shift"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views leave the clock pin undriven, because a driving cell there would be
+# counted into every arc of the model.
+if {[info exists ::ANCD_VIEW] && $::ANCD_VIEW} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # Port budgets from the mean clock arrival at the registers

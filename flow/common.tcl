@@ -60,3 +60,14 @@ proc write_stage {name} {
     write_db $build/$name.odb
     puts "Wrote $build/$name.odb"
 }
+
+# Print setup at the slow corner and hold at the fast corner
+proc report_slack {label} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    puts [format "%s: setup WNS %.3f ns, TNS %.1f ns (slow); hold WNS %.3f ns, TNS %.2f ns (fast)" $label \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+}
