@@ -20,7 +20,7 @@ RTL_FILES = $(foreach file,$(filter %.sv %.v,$(shell cat $(ANCD_FILE_LIST))),$(f
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route extract eco final layout views report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing netsim netsim-self-test early ci-flow clean-flow
+.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route final layout views report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
 
 # Synthesis
 synth: $(SYNTH_ODB)
@@ -77,17 +77,6 @@ detail-route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/common.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log
 
-# Parasitics of the routed design, then timing repair on them
-extract: $(BUILD)/5_2_route.spef
-
-$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb flow/extract.tcl flow/common.tcl flow/ancd.sdc
-	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_2_extract.log
-
-eco: $(BUILD)/5_3_eco.odb
-
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef flow/eco.tcl flow/common.tcl flow/ancd.sdc
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
-
 # Final database, netlist, DEF, SPEF and GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -97,8 +86,8 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
-	ANCD_FINAL_INPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # The layout file names its LEFs from the DEF's folder
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
@@ -147,7 +136,8 @@ test-check-clock: $(BUILD)/6_final.odb
 	if ANCD_ROUTED_ODB=$(BUILD)/bad_late_memory_clock.odb $(OPENROAD) scripts/check_clock.tcl >$(BUILD)/check_clock_bad.log 2>&1; then \
 		echo "check_clock passed a late memory clock"; exit 1; \
 	else \
-		grep "FAIL memory clock scheduler" $(BUILD)/check_clock_bad.log && echo "check_clock rejected the late memory clock"; \
+		grep -E "FAIL memory clock scheduler.coef_memory.macro/A_CLK: .* registers -[0-9]" $(BUILD)/check_clock_bad.log && \
+			echo "check_clock rejected the late memory clock"; \
 	fi
 
 # Flat timing of two abutted instances, one corner a session
@@ -164,6 +154,17 @@ netsim: $(NETSIM_ODB)
 # The netlist simulations must fail on a netlist with broken chains and bus stages
 netsim-self-test: $(NETSIM_ODB)
 	bash tests/netlist/run.sh --self-test $(NETSIM_ODB)
+
+# The abutted timing must fail with the joint's capacitances scaled up a hundredfold
+test-abut-timing: $(BUILD)/6_final.odb
+	mkdir -p $(BUILD)/bad_abut
+	ln -sf $(abspath $(BUILD))/6_final.v $(BUILD)/bad_abut/6_final.v
+	python3 tests/cases/scale_spef.py $(BUILD)/6_final.spef $(BUILD)/bad_abut/6_final.spef 100
+	if ANCD_BUILD=$(BUILD)/bad_abut ANCD_CORNER=slow sta -exit scripts/abut_timing.tcl >$(BUILD)/abut_bad.log 2>&1; then \
+		echo "abut_timing passed scaled parasitics"; exit 1; \
+	else \
+		grep "FAIL setup across the joint" $(BUILD)/abut_bad.log && echo "abut_timing rejected the scaled parasitics"; \
+	fi
 
 # Constraints and taps before routing
 early: $(BUILD)/3_place.odb

@@ -3,7 +3,7 @@
 source flow/common.tcl
 set ::ANCD_MODE func
 set ::clock_tree_built 1
-load_stage [expr {[info exists ::env(ANCD_FINAL_INPUT)] ? $::env(ANCD_FINAL_INPUT) : "$build/5_2_route.odb"}]
+load_stage $build/5_2_route.odb
 set_propagated_clock [all_clocks]
 
 # Check the routed design
