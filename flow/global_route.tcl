@@ -7,12 +7,13 @@ load_stage $build/4_2_hold.odb
 set_propagated_clock [all_clocks]
 
 # Route globally on Metal2 to Metal5
-# Metal2 and Metal3 keep most of their tracks free for the detailed router,
-# which then needs far fewer passes to clear the cell pins.
+# A third of Metal2 and Metal3 is kept free for the detailed router. Reserving
+# 65% and 50% instead sent nets up to 2 mm round the spine to clear overflow,
+# and setup before repair read -8.6 ns against -2.6 ns (run r08).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
 
@@ -30,6 +31,15 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
+
+# Repair hold in func on the routed estimate
+# The tree's hold repair saw placement parasitics, and the global route left
+# hold misses of up to 0.87 ns at the fast corner in func (run r08).
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_hold.rpt
 
 # Repair antennas with diodes beside the gates
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -179,6 +179,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts "Scan chain $chain: $length registers"
 }
 
+# Buffer every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -1,10 +1,13 @@
 include = "signoff/ancd.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/ancd/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -54,8 +57,9 @@ stage = "layout"
 reason = "the scan chains are stitched after global placement, so scan_in is unread and scan_out tied low in the RTL"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
+to = ["reset_sync.stage1", "reset_sync.stage2"]
 modes = ["func"]
 reason = "an outside pin, asserted asynchronously and released through the two-stage synchronizer"
 
