@@ -461,13 +461,15 @@ Clocking
 (147.456 MHz, whose exact period of 6.7817 ns is rounded down) and 40 ns in mode
 ``shift``.
 
-The clock enters at the centre of the north edge. A trunk of placed buffers runs down
-the spine on Metal4 and Metal5, with taps for the north lane channel, the west and east
-halves of the centre band and the south lane channel. Clock tree synthesis builds the
-leaf trees below the taps. The west and east port registers hang from mirror-image
-branches that leave the trunk at one point on the spine in the centre band, where the
-middle bus stage also hangs. Each memory clock pin hangs from the branch of its read
-registers and is balanced to arrive before them.
+The clock enters at the centre of the north edge. The plan is a trunk of placed buffers
+down the spine on Metal4 and Metal5, with taps for the north lane channel, the west and
+east halves of the centre band and the south lane channel, leaf trees below the taps,
+and the west and east port registers on mirror-image branches that leave the trunk at
+one point on the spine. The flow does not build that trunk yet. Clock tree synthesis
+builds an H-tree from the north pin with a buffer every 300 um, clusters of at most 8
+sinks and the clock gates on their own branches. After the tree is built, each memory
+clock pin is moved up the tree to the net whose driver arrives at least 0.05 ns before
+the earliest read register of its memory.
 
 ==========================================================  ====================
 Target, slow corner, routed database                        Limit
@@ -646,9 +648,11 @@ result beat with the reference model. Each run is selected by its name
    * - ``tests/row``
      - four abutted instances with random bus contents, all reset for the minimum 16
        cycles with the source idle, and no valid beat reaching the east end afterwards
-   * - scan shift simulation
-     - a pattern through each of the eight internal chains and the 116 bus chains of
-       the netlist after scan insertion (not written yet)
+   * - ``tests/netlist``
+     - on the netlist of a placed or routed database in Icarus: a pattern through each
+       of the eight internal chains and the 116 bus chains, west-to-east latency on
+       both buses in ``func``, capture and ``shift``, and a four-state reset after which
+       no output bit is unknown
 
 The workload run prints ``FIGURE sample_busy_cycles``, ``FIGURE sample_overruns`` and
 ``FIGURE bus_latency_cycles``, which the goals in the locked limits hold to at most 768,
@@ -661,6 +665,14 @@ it, and writes both to ``tests/cases/``, where the testbench reads them. These f
 committed with the generator and name it in their first line. Because the order between result kinds is
 free, the testbench compares the results of each kind in their own order.
 
-On every landing CI runs the testbench through the sign-off tool, with mutants from the
-first landing at which every run passes and coverage from RTL freeze on. A short
-four-state simulation in Icarus checks that no control output is unknown after reset.
+On every landing CI runs the testbench through the sign-off tool with coverage and
+mutants, and the netlist simulations on the placed database.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 92e8a00, which every layout run since has used.
+The first routed run (r08) and the review table call for no RTL change, because its
+misses lie in the clock tree, the routing and one bench run. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and is recorded in ``runs/``
+with that reason.

@@ -3,21 +3,26 @@ Runs
 
 Every placed run of the full design, newest last. Setup figures are at the slow corner in
 mode ``func`` with placement parasitics, 5% OCV and 0.2 ns uncertainty, before the clock
-tree, so they are estimates of the sign-off figures. Hold, overflow and DRC need the clock
-tree and routing, which no run has reached yet.
+tree, so they are estimates of the sign-off figures, up to r07. Run r08 gives sign-off's own
+figures (worst mode and corner for hold), global-route overflow and the router's violations.
 
-=====  ========  =========================  =========  ========  ====  ========  ===  ==============
-Run    Commit    Stage reached              WNS (ns)   TNS (ns)  Hold  Overflow  DRC  Cell area (um2)
-=====  ========  =========================  =========  ========  ====  ========  ===  ==============
-r02    e8b523a   detailed placement         -1.420     -567.2    --    --        --   1,238,172
-r03    726fd8f   detailed placement         -1.984     -65.1     --    --        --   1,258,363
-r04a   726fd8f   placement, repair_timing   -1.401     -55.0     --    --        --   +0.1%
-r04b   726fd8f   placement (ABC speed)      -2.834     -926.1    --    --        --   1,340,559
-r05    92e8a00   detailed placement         -3.331     -341.2    --    --        --   1,242,476
-r05a   92e8a00   placement, density 0.62    -0.666     -19.7     --    --        --   1,234,959
-r05b   92e8a00   placement, density 0.70    -0.412     -12.2     --    --        --   1,227,977
-=====  ========  =========================  =========  ========  ====  ========  ===  ==============
+====  =======  ========================  ========  ========  ======  ========  ===  ===============
+Run   Commit   Stage reached             WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Cell area (um2)
+====  =======  ========================  ========  ========  ======  ========  ===  ===============
+r02   e8b523a  detailed placement        -1.420    -567.2    --      --        --   1,238,172
+r03   726fd8f  detailed placement        -1.984    -65.1     --      --        --   1,258,363
+r04a  726fd8f  placement, repair_timing  -1.401    -55.0     --      --        --   +0.1%
+r04b  726fd8f  placement (ABC speed)     -2.834    -926.1    --      --        --   1,340,559
+r05   92e8a00  detailed placement        -3.331    -341.2    --      --        --   1,242,476
+r05a  92e8a00  placement, density 0.62   -0.666    -19.7     --      --        --   1,234,959
+r05b  92e8a00  placement, density 0.70   -0.412    -12.2     --      --        --   1,227,977
+r06   6ba885b  placement, fences         -0.637    -148.7    --      --        --   1,255,859
+r06a  6ba885b  placement, repair         0.000     0.0       --      --        --   +0.1%
+r07   4d58dd1  clock tree, repair        -0.015    -0.0      0.030   --        --   --
+r08   4d58dd1  GDS, whole sign-off       -1.600    -275.1    -1.222  0         0    1,362,097
+====  =======  ========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
 ``r03_place_after_fixes.rst``, ``r04_synthesis_adders.rst``,
-``r05_place_split_adders.rst``.
+``r05_place_split_adders.rst``, ``r06_place_fences.rst``, ``r07_clock_tree.rst``,
+``r08_first_route.rst``.
