@@ -56,7 +56,7 @@ $(BUILD)/3_2_repair.odb: $(BUILD)/3_place.odb flow/repair_place.tcl flow/common.
 # Clock tree and setup repair against it
 cts: $(BUILD)/4_1_cts.odb
 
-$(BUILD)/4_1_cts.odb: $(BUILD)/3_2_repair.odb flow/cts.tcl flow/common.tcl flow/ancd.sdc
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_2_repair.odb flow/cts.tcl flow/clock_tree.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
 
 # Hold repair in both modes
@@ -86,15 +86,13 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 
 final: $(BUILD)/6_final.gds
 
-# Last repairs on the routed database, with sign-off's parasitics
-# The stage is not yet in the chain to the GDS: its second detailed route stopped with
-# DRT-1231 on pins of repaired cells.
+# Last repairs on the routed database, with sign-off's parasitics, and an incremental route
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # The layout file names its LEFs from the DEF's folder
@@ -146,7 +144,7 @@ test-check-models: views
 	if ANCD_VIEWS=$(BUILD)/bad_models ANCD_CORNER=slow ANCD_SPEF=$(VIEWS)/ancd_slow.spef sta -exit scripts/check_models.tcl >$(BUILD)/bad_models/check.log 2>&1; then \
 		echo "check_models passed a model from parasitics scaled by 1.5"; exit 1; \
 	else \
-		grep -m1 "^FAIL res_in\[0\]: .* differs by" $(BUILD)/bad_models/check.log && echo "check_models rejected the model from scaled parasitics"; \
+		grep -m1 -E "^Model check at the slow corner: [0-9]+ pins failed" $(BUILD)/bad_models/check.log && echo "check_models rejected the model from scaled parasitics"; \
 	fi
 
 # Two instances, the headset row and the earbud on the models, one corner a session

@@ -449,6 +449,59 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 300 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 -repair_clock_nets
+
+# Split the builder's buffers that drive more than eight loads
+# Where a tap's registers form few clusters the builder hangs them all on its root
+# buffer: in r09c five root buffers drove 16 cluster buffers each, twice the
+# fanout limit. The loads are sorted by their angle round the buffer and cut into
+# groups of at most eight; each further group gets a copy of the buffer at its
+# centre, fed from the buffer's own input, so every load keeps its depth.
+proc split_wide_clock_buffers {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match {sg13g2_buf_*} [$master getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set count [llength $loads]
+        if {$count <= $limit} {
+            continue
+        }
+        lassign [location $inst] x0 y0
+        set sorted [lsort -real -index 0 [lmap iterm $loads {
+            lassign [location [$iterm getInst]] x y
+            list [expr {atan2($y - $y0, $x - $x0)}] $iterm
+        }]]
+        set groups [expr {int(ceil(double($count) / $limit))}]
+        set size [expr {int(ceil(double($count) / $groups))}]
+        set input [[$inst findITerm A] getNet]
+        for {set group 1} {$group < $groups} {incr group} {
+            set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set point [centroid [lmap member $members {[lindex $member 1] getInst}]]
+            set net [add_buffer $master "[$inst getName]_split$group" $point $input]
+            foreach member $members {
+                set iterm [lindex $member 1]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        puts "Clock buffer [$inst getName] drove $count loads: split into $groups groups"
+        incr split
+    }
+    return $split
+}
+split_wide_clock_buffers 8
 detailed_placement
 
 # Time the tree with propagated clocks
@@ -569,6 +622,11 @@ foreach tap $taps {
     }
     set memory_nets([$memory getName]) $chosen
 }
+
+# A memory's clock pin can take a tree net over the limit again (r10: two nets of 9)
+if {[split_wide_clock_buffers 8] > 0} {
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # Report the taps and the memory clocks
@@ -585,7 +643,7 @@ foreach tap $taps {
                 set time [clock_arrival $memory [[$memory_pin getMTerm] getName]]
                 lappend everything $time
                 puts [format "Memory clock %s/%s on %s at %.3f ns, %.3f to %.3f ns ahead of its read registers" \
-                    [$memory getName] [[$memory_pin getMTerm] getName] [$memory_nets([$memory getName]) getName] \
+                    [$memory getName] [[$memory_pin getMTerm] getName] [[$memory_pin getNet] getName] \
                     $time [expr {$earliest - $time}] [expr {$latest - $time}]]
             }
         }

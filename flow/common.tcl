@@ -20,7 +20,16 @@ proc load_stage {odb} {
     read_db $odb
     read_constraints
     set_signoff_rc
+    set_max_transition $::flow_max_slew [current_design]
 }
+
+# The flow's slew limit, tighter than the library's
+# The slow library allows 2.507 ns. In r09c, cells on long routed nets ran at
+# 1.1 to 2.2 ns of slew and took 1.1 to 2.0 ns a stage on the worst setup path
+# (bus_if.stored[3] to bus_if.store[9][5]) and on the reset tree (recovery -0.869 ns),
+# because repair_design left every slew under 80% of the library's limit alone.
+# The limit holds in the flow's stages only; sign-off and the views keep the library's.
+set ::flow_max_slew 1.0
 
 # Give each corner sign-off's wire capacitance for the estimates
 # Sign-off extracts with the kit's nominal rules and scales the capacitance by 1.12

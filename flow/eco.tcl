@@ -137,9 +137,11 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
-# Name the buffers, because insert_buffer crashes (signal 11) naming them itself.
+# Name the buffers, because insert_buffer crashes (signal 11) naming them itself, and
+# give their nets names of their own: a net and a cell of one name (eco_drive39245 in
+# r09e) stop Yosys reading the written netlist.
 dict for {name net} $over_limit {
-    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive -net_name eco_drive
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive -net_name eco_drive_net
 }
 puts "Buffered [dict size $over_limit] nets over their limits: [dict keys $over_limit]"
 report_electrical "drivers buffered, estimated" $build/5_3_eco_repair_electrical.rpt
@@ -147,13 +149,44 @@ report_electrical "drivers buffered, estimated" $build/5_3_eco_repair_electrical
 # Repair setup in func on global-route estimates of the changed nets
 # This is the source that repair_timing takes by itself on a fully routed design.
 est::set_parasitics_src detailed_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100
+# Buffers are not removed: on r09e's database the removal's slew estimate crashed the
+# repair (signal 11 in rsz::Resizer::stitchTrees from UnbufferMove).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100 \
+    -sequence "sizeup,swap,buffer,clone,split"
 report_slack "setup repaired, estimated"
 
 # Repair hold in func and shift together
 # A margin of 0.05 ns left -0.03 ns at the fast corner once the ECO was extracted.
 test_pins free
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+
+# Put a delay cell ahead of each register input that the hold repair left short
+# On r09c the repair stopped at +0.049 ns on estimates (RSZ-0064, short of its margin),
+# and two bus output registers (bus_if.smp_out[71] and [10]) read -0.056 ns once
+# extracted. A delay cell at the data pin mends such an endpoint where the pin's setup
+# slack pays for the cell.
+proc mend_hold {margin setup_reserve cell} {
+    set mended {}
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin -corner fast] {
+        set pin [$path pin]
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0 || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_reserve} {
+            puts [format "Hold at %s left: setup slack %.3f ns is under %.3f ns" $name $setup $setup_reserve]
+            continue
+        }
+        set index [llength $mended]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        lappend mended $name
+    }
+    puts "Delay cells put ahead of [llength $mended] register inputs: $mended"
+}
+mend_hold 0.1 1.5 sg13g2_dlygate4sd3_1
 test_pins held
 report_slack "repaired, estimated"
 report_flow_hold "repaired, estimated"
@@ -263,10 +296,10 @@ proc route_changed_nets {label} {
 # repair_antennas judges an unrouted net on wires that it builds from the global
 # route, and leaves them in place when other nets are routed. The router kept
 # 2,372 such wires as routed and stopped with DRT-1231, so they are removed again.
-proc repair_antennas_before_route {ratio_margin} {
+proc repair_antennas_before_route {ratio_margin iterations} {
     global block
     set open_nets [unrouted_nets]
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $ratio_margin -allow_congestion
+    repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin $ratio_margin -allow_congestion
     check_placement -verbose
     set cleared 0
     foreach name $open_nets {
@@ -281,8 +314,10 @@ proc repair_antennas_before_route {ratio_margin} {
 
 # Repair antennas on the kept wires and the new global routes
 # Each detailed route costs the whole die's pin access and first passes, so the
-# diodes go in before the first one.
-repair_antennas_before_route 20
+# diodes go in before the first one. On the r08 layout one iteration at a margin
+# of 20% left 150 nets for a second route and 18 for a third (about 30 minutes
+# each), so this repair iterates and keeps a wider margin.
+repair_antennas_before_route 30 3
 route_changed_nets "ECO route"
 
 # Repair the antennas that the routed wires still break
@@ -290,7 +325,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[check_antennas -report_file $build/5_3_eco_antennas.rpt] == 0} {
         break
     }
-    repair_antennas_before_route 10
+    repair_antennas_before_route 10 1
     route_changed_nets "antenna round $round"
 }
 

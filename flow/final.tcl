@@ -3,9 +3,8 @@
 source flow/common.tcl
 set ::ANCD_MODE func
 set ::clock_tree_built 1
-# The final input is the detailed route; ANCD_FINAL_INPUT=$build/5_3_eco.odb takes the
-# ECO stage's database instead, which does not yet route to the end (DRT-1231)
-set input [expr {[info exists ::env(ANCD_FINAL_INPUT)] ? $::env(ANCD_FINAL_INPUT) : "$build/5_2_route.odb"}]
+# The final input is the ECO stage's database; ANCD_FINAL_INPUT names another one
+set input [expr {[info exists ::env(ANCD_FINAL_INPUT)] ? $::env(ANCD_FINAL_INPUT) : "$build/5_3_eco.odb"}]
 load_stage $input
 set_propagated_clock [all_clocks]
 
