@@ -9,10 +9,9 @@ one instance land on the west pins of the next. Clock, reset, instance strap and
 pins are on the north edge, and the supply pins are TopMetal1 stripes across the whole
 height.
 
-The measured figures on this page come from run r08 (the first routed layout and its
-whole sign-off run, see ``runs/r08_first_route.rst``) and will be renewed by the release
-run.
-Run r08 is not signed off, and its open items are listed in ``signoff/pending``.
+The measured figures on this page come from run r09c, the layout of release 1.0 (see
+``runs/r09_signoff_corners.rst`` and the README), unless a line names run r08. Release
+1.0 is not signed off, and its open items are listed in ``signoff/pending``.
 
 Pins
 ----
@@ -81,9 +80,9 @@ delay below. The Liberty models carry it as their clock tree path arcs.
 ======  ===========  ================  =================  ==================  =============
 Corner  Pin (pF)     Earliest (ns)     Latest (ns)        Mean of registers   Source
 ======  ===========  ================  =================  ==================  =============
-slow    0.151        1.467             3.314              1.869               r08 models
-typ     0.140        0.993             2.378              1.230               r08 models
-fast    0.130        0.712             1.822              0.868               r08 models
+slow    0.020        1.565             1.842              1.746               r09c models
+typ     0.020        1.007             1.193              1.130               r09c models
+fast    0.021        0.694             0.829              0.783               r09c models
 ======  ===========  ================  =================  ==================  =============
 
 The mean arrival is taken over every register, the memories aside, from the clock pin with
@@ -93,8 +92,8 @@ Deliver the clock to every instance of a row at the same time. In a row the join
 run from the east port registers of one instance to the west port registers of the next.
 The specification's budget allows the clock of the west instance to be up to 0.819 ns
 later than that of its east neighbour. The other way, the east instance may be no later
-than the joint's hold slack, which was 0.161 ns at the fast corner in the flat timing of
-r08.
+than the joint's hold slack, which was 0.255 ns at the fast corner in the flat timing of
+r09c.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -135,15 +134,16 @@ not the block's clock tree behind a setup or hold arc, so a joint timed on the m
 reads more hold slack than flat timing of the routed instances does:
 
 =================================  ===============  ===============  ===============  ===============
-Joint of two instances, r08        Setup, slow      Hold, slow       Setup, fast      Hold, fast
+Joint of two instances, r09c       Setup, slow      Hold, slow       Setup, fast      Hold, fast
 =================================  ===============  ===============  ===============  ===============
-on the models                      2.250 ns         0.630 ns         4.575 ns         0.245 ns
-flat, netlists with sign-off SPEF  2.396 ns         0.459 ns         4.688 ns         0.161 ns
+on the models                      2.962 ns         0.860 ns         5.255 ns         0.321 ns
+flat, netlists with sign-off SPEF  2.872 ns         0.688 ns         5.207 ns         0.255 ns
 =================================  ===============  ===============  ===============  ===============
 
-Pin by pin, the models read hold 0.10 ns (slow) and 0.05 ns (fast) more optimistic than
-flat timing in the median, and up to 1.35 ns at pins whose nets run far inside the block
-in r08 (``smp_out[73]``, ``res_out[4]``). Time the joints of a row flat, with each
+On r08, pin by pin, the models read hold 0.10 ns (slow) and 0.05 ns (fast) more
+optimistic than flat timing in the median, and up to 1.35 ns at pins whose nets run far
+inside the block (``smp_out[73]``, ``res_out[4]``); on r09c the joint's worst hold is
+0.172 ns (slow) and 0.066 ns (fast) more optimistic on the models. Time the joints of a row flat, with each
 instance's netlist and SPEF, as ``scripts/abut_timing.tcl`` does, rather than trust the
 models' hold slack there.
 
@@ -177,7 +177,7 @@ Port                      Use
 
 Every register except the 348 bus stages and the first stage of the reset synchronizer is
 on one of the eight internal chains, which the flow stitches by location. Their lengths
-therefore change with each layout: in r08 seven chains hold 1,048 registers and one holds
+therefore change with each layout: in r08 and r09c seven chains hold 1,048 registers and one holds
 1,042. The bus stages form chains of their own, three registers from each west bus pin to
 its east twin, 116 chains in all. In a row of four they join into 116 chains of 12
 registers from the west end to the east end.
@@ -244,23 +244,28 @@ only this netlist.
 What was run on the views
 -------------------------
 
-These checks were run on the views of r08:
+These checks were run on the views of r09c (``make check-models``, ``make abut-models``
+and their self-tests):
 
 * ``scripts/check_models.tcl`` at each corner compared every port arc of the model with
-  the same figure timed on the routed netlist with sign-off's SPEF of r08: setup and hold
+  the same figure timed on the routed netlist with its extracted SPEF: setup and hold
   of each input, clock to output of each output at 15 fF, rise and fall, the clock tree
   arcs and the mean arrival. Every arc agreed within 3% or 30 ps. The worst differences
-  were 0.0 ps on setup and hold and -25.2, -26.2 and -26.7 ps on clock to output at slow,
-  typical and fast, because the model lumps an output's own net.
+  were 0.0 ps on setup and hold and -0.8, -0.9 and -0.8 ps on clock to output at slow,
+  typical and fast (on r08, with a buffer on each output, -25.2 to -26.7 ps). The check
+  failed, as it must, on a model written from parasitics scaled by 1.5 (249 pins).
 * ``scripts/abut_models.tcl`` timed two instances, the row of four and the single
   instance on the models at slow and fast. Every joint met setup and hold (table above).
   At the ends facing your logic, with your registers clocked at the mean arrival, setup
-  at the east end failed at slow by 0.362 ns (``res_out[1]``), and hold at the west end
-  had 0.160 ns (slow) and 0.004 ns (fast). Sign-off of r08 reads the same east-end miss
-  as an output setup slack of -0.289 ns.
-* ``ancd_func.sdc`` with the netlist and the slow SPEF gave sign-off's slack of r08
-  (setup -1.600 ns, hold -1.222 ns).
-* The LEF was read back by OpenROAD, and the models by OpenSTA and Yosys.
+  at the east end had 0.127 ns at slow (``res_out[7]``; -0.362 ns on r08), and hold at
+  the west end 0.572 ns (slow) and 0.212 ns (fast); at the east end hold had 0.186 ns
+  (slow) and 0.047 ns (fast). The check failed, as it must, on a model without the arcs
+  of ``res_in[5]``.
+* On r08 only: ``ancd_func.sdc`` with the netlist and the slow SPEF gave sign-off's
+  slack (setup -1.600 ns, hold -1.222 ns), and the LEF was read back by OpenROAD and the
+  models by OpenSTA and Yosys.
+* Sign-off's ``rebuilt`` check holds the committed ``views/ancd.lef`` and the three
+  models equal to the ones that ``make views`` builds.
 
 Not run: a chip-level placement, route, antenna check or sign-off run with these views,
 DRC and LVS of a die that holds them, the strict antenna deck, and any timing of mode

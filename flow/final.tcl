@@ -3,8 +3,9 @@
 source flow/common.tcl
 set ::ANCD_MODE func
 set ::clock_tree_built 1
-# The final input is the ECO stage's database; ANCD_FINAL_INPUT names another one
-set input [expr {[info exists ::env(ANCD_FINAL_INPUT)] ? $::env(ANCD_FINAL_INPUT) : "$build/5_3_eco.odb"}]
+# The final input is the detailed route; ANCD_FINAL_INPUT names another database, such
+# as the ECO stage's $build/5_3_eco.odb, which is not yet in the chain (runs/r09e_eco.rst)
+set input [expr {[info exists ::env(ANCD_FINAL_INPUT)] ? $::env(ANCD_FINAL_INPUT) : "$build/5_2_route.odb"}]
 load_stage $input
 set_propagated_clock [all_clocks]
 

@@ -2,9 +2,9 @@ Run r09e: the ECO stage on the routed r09c
 ===========================================
 
 Run r09e is r09c's routed database (``build/flow/5_2_route.odb``, flow of commit 8e59f2a)
-taken through ``flow/eco.tcl`` as committed with this record, then ``flow/final.tcl``.
-The ECO stage is now in the chain to the GDS (``make final`` builds ``5_3_eco.odb``
-first). It ran at 8 threads and took 2 h 19 min, 7.2 GB at its peak.
+taken through ``flow/eco.tcl`` (commit 7e8cb13 less the later fixes named at the end),
+then ``flow/final.tcl``. It ran at 8 threads and took 2 h 19 min, 7.2 GB at its peak.
+Its route left 501 nets partly open (below), so it is not the release database.
 
 What the routed r09c showed
 ---------------------------
@@ -62,6 +62,23 @@ ECO routed, extracted                      -0.941       -40.7        -0.056     
   20% on r08) and still left 10 nets for the first round. Each round costs the whole
   die's pin access and first passes, about 26 minutes here.
 
+The ECO left nets open
+----------------------
+
+Sign-off's ``parasitics`` check failed on r09e: 501 of 92,091 loaded nets have no or
+partial parasitics (``clknet_leaf_54_scheduler.gate.gclk``,
+``clknet_2_3_0_band_stats.divider.clk`` and 499 more). Read into OpenSTA with
+``report_parasitic_annotation``, r09e's extracted SPEF has 501 partially annotated
+drivers, nearly all clock tree buffers with some of their loads unreached, and r09c's
+has none (the 551 unannotated drivers, unused memory outputs and the tree's dummy loads,
+are the same in both). The extraction finds no wire to some pins of these nets, so the
+ECO's incremental route left nets that it was not asked to route partly unconnected; the
+router reported 0 violations, since an open is not one of them. LVS was not reached:
+the sign-off run was stopped there, and r09e is not a
+release candidate: the stage is taken out of the chain to the GDS again
+(``make eco`` stays), and release 1.0 rests on r09c. Its timing figures below are read
+on those partial parasitics and are kept only as a record of the repair.
+
 The ECO moved the clock
 -----------------------
 
@@ -77,15 +94,16 @@ west and east port registers (0.3 ns)  0.225 ns            **0.345 ns (FAIL)**
 memory clocks in their window          8 of 8              8 of 8
 =====================================  ==================  ==================
 
-No clock cell changed (same instances and masters), but the ECO's detailed route
-rerouted clock nets whose pins it had not touched: ``clock_north_head_net`` went from
+No clock cell changed (same instances and masters), but the clock nets whose pins the
+ECO had not touched came out with less wire, which is the opens above seen from the
+clock: ``clock_north_head_net`` went from
 1,646.6 um to 1,138.3 um of wire (0.198 to 0.141 pF at the slow corner),
 ``clock_hub_net`` from 1,425.6 to 1,309.2 um and ``clock_centre_east_head_net`` from
 730.4 to 636.6 um. The west port branch (``clock_port_west_route_1_net``, 386.2 um)
 kept its wires, so the trunk's gain reached the east and centre branches more than the
 west one. Four clock nets also received antenna diodes (two leaf nets went from 6 to 10
-loads). The ECO stage has to keep the clock nets' wires, or balance the branches again
-after its route; it does neither yet.
+loads). The ECO stage has to keep every untouched net's wires whole, and the flow has to check
+the database's connectivity after each route; neither is done yet.
 
 A second round on r09e (r09f)
 -----------------------------

@@ -27,9 +27,16 @@ r09   8e59f2a  stock tree, repair        -1.077    -26.6     -1.135  --        -
 r09c  8e59f2a  planned tree, repair      -0.907    -19.8     -0.676  --        --   --
 r09c  8e59f2a  global route, repair      -1.617    -333.3    -0.156  0         --   --
 r09c  8e59f2a  GDS, part of sign-off      -2.442    -873.3    -0.045  0         0    1,371,430
+r09e  7e8cb13  ECO on r09c, GDS (opens)   -0.941    -40.7     -0.056  --        0    +0.1%
+r10   7e8cb13  placement, repair          -0.428    -4.6      --      --        --   --
+r10   7e8cb13  planned tree, repair       -0.625    -6.2      -0.824  --        --   --
+r10   7e8cb13  global route, repair       -1.288    -381.6    0.002   0         --   1,383,620
+r10c  7e8cb13  tree again, split twice    -0.625    -6.0      -0.824  --        --   --
 ====  =======  ========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
 ``r03_place_after_fixes.rst``, ``r04_synthesis_adders.rst``,
 ``r05_place_split_adders.rst``, ``r06_place_fences.rst``, ``r07_clock_tree.rst``,
-``r08_first_route.rst``, ``r09_signoff_corners.rst``.
+``r08_first_route.rst``, ``r09_signoff_corners.rst``, ``r09e_eco.rst`` (the ECO stage and
+the nets it left open), ``r10_slew_limit.rst`` (the flow's slew limit, the split clock
+buffers and synthesis trials for the multipliers).

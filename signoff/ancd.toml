@@ -69,6 +69,23 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer, so that the tester drives the reset directly"
 
+# The released views, committed under views/, equal the ones that make views just built
+[[rebuilt]]
+committed = "views/ancd.lef"
+built = "$layout/views/ancd.lef"
+
+[[rebuilt]]
+committed = "views/ancd_slow.lib"
+built = "$layout/views/ancd_slow.lib"
+
+[[rebuilt]]
+committed = "views/ancd_typ.lib"
+built = "$layout/views/ancd_typ.lib"
+
+[[rebuilt]]
+committed = "views/ancd_fast.lib"
+built = "$layout/views/ancd_fast.lib"
+
 # The project's own checks, each failing on a bad input
 [[fault]]
 name = "turned_macro"
