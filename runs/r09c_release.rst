@@ -7,6 +7,7 @@ r09c's detailed route (``ANCD_FINAL_INPUT=build/flow/5_2_route.odb``), then the 
 ``make views``; the LEF abstract and the three Liberty models went into ``views/``.
 Two sign-off runs were started side by side on that layout folder, one with ``--record``
 (6 cores) and one with ``--release`` (5 cores), together with the project's own checks.
+Neither reached its verdict (below).
 It is not signed off.
 
 Sign-off
@@ -43,7 +44,7 @@ ir            pass                  static drop 0.20% on VDD (2.36 mV), 0.15% on
 routing       pass (6 of 6)         0 violations
 lvs           pass (12 of 12)       memories black boxes (the kit's)
 gatesim       pass (24 of 24)       the bench's runs on the routed netlist
-drc           pass (3 of 3)         in the ``--release`` run; the kit's extra rules were
+drc           pass (3 of 3)         in the ``--release`` run only; the kit's extra rules were
                                     not run there (over 10,000 cells) and density was not
                                     checked
 ============  ====================  ==========================================================
@@ -51,9 +52,11 @@ drc           pass (3 of 3)         in the ``--release`` run; the kit's extra ru
 "Open" is a failure listed in ``signoff/pending``; under ``--release`` the same items
 fail. The ``--release`` run was stopped after the ``mutants`` check, before ``rtl``,
 ``faults`` and the verdict, because it could not end within the session; up to there its
-results equal the other run's. The ``--record`` run was still in DRC with the kit's
-extra rules when this record was written; its verdict and ``runs/signoff.csv`` are
-given in the README if it ended.
+results equal the other run's. Both runs had been started from one shell command, so
+stopping the one by its process group stopped the ``--record`` run too, after its
+``rtl`` check and while its DRC with the kit's extra rules was still running. Neither
+run reached ``faults``, ``goals``, ``record`` or a verdict, and ``runs/signoff.csv``
+still holds the figures of r09c's partial run of the session before (the same layout).
 
 Own checks
 ----------

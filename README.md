@@ -26,9 +26,11 @@ with sign-off's corners, so that its last figures equal sign-off's. Setup, recov
 in `signoff/pending` with its figure. The committed views in `views/` (LEF abstract and
 Liberty at three corners) are r09c's, and sign-off's `rebuilt` check holds them equal
 to the ones that `make views` builds. The sign-off of release 1.0 (`runs/r09c_release.rst`)
-passed every check that had finished when this was committed but `slack`, `electrical`
+passed every check that it reached but `slack`, `electrical`
 and `antenna`, which fail as pending; LVS, DRC, power, IR drop and the bench on the
-routed netlist pass. The `faults` check and the verdict had not finished. The project's own checks
+routed netlist pass. Neither run reached the `faults` check or a verdict (both were
+stopped together), so `runs/signoff.csv` still holds r09c's figures of the earlier
+partial run. The project's own checks
 (floorplan, clock, netlist simulations, abutted timing, model checks) pass on r09c.
 
 The ECO stage on r09c (run r09e, `runs/r09e_eco.rst`) took setup to -0.941 ns and
