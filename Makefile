@@ -25,7 +25,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
 # Synthesis
 synth: $(SYNTH_ODB)
 
-$(SYNTH_ODB): flow/config.mk flow/ancd.sdc $(RTL_FILES)
+$(SYNTH_ODB): flow/config.mk flow/synth.tcl flow/ancd.sdc $(RTL_FILES)
 	$(ORFS) synth
 
 # Floorplan, macros, pins and scan cells

@@ -28,9 +28,10 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
-# The flat netlist keeps each cell's instance path in its name, which is all that
-# the floorplan's queries need, and lets ABC work across unit boundaries.
-export SYNTH_HIERARCHICAL = 0
+# Modules are mapped one by one and flattened at the end (flow/synth.tcl), so that the
+# netlist keeps each cell's instance path in its name for the floorplan's queries.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 6781
 export REMOVE_ABC_BUFFERS = 1

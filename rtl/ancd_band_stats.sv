@@ -725,12 +725,14 @@ module ancd_band_stats (
         end
     end
 
-    ancd_reciprocal divider (
+    ancd_reciprocal #(
+        .WIDTH(36)
+    ) divider (
         .clk(gclk),
         .rst_n(rst_n),
         .start(divide_start),
-        .num({12'd0, divide_num}),
-        .den({12'd0, divide_den}),
+        .num(divide_num),
+        .den(divide_den),
         .busy(divide_busy),
         .done(divide_done),
         .q(coherence)

@@ -1,64 +1,76 @@
-// Restoring reciprocal
+// Non-restoring reciprocal
 
-module ancd_reciprocal (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        start,
-    input  logic [47:0] num,
-    input  logic [47:0] den,
-    output logic        busy,
-    output logic        done,
-    output logic [15:0] q
+module ancd_reciprocal #(
+    parameter int WIDTH = 48
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             start,
+    input  logic [WIDTH-1:0] num,
+    input  logic [WIDTH-1:0] den,
+    output logic             busy,
+    output logic             done,
+    output logic [15:0]      q
 );
 
-    logic [47:0] divisor;
-    logic [47:0] remainder;
-    logic [3:0]  bit_count;
-    logic [48:0] first_left;
-    logic [48:0] next_left;
-    logic        first_fits;
-    logic        next_fits;
-    logic [47:0] first_difference;
-    logic [47:0] next_difference;
-    logic        high_above;
-    logic        high_equal;
-    logic        low_at_least;
-    logic        clamp;
+    localparam int SUM = WIDTH + 2;
+    localparam int BLOCK = (SUM + 3) / 4;
 
-    // Subtract the divisor from the doubled remainder in carry-select form. The high half is
-    // formed for both borrows, so that only a 25-bit chain and a select lie in the path.
-    logic [24:0] first_low;
-    logic [25:0] first_high_plain;
-    logic [25:0] first_high_borrow;
-    logic [24:0] next_low;
-    logic [25:0] next_high_plain;
-    logic [25:0] next_high_borrow;
-    logic [25:0] first_high;
-    logic [25:0] next_high;
+    logic [WIDTH-1:0] divisor;
+    logic [WIDTH:0]   remainder;
+    logic [3:0]       bit_count;
+    logic [SUM-1:0]   first_sum;
+    logic [SUM-1:0]   next_sum;
+    logic             negative;
+    logic             first_fits;
+    logic             next_fits;
+    logic             high_above;
+    logic             high_equal;
+    logic             low_at_least;
+    logic             clamp;
+
+    // Add in four carry-select blocks
+    // Each block is formed for both carries, so that one block's chain and three selects
+    // lie in the path instead of the whole width.
+    localparam int PADDED = 4 * BLOCK;
+
+    function automatic logic [SUM-1:0] select_add(input logic [SUM-1:0] a, input logic [SUM-1:0] b,
+                                                  input logic carry_in);
+        logic [PADDED-1:0] a_wide;
+        logic [PADDED-1:0] b_wide;
+        logic [PADDED-1:0] sum;
+        logic [BLOCK:0]    plain;
+        logic [BLOCK:0]    carried;
+        logic              carry;
+        a_wide = PADDED'(a);
+        b_wide = PADDED'(b);
+        carry = carry_in;
+        for (int block = 0; block < 4; block++) begin
+            plain = {1'b0, a_wide[block * BLOCK +: BLOCK]} + {1'b0, b_wide[block * BLOCK +: BLOCK]};
+            carried = {1'b0, a_wide[block * BLOCK +: BLOCK]} + {1'b0, b_wide[block * BLOCK +: BLOCK]} + 1'b1;
+            sum[block * BLOCK +: BLOCK] = carry ? carried[BLOCK-1:0] : plain[BLOCK-1:0];
+            carry = carry ? carried[BLOCK] : plain[BLOCK];
+        end
+        return sum[SUM-1:0];
+    endfunction
 
     // Take the first quotient bit while loading, straight from the num and den inputs, so that a
     // division takes 16 cycles and band pairs at the 16-cycle minimum never wait
-    assign first_left = {num, 1'b0};
-    assign first_low = {1'b0, first_left[23:0]} - {1'b0, den[23:0]};
-    assign first_high_plain = {1'b0, first_left[48:24]} + {2'b11, ~den[47:24]} + 26'd1;
-    assign first_high_borrow = {1'b0, first_left[48:24]} + {2'b11, ~den[47:24]};
-    assign first_high = first_low[24] ? first_high_borrow : first_high_plain;
-    assign first_fits = ~first_high[25];
-    assign first_difference = {first_high[23:0], first_low[23:0]};
+    assign first_sum = select_add({1'b0, num, 1'b0}, ~{2'b00, den}, 1'b1);
+    assign first_fits = ~first_sum[SUM-1];
 
-    // Shift one quotient bit a cycle
-    assign next_left = {remainder, 1'b0};
-    assign next_low = {1'b0, next_left[23:0]} - {1'b0, divisor[23:0]};
-    assign next_high_plain = {1'b0, next_left[48:24]} + {2'b11, ~divisor[47:24]} + 26'd1;
-    assign next_high_borrow = {1'b0, next_left[48:24]} + {2'b11, ~divisor[47:24]};
-    assign next_high = next_low[24] ? next_high_borrow : next_high_plain;
-    assign next_fits = ~next_high[25];
-    assign next_difference = {next_high[23:0], next_low[23:0]};
+    // Subtract the divisor from the doubled remainder while it is positive, add it while negative
+    // The remainder then never needs restoring, and the quotient bits are those of a restoring
+    // division. The add or subtract is chosen by a register, ahead of the carry chain.
+    assign negative = remainder[WIDTH];
+    assign next_sum = select_add({remainder, 1'b0}, negative ? {2'b00, divisor} : ~{2'b00, divisor},
+                                 !negative);
+    assign next_fits = ~next_sum[SUM-1];
 
     // Compare num with den in two halves
-    assign high_above = num[47:24] > den[47:24];
-    assign high_equal = num[47:24] == den[47:24];
-    assign low_at_least = num[23:0] >= den[23:0];
+    assign high_above = num[WIDTH-1:WIDTH/2] > den[WIDTH-1:WIDTH/2];
+    assign high_equal = num[WIDTH-1:WIDTH/2] == den[WIDTH-1:WIDTH/2];
+    assign low_at_least = num[WIDTH/2-1:0] >= den[WIDTH/2-1:0];
     assign clamp = high_above || (high_equal && low_at_least);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -66,8 +78,8 @@ module ancd_reciprocal (
             busy <= 1'b0;
             done <= 1'b0;
             q <= 16'd0;
-            remainder <= 48'd0;
-            divisor <= 48'd0;
+            remainder <= '0;
+            divisor <= '0;
             bit_count <= 4'd0;
         end else begin
             done <= 1'b0;
@@ -76,8 +88,8 @@ module ancd_reciprocal (
             if (start && !busy) begin
                 divisor <= den;
                 bit_count <= 4'd14;
-                remainder <= first_fits ? first_difference : first_left[47:0];
-                if (den == 48'd0) begin
+                remainder <= first_sum[WIDTH:0];
+                if (den == '0) begin
                     q <= 16'd0;
                     done <= 1'b1;
                 end else if (clamp) begin
@@ -91,7 +103,7 @@ module ancd_reciprocal (
 
             // Take the remaining fifteen bits
             else if (busy) begin
-                remainder <= next_fits ? next_difference : next_left[47:0];
+                remainder <= next_sum[WIDTH:0];
                 q <= {q[14:0], next_fits};
                 bit_count <= bit_count - 4'd1;
                 if (bit_count == 4'd0) begin
