@@ -1070,7 +1070,60 @@ def power():
     case.read(POWER_HI)
     for tap in (0, 1, 2, 255, 256, 511, 512, 513, 1023):
         case.read(TAP + tap)
+    boundary_divisors(case)
     case.save()
+
+
+def boundary_divisors(case):
+    """Divisors of the step whose low 13, 26 and 39 bits are zero, one sample each"""
+    sample = 1 << 22
+
+    # reset to empty the window
+    length = 16
+    start = case.command(CMD_RESET, length, at=case.cursor + 200)
+    case.model = Ancd(inst_tag=DUT_TAG)
+    case.write(CONTROL, 0x3, at=start + length + FIRST_CONSUMED + 8)
+    case.write(MU, 65536)
+
+    # The reciprocal's first step forms 2^48 - den in 13-bit blocks, so a carry leaves block
+    # k only when the low 13(k+1) bits of den are zero. Dropping it lowers the dividend 2^63
+    # by 2^(28+13k), which moves the inverse only when 2^63 mod den is smaller than that.
+    at = case.cursor + 200
+    for block in range(3):
+        unit = 1 << max(16, 13 * (block + 1))
+        lost = 1 << 28 + 13 * block
+        count = block + 1
+
+        # choose the divisor by its quotient
+        for inverse in range(65535, 1 << 15, -1):
+            den = (1 << 63) // inverse // unit * unit
+            if den > 1 << 47 and (1 << 63) % den < lost:
+                break
+        lowered = ((1 << 63) - lost) // den
+        assert inverse == (1 << 63) // den and lowered < inverse
+
+        # Place the regularized power at den / 2^8 with a window of u samples at 2^16. With a
+        # residual of 2^16 and MU at unity, every tap that the window covers gains the inverse.
+        delta = ((den >> 8) - (count << 32)) >> 8
+        case.write(DELTA, delta, at=at - 100)
+
+        # aim the residual at 2^16 from the estimate of a copy of the model
+        probe = copy.deepcopy(case.model)
+        probe.step(beat(SAMPLE, sample, 0, 0, tag=DUT_TAG))
+        estimate = -[signed(p, 24) for k, p in probe.results if k == K_RESIDUAL][-1]
+        before = case.model.taps[:count]
+        case.sample(sample, 0, sample + estimate, at=at)
+        assert case.model.power + delta * 256 == den >> 8
+        assert [a - b for a, b in zip(case.model.taps[:count], before)] == [inverse] * count
+        print(f"power: divisor {den:#014x}, inverse {inverse}, {lowered} if the carry out of "
+              f"block {block} of the first step is lost")
+        at += PERIOD
+
+    # read the taps that hold the sums of the inverses
+    case.read(POWER_LO, at=at - PERIOD + 640)
+    case.read(POWER_HI)
+    for tap in range(4):
+        case.read(TAP + tap)
 
 
 # Run 12: validity after SETTLE, and margins that need the imaginary part of L
