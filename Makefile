@@ -175,7 +175,7 @@ test-pin-order: $(BUILD)/6_final.odb
 		grep "FAIL res_in\[5\] at .* faces res_out\[5\]" $(BUILD)/pin_order_bad.log && echo "pin_order rejected the moved pin"; \
 	fi
 
-.PHONY: check-models test-check-models abut-models test-abut-models test-pin-order
+.PHONY: check-models test-check-models abut-models test-abut-models test-pin-order test-eco-guard
 
 # Every stage from the netlist to the GDS
 layout: final
@@ -209,6 +209,15 @@ test-check-clock: $(BUILD)/6_final.odb
 	else \
 		grep -E "FAIL memory clock scheduler.coef_memory.macro/A_CLK: .* registers -[0-9]" $(BUILD)/check_clock_bad.log && \
 			echo "check_clock rejected the late memory clock"; \
+	fi
+
+# The ECO stage's open-net check must fail on a routed design with a load moved off its wires
+test-eco-guard: $(BUILD)/6_final.odb
+	if $(OPENROAD) tests/cases/eco_open_net.tcl >$(BUILD)/eco_guard_bad.log 2>&1; then \
+		echo "check_open_drivers passed a load moved off its wires"; exit 1; \
+	else \
+		grep -E "the route left [0-9]+ drivers partly unconnected" $(BUILD)/eco_guard_bad.log && \
+			echo "check_open_drivers rejected the moved load"; \
 	fi
 
 # Flat timing of two abutted instances, one corner a session

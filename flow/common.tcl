@@ -76,6 +76,28 @@ proc extract_signoff_rc {prefix} {
     }
 }
 
+# Count the drivers whose extracted wires reach only some of their loads
+proc partially_annotated_drivers {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set report [sta::redirect_string_end]
+    if {![regexp {Found (\d+) partially unannotated drivers} $report -> count]} {
+        error "report_parasitic_annotation gave no count of partially annotated drivers"
+    }
+    return $count
+}
+
+# Stop on a route that left a driver partly unconnected, and remove its database
+# The router counts no open among its violations.
+proc check_open_drivers {odb} {
+    set count [partially_annotated_drivers]
+    if {$count > 0} {
+        file delete $odb
+        error "the route left $count drivers partly unconnected; $odb removed"
+    }
+    puts "Every routed driver reaches all of its loads"
+}
+
 # Read the SDC and stop on any name in it that matches nothing
 proc read_constraints {} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}

@@ -61,17 +61,6 @@ proc report_electrical {label file} {
     puts "$label: [dict get $counts slew] slew and [dict get $counts capacitance] capacitance misses ($file)"
 }
 
-# List a net's pins with their cells' masters and places
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-            [$inst getLocation] [$inst getOrient]]
-    }
-    return [lsort $pins]
-}
-
 # Annotate sign-off's parasitics and report the input
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_eco_input.$corner.spef
@@ -91,17 +80,11 @@ if {![grt::have_routes]} {
     error "the routed database has nets without guides"
 }
 
-# Free the rows and record the cells and nets before repair
+# Free the rows and record the cells before repair
 remove_fillers
 set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
 }
 
 # Route changed nets globally as the repair goes
@@ -207,28 +190,21 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Remove the wires of every net whose pins changed or moved
-# The incremental global route has removed them already when it rerouted the
-# net; this catches any that it has not.
+# Take the wires off every net and route the whole design again from its guides
+# On r09c an incremental route, which kept the wires of the unchanged nets, left 501
+# nets partly open, nearly all of them clock nets that the ECO had not touched, and
+# shortened the clock trunks (runs/r09e_eco.rst). The router rips up and reroutes kept
+# wires near its changes, and nothing reports the opens that this leaves. A full route
+# from the guides of the unchanged nets and the new guides of the changed ones costs
+# about as long as the first detailed route.
 set destroyed 0
-set unrouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        incr unrouted
-    } else {
-        odb::dbWire_destroy $wire
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
-puts "Changed nets: $unrouted already without wires, wires removed from $destroyed"
+puts "Wires removed from $destroyed nets for a full route"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
 
@@ -245,10 +221,8 @@ proc unrouted_nets {} {
 }
 
 # Route the nets without wires
-# The router keeps every net that still has its wires through its first three
-# passes and routes only the others, then repairs what it finds near them. Its
-# pin access and first passes still cover the whole die, about 30 minutes at
-# four threads however few nets changed.
+# The first call routes the whole design. After an antenna repair only the diodes'
+# nets are without wires, and the router keeps the others through its first passes.
 # It can stop with DRT-1231 on a pin that it cannot reach past kept wires. The
 # wires of those pins' nets are then removed and the route is run again.
 proc route_changed_nets {label} {
@@ -362,8 +336,9 @@ puts "Cells removed: [dict size $masters_before], resized: $resized"
 puts "Antenna nets over the ratio: $antennas"
 puts "Router violations: $violations"
 
-# Extract the written design and report it at sign-off's corners
+# Extract the written design and stop if any net is left partly open
 extract_signoff_rc $build/5_3_eco
+check_open_drivers $build/5_3_eco.odb
 report_slack "ECO, extracted"
 report_flow_hold "ECO, extracted"
 report_electrical "ECO" $build/5_3_eco_electrical.rpt
