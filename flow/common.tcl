@@ -34,14 +34,18 @@ set ::flow_max_slew 1.0
 # Give each corner sign-off's wire capacitance for the estimates
 # Sign-off extracts with the kit's nominal rules and scales the capacitance by 1.12
 # at the slow corner and 0.88 at the fast one. Its cuts keep the technology's
-# resistance (20 ohm a via), ten times the platform's estimate.
+# resistance (20 ohm a via), ten times the platform's estimate. The layers'
+# capacitance is fitted to the extracted nets of run r11 (scripts/fit_layer_rc.py,
+# 19,670 nets over 50 um, median error 12%). The platform's figure for Metal5
+# was half of that, and r11's long Metal5 nets came out of the router with twice the
+# capacitance that its global-route estimate had given them.
 proc set_signoff_rc {} {
     set layers {
         Metal1 8.54576E-03 1e-10
-        Metal2 2.53519E-03 1.69121E-04
-        Metal3 1.54329E-03 1.82832E-04
-        Metal4 6.31424E-04 1.66454E-04
-        Metal5 6.84051E-04 8.57431E-05
+        Metal2 2.53519E-03 1.6072E-04
+        Metal3 1.54329E-03 1.6333E-04
+        Metal4 6.31424E-04 1.7742E-04
+        Metal5 6.84051E-04 1.5941E-04
     }
     set cuts {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3}
     foreach {corner scale} $::signoff_cap_scale {
