@@ -50,8 +50,9 @@ Integers are two's complement. The following helpers define every rounding and l
   coefficient is rounded so before it enters a multiplier.
 * ``lzc(v)`` is the number of leading zeros of a 48-bit unsigned v.
 * ``recip(num, den)`` is 0 if den is 0, and otherwise
-  ``min(65535, floor(num x 2^16 / den))``. ``ancd_reciprocal`` computes it by restoring
-  division, one quotient bit a cycle, for unsigned num and den of up to 48 bits.
+  ``min(65535, floor(num x 2^16 / den))``. ``ancd_reciprocal`` computes it by
+  non-restoring division, one quotient bit a cycle, for unsigned num and den of up to 48
+  bits (36 in the band statistics). Its quotient bits are those of restoring division.
 * ``db(x)``, for 48-bit unsigned x above 0, is ten times the decimal logarithm of x in
   units of 1/256 dB, computed as follows by ``ancd_log``. Let z = ``lzc(x)``, e = 47 - z
   and m = ``(x << z) >> 32``, a 16-bit value from 2^15 to 2^16 - 1. For i = 1 to 10, set

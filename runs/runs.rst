@@ -32,6 +32,16 @@ r10   7e8cb13  placement, repair          -0.428    -4.6      --      --        
 r10   7e8cb13  planned tree, repair       -0.625    -6.2      -0.824  --        --   --
 r10   7e8cb13  global route, repair       -1.288    -381.6    0.002   0         --   1,383,620
 r10c  7e8cb13  tree again, split twice    -0.625    -6.0      -0.824  --        --   --
+r11   f423bea  placement, repair          -0.428    -4.6      --      --        --   --
+r11   f423bea  global route, repair       -1.277    -349.1    0.001   0         --   --
+r11   f423bea  GDS, whole sign-off         -2.855    -1491.8   -0.030  0         0    1,384,510
+r11e  98dcb54  ECO on r11, full route      -1.733    -795.9    0.077   --        0    --
+r12   9ed1b0b  placement, repair          -0.035    -0.0      --      --        --   --
+r12   9ed1b0b  planned tree, repair       -0.016    -0.0      -0.303  --        --   --
+r12   9ed1b0b  global route, repair       -0.853    -184.0    0.034   0         --   --
+r12c  1f0040a  global route, fitted RC    -0.712    -166.9    -0.007  0         --   --
+r12c  1f0040a  GDS, whole sign-off         -0.946    -75.7     -0.003  0         0    1,368,520
+r13   (trial)  placement, repair          -1.726    -27.3     --      --        --   --
 ====  =======  ========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
@@ -39,4 +49,8 @@ Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_pl
 ``r05_place_split_adders.rst``, ``r06_place_fences.rst``, ``r07_clock_tree.rst``,
 ``r08_first_route.rst``, ``r09_signoff_corners.rst``, ``r09e_eco.rst`` (the ECO stage and
 the nets it left open), ``r10_slew_limit.rst`` (the flow's slew limit, the split clock
-buffers and synthesis trials for the multipliers).
+buffers and synthesis trials for the multipliers), ``r11_clean_signoff.rst`` (``make
+signoff`` from a clean checkout, and the layers' capacitance fitted to its extraction),
+``r11e_eco.rst`` (the ECO stage with a full route), ``r12_module_synthesis.rst`` (synthesis
+module by module, the reciprocal without restoring, the lane trial r13 and the route of
+r12 with the fitted capacitance, r12c).
