@@ -72,9 +72,11 @@ to the GDS.
 - The die of the current sources is over the frozen outline (r12c: 3,512,840 um2, at most
   3,477,300). The floorplan sizes the die for 53% of the synthesized area, and synthesis
   module by module raised that area by 1.4%. The floorplan must hold the frozen outline
-  (2,358.72 x 1,474.20 um), which puts this netlist's starting utilization near 53.5%,
-  at the edge of the floorplan check's tolerance; some of the added area (registers that
-  per-module synthesis no longer sees as constant) can come back out.
+  (2,358.72 x 1,474.20 um). On that core this netlist starts at 53.505% (1,057,333 um2
+  of cells and 715,097 um2 of memories), 0.005 points over the floorplan check's
+  tolerance. Part of the added area is registers that synthesis module by module no
+  longer sees as constant, 55 of them in `bus_if.hold_payload` (about 3,500 um2), whose
+  sources never drive those payload bits.
 - Setup misses by 0.946 ns on r12c (339 endpoints, worst `bus_if.head_valid` to
   `scheduler.set_payload`), recovery by 0.190 ns and hold by 3 ps. On the way there:
   the identifier lanes' accumulate enable reaches four lanes through 1.2 ns of buffers
