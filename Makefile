@@ -20,7 +20,7 @@ RTL_FILES = $(foreach file,$(filter %.sv %.v,$(shell cat $(ANCD_FILE_LIST))),$(f
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco final layout views signoff report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
+.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 final layout views signoff report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
 
 # Synthesis
 synth: $(SYNTH_ODB)
@@ -92,7 +92,19 @@ eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
+# Further rounds on the last routed database (flow/eco2.tcl): delay cells off failing
+# setup paths, a clock buffer for an early port register, memory outputs under their
+# capacitance limit, one pass of sizing, hold mended at register inputs, and a full route
+eco2: $(BUILD)/5_4_eco2.odb
+eco3: $(BUILD)/5_5_eco3.odb
+
+$(BUILD)/5_4_eco2.odb: $(BUILD)/5_3_eco.odb flow/eco2.tcl flow/common.tcl flow/ancd.sdc
+	ANCD_ECO_ROUND=2 $(OPENROAD) flow/eco2.tcl 2>&1 | tee $(BUILD)/5_4_eco2.log
+
+$(BUILD)/5_5_eco3.odb: $(BUILD)/5_4_eco2.odb flow/eco2.tcl flow/common.tcl flow/ancd.sdc
+	ANCD_ECO_ROUND=3 $(OPENROAD) flow/eco2.tcl 2>&1 | tee $(BUILD)/5_5_eco3.log
+
+$(BUILD)/6_final.odb: $(BUILD)/5_5_eco3.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # The layout file names its LEFs from the DEF's folder

@@ -1,0 +1,578 @@
+# ancd further ECO rounds on the first round's routed database
+#
+# The first round (flow/eco.tcl) sizes for setup on the extracted parasitics, repairs
+# hold and routes every net again. Its hold repair judges setup on the resizer's
+# estimate, and the new route moves wires: on r14 the round left setup at -0.508 ns,
+# all of it behind one delay cell (hold36856, 0.68 ns) that the hold repair put at
+# identifier.position[8]/Q ahead of a buffer tree of 48 loads, and about -0.2 ns on
+# paths that the route lengthened (scheduler.factor, scheduler.set_payload). Each
+# further round starts from the last routed database and changes only what its own
+# extraction shows:
+#  - it takes out each delay cell that sits on a failing setup path,
+#  - it gives a port register whose clock comes far ahead of the others a clock buffer
+#    of its own, so that the port registers' clock arrivals agree,
+#  - it takes a buffer on a memory output that is over its capacitance limit one size
+#    down, and holds the memory outputs' buffers from the sizing,
+#  - it sizes for setup in one pass, with a margin for the route that follows,
+#  - it mends hold at register inputs alone, where the input's own setup slack pays
+#    for the delay cell, so that no delay cell lands on a shared driver,
+# and routes every net again from the guides (routing only the changed nets left clock
+# nets open, below).
+
+source flow/common.tcl
+set ::ANCD_MODE func
+set ::clock_tree_built 1
+# ANCD_ECO_ROUND 2 (the default) reads 5_3_eco and writes 5_4_eco2; round 3 reads
+# 5_4_eco2 and writes 5_5_eco3
+set round [expr {[info exists ::env(ANCD_ECO_ROUND)] ? $::env(ANCD_ECO_ROUND) : 2}]
+set rounds {2 {5_3_eco 5_4_eco2} 3 {5_4_eco2 5_5_eco3}}
+if {![dict exists $rounds $round]} {
+    error "ECO round $round is not defined"
+}
+lassign [dict get $rounds $round] input_stage stage
+set input $build/$input_stage.odb
+set prefix eco$round
+
+# Extract a database in a session of its own
+# Extraction re-encodes the wires that it reads and drops the router's patches, so it
+# never runs in the session that writes this round's database. The session also lists
+# the drivers whose wires reach only some of their loads.
+if {[info exists ::env(ANCD_ECO2_EXTRACT)]} {
+    load_stage $::env(ANCD_ECO2_EXTRACT)
+    set_propagated_clock [all_clocks]
+    extract_signoff_rc $::env(ANCD_ECO2_PREFIX)
+    report_parasitic_annotation -report_unannotated > $::env(ANCD_ECO2_PREFIX).annotation.rpt
+    exit
+}
+proc extract_apart {odb prefix} {
+    global threads
+    puts "Extracting $odb in a separate session"
+    exec env ANCD_ECO2_EXTRACT=$odb ANCD_ECO2_PREFIX=$prefix \
+        openroad -exit -no_init -threads $threads flow/eco2.tcl >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $prefix.$corner.spef
+    }
+}
+
+load_stage $input
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Free or hold the test pins
+proc test_pins {state} {
+    foreach port {scan_en test_mode} {
+        if {$state eq "free"} {
+            unset_case_analysis [get_ports $port]
+        } else {
+            set_case_analysis 0 [get_ports $port]
+        }
+    }
+}
+
+# Print hold with the test pins free
+proc report_flow_hold {label} {
+    test_pins free
+    puts [format "%s: hold WNS %.3f ns (fast), %.3f ns (slow) with scan_en and test_mode free" $label \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]
+    test_pins held
+}
+
+# Count the slew and capacitance misses over both corners against the flow's limits
+proc report_electrical {label file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set counts {slew 0 capacitance 0}
+    set section ""
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^max (slew|capacitance)} $line -> section]} {
+            continue
+        }
+        if {[string match "*(VIOLATED)*" $line]} {
+            dict incr counts $section
+        }
+    }
+    close $channel
+    puts "$label: [dict get $counts slew] slew and [dict get $counts capacitance] capacitance misses ($file)"
+}
+
+# Annotate sign-off's parasitics and report the input
+extract_apart $input $build/${stage}_input
+report_slack "routed input, extracted"
+report_flow_hold "routed input, extracted"
+report_electrical "routed input" $build/${stage}_input_electrical.rpt
+
+# Load the routed design's guides into the global router (RSZ-0074 otherwise, see eco.tcl)
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+if {![grt::have_routes]} {
+    error "the routed database has nets without guides"
+}
+
+# Free the rows and record the cells, their places and their clock nets before the changes
+remove_fillers
+set masters_before [dict create]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set places_before [$inst getName] [$inst getLocation]
+}
+set changed_nets [dict create]
+proc mark_net {net} {
+    global changed_nets
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] 1
+    }
+}
+
+global_route -start_incremental -allow_congestion
+est::set_parasitics_src detailed_routing
+
+# Take out the delay cells that sit on failing setup paths
+# The hold endpoints behind each one are mended at their own inputs below.
+set failing {}
+foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"] {
+    set name [get_full_name $inst]
+    set slack [get_property [get_pins $name/X] slack_max]
+    if {$slack < 0} {
+        lappend failing $name
+        puts [format "Delay cell %s on a failing setup path: slack %.3f ns at its output" $name $slack]
+    }
+}
+foreach name $failing {
+    # Note the driver, whose net takes the cell's loads
+    set driver_net [[[$block findInst $name] findITerm A] getNet]
+    set driver {}
+    foreach iterm [$driver_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "delay cell $name has no driving cell"
+    }
+    # remove_buffers with no match strips every buffer, the clock tree too, so it gets
+    # one name at a time, each checked to exist
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} {
+        error "remove_buffers left $name in place"
+    }
+    set net [$driver getNet]
+    mark_net $net
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Delay cells taken out: [llength $failing] ($failing)"
+
+# Put a cell ahead of one input pin, at the pin
+# The resizer's insert_buffer stopped this session with signal 8 in
+# dpl::Opendp::pointOffMacro, as the detailed placer is not set up here, so the
+# cell and its net are made in the database and legalized with the others below.
+proc insert_cell_before {iterm master_name name net_name} {
+    global block
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no cell $master_name"
+    }
+    if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+        error "$name or $net_name already exists"
+    }
+    set old [$iterm getNet]
+    mark_net $old
+    set cell [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $net_name]
+    $iterm disconnect
+    [$cell findITerm A] connect $old
+    [$cell findITerm X] connect $net
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    mark_net $net
+    return $net
+}
+
+# Give an early port register a clock buffer of its own
+# The clock tree script gives port registers that placement left far from their edge
+# to the taps of their regions, and the builder can hang such a register on a net above
+# the leaves. On r14, bus_if.smp_west[57] (at x = 1,895 um) sat on
+# clknet_3_1_0_clock_centre_east_tap_net at 1.646 ns, while the other 231 port
+# registers came at 1.819 to 1.987 ns: 0.341 ns of spread against at most 0.3 ns.
+# Moving it to a leaf with room would have taken a clock wire of 457 um, so a buffer
+# beside the register delays its clock alone. Only a register more than 0.25 ns ahead
+# of the latest port register gets one.
+proc registers_behind {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]} {
+            lappend found {*}[registers_behind [[$inst findITerm X] getNet]]
+        } elseif {[string match {sg13g2_*df*} $master]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+proc driver_before {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]} {
+            return [driver_before [[$inst findITerm A] getNet]]
+        }
+        return $inst
+    }
+    return ""
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[string match {smp_in*} $name] || [string match {res_in*} $name]} {
+        lappend port_registers {*}[registers_behind $net]
+    } elseif {[string match {smp_out*} $name] || [string match {res_out*} $name]} {
+        set inst [driver_before $net]
+        if {$inst ne "" && [string match {sg13g2_*df*} [[$inst getMaster] getName]]} {
+            lappend port_registers $inst
+        }
+    }
+}
+set port_registers [lsort -unique $port_registers]
+if {[llength $port_registers] != 232} {
+    error "found [llength $port_registers] port registers, expected 232"
+}
+set arrivals [dict create]
+foreach inst $port_registers {
+    set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "no clock arrival at [$inst getName]/CLK"
+    }
+    dict set arrivals [$inst getName] $arrival
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set early_clocks {}
+foreach inst $port_registers {
+    set name [$inst getName]
+    set arrival [dict get $arrivals $name]
+    if {$arrival >= $latest - 0.25} {
+        continue
+    }
+    set index [llength $early_clocks]
+    mark_net [[$inst findITerm CLK] getNet]
+    set net [insert_cell_before [$inst findITerm CLK] sg13g2_buf_1 ${prefix}_clock_$index ${prefix}_clock_net_$index]
+    $net setSigType CLOCK
+    mark_net $net
+    lappend early_clocks $name
+    puts [format "Port register %s: clock at %.3f ns, %.3f ns ahead of the latest; buffer %s_clock_%d put ahead of it" \
+        $name $arrival [expr {$latest - $arrival}] $prefix $index]
+}
+puts "Port registers given a clock buffer: [llength $early_clocks]"
+report_slack "delay cells out and clock buffers in, estimated"
+
+# Keep the memories' outputs under their capacitance limit
+# A memory output drives one buffer, and sizing that buffer up on r15C
+# (wire36653, sg13g2_buf_4 to buf_8) took scheduler.coef_memory.macro/A_DOUT[34] to
+# 0.07 pF once routed, over the library's 0.06 pF. Where the extracted input shows a
+# memory output over its limit, each buffer that it drives goes one size down, and the
+# cells on memory outputs are held from the sizing below.
+set memory_over {}
+set section ""
+set channel [open $build/${stage}_input_electrical.rpt]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+        continue
+    }
+    if {$section eq "capacitance" && [string match "*(VIOLATED)*" $line]} {
+        set pin [get_pins [lindex $line 0]]
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend memory_over [get_full_name $pin]
+        }
+    }
+}
+close $channel
+foreach name [lsort -unique $memory_over] {
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive > 1} {
+            set smaller sg13g2_buf_[expr {$drive / 2}]
+            replace_cell $cell $smaller
+            puts "Memory output $name over its limit: [get_full_name $cell] from $master to $smaller"
+        }
+    }
+}
+set memory_loads {}
+foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $memory -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                lappend memory_loads [get_cells -of_objects $load]
+            }
+        }
+    }
+}
+if {[llength $memory_over] > 0} {
+    set_dont_touch $memory_loads
+}
+puts "Memory outputs over their capacitance limit: [llength $memory_over] ($memory_over)"
+
+# Size for setup in one pass, with a margin for the route that follows
+# The extraction after sizing reads the resized cells' nets without wires, since the
+# incremental global router takes their wires off, and the full route moves the rest:
+# on r14 the first round's sizing read -0.042 ns and its route gave -0.216 ns on
+# scheduler.factor. With a margin of 0.15 ns this round read +0.025 ns and routed to
+# -0.210 ns (r15A); with 0.3 ns, +0.068 and -0.109 ns (r15C).
+repair_timing -setup -setup_margin 0.3 -max_passes 1 -sequence "sizeup"
+report_slack "setup sized, estimated"
+if {[llength $memory_over] > 0} {
+    unset_dont_touch $memory_loads
+}
+
+# Extract the sized design (the changed nets have no wires yet and read without them)
+write_db $build/${stage}_sized.odb
+extract_apart $build/${stage}_sized.odb $build/${stage}_sized
+file delete $build/${stage}_sized.odb
+report_slack "setup sized, extracted"
+report_flow_hold "setup sized, extracted"
+
+# Mend hold at register inputs whose own setup slack pays for the delay cell
+# The endpoints are listed before the first insertion (see eco.tcl).
+proc mend_hold {margin setup_reserve cell} {
+    set pins {}
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
+        -slack_max $margin -corner fast] {
+        lappend pins [$path pin]
+    }
+    set mended {}
+    set left {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0 || [get_property $pin direction] ne "input"} {
+            lappend left $name
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_reserve} {
+            puts [format "Hold at %s left: setup slack %.3f ns is under %.3f ns" $name $setup $setup_reserve]
+            lappend left $name
+            continue
+        }
+        set index [llength $mended]
+        insert_cell_before [sta::sta_to_db_pin $pin] $cell ${::prefix}_hold_$index ${::prefix}_hold_net_$index
+        lappend mended $name
+    }
+    puts "Delay cells put ahead of [llength $mended] register inputs: $mended"
+    return $left
+}
+test_pins free
+set left [mend_hold 0.1 1.0 sg13g2_dlygate4sd3_1]
+test_pins held
+report_slack "hold mended, estimated"
+report_flow_hold "hold mended, estimated"
+report_electrical "hold mended, estimated" $build/${stage}_repair_electrical.rpt
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net of a new, resized or moved cell
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && [dict get $places_before $name] eq [$inst getLocation]} {
+        continue
+    }
+    incr touched
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isSpecial]} {
+            mark_net [$iterm getNet]
+        }
+    }
+}
+set destroyed 0
+dict for {name flag} $changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "Cells new, resized or moved: $touched; wires removed from $destroyed of their [dict size $changed_nets] nets"
+
+# Take the wires off every net and route the whole design again from its guides
+# Routing only the changed nets, with every other wire kept, was tried on r14's first
+# round (run r15B): the router routed the 255 changed nets in 18 minutes with no
+# violation, but left 470 drivers partly unconnected, nearly all of them clock nets
+# that this round had not touched, as on r09e. So this round routes every net again.
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "Wires removed from $destroyed nets for a full route"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
+
+# List the signal nets that have no wires
+proc unrouted_nets {} {
+    global block
+    set names {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Route the nets without wires, clearing the nets of pins that the router cannot reach
+# (DRT-1231) and routing again, as the first round does
+proc route_changed_nets {label} {
+    global block build stage
+    set open [llength [unrouted_nets]]
+    set start [clock seconds]
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeFileBegin $build/${stage}_route.log
+        set failed [catch {detailed_route -output_drc $build/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            break
+        }
+        if {$message ne "DRT-1231" || $attempt == 3} {
+            error $message
+        }
+        set channel [open $build/${stage}_route.log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        set cleared {}
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 on $pin, which names no instance"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend cleared [$net getName]
+            }
+        }
+        if {[llength $cleared] == 0} {
+            error "DRT-1231 on pins whose nets have no wires: [dict values $pins]"
+        }
+        puts "$label: DRT-1231, wires removed from [join $cleared {, }]; routing again"
+    }
+    set ::violations [drt::detailed_route_num_drvs]
+    puts [format "%s: routed %d nets in %.1f min, %d violations" $label $open \
+        [expr {([clock seconds] - $start) / 60.0}] $::violations]
+}
+
+# Repair antennas on the new global routes before the route (see eco.tcl)
+proc repair_antennas_before_route {ratio_margin iterations} {
+    global block
+    set open_nets [unrouted_nets]
+    repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin $ratio_margin -allow_congestion
+    check_placement -verbose
+    set cleared 0
+    foreach name $open_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "Global-route wires removed from $cleared nets after the antenna repair"
+}
+
+repair_antennas_before_route 30 3
+route_changed_nets "ECO$round route"
+
+# Repair the antennas that the routed wires still break
+for {set round 1} {$round <= 3} {incr round} {
+    if {[check_antennas -report_file $build/${stage}_antennas.rpt] == 0} {
+        break
+    }
+    repair_antennas_before_route 10 1
+    route_changed_nets "antenna round $round"
+}
+
+# Stop before writing if the route is not clean
+if {$violations > 0} {
+    error "the ECO route left $violations violations ($build/${stage}_drc.rpt)"
+}
+
+# Fill the rows and check the result
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+set antennas [check_antennas -report_file $build/${stage}_antennas.rpt]
+global_connect
+write_stage $stage
+
+# Count the cells that the round added, removed and resized
+set added [dict create]
+set resized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match "sg13g2_fill_*" $master]} {
+        continue
+    }
+    if {![dict exists $masters_before $name]} {
+        dict incr added $master
+    } elseif {[dict get $masters_before $name] ne $master} {
+        incr resized
+    }
+    dict unset masters_before $name
+}
+set removed {}
+dict for {name master} $masters_before {
+    if {![string match "sg13g2_fill_*" $master]} {
+        lappend removed $name
+    }
+}
+puts "Cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([lsort -stride 2 -index 1 -integer -decreasing $added])"
+puts "Cells removed: [llength $removed] ($removed), resized: $resized"
+puts "Hold endpoints under the margin left unmended: [llength $left] ($left)"
+puts "Antenna nets over the ratio: $antennas"
+puts "Router violations: $violations"
+
+# Extract the written design and stop if any net is left partly open
+extract_signoff_rc $build/$stage
+check_open_drivers $build/$stage.odb
+report_slack "ECO$round, extracted"
+report_flow_hold "ECO$round, extracted"
+report_electrical "ECO$round" $build/${stage}_electrical.rpt
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+report_checks -path_delay min -corner slow -format end -group_path_count 5
