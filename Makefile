@@ -94,7 +94,9 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/common.tcl flow/a
 
 # Further rounds on the last routed database (flow/eco2.tcl): delay cells off failing
 # setup paths, a clock buffer for an early port register, memory outputs under their
-# capacitance limit, one pass of sizing, hold mended at register inputs, and a full route
+# capacitance limit, one pass of sizing, hold mended at register inputs, and a full route.
+# make final takes round 2; round 3 is not in the chain, since on r15E it ended at
+# -0.163 ns against round 2's -0.109 ns (runs/r15_eco_rounds.rst).
 eco2: $(BUILD)/5_4_eco2.odb
 eco3: $(BUILD)/5_5_eco3.odb
 
@@ -104,7 +106,7 @@ $(BUILD)/5_4_eco2.odb: $(BUILD)/5_3_eco.odb flow/eco2.tcl flow/common.tcl flow/a
 $(BUILD)/5_5_eco3.odb: $(BUILD)/5_4_eco2.odb flow/eco2.tcl flow/common.tcl flow/ancd.sdc
 	ANCD_ECO_ROUND=3 $(OPENROAD) flow/eco2.tcl 2>&1 | tee $(BUILD)/5_5_eco3.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_5_eco3.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco2.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # The layout file names its LEFs from the DEF's folder

@@ -48,6 +48,10 @@ r14   d2edc3b  global route, repair       -0.833    -188.2    0.009   0         
 r14   d2edc3b  detailed route, extracted  -0.877    -143.9    -0.021  0         0    --
 r14   3055eb3  ECO sizing, old wires      -0.042    -0.1      -0.021  --        --   --
 r14   3055eb3  ECO, full route, GDS       -0.508    -9.7      0.085   --        0    1,366,540
+r15A  275277f  ECO round 2, margin 0.15   -0.210    -0.5      0.089   --        0    --
+r15C  275277f  ECO round 2, margin 0.3    -0.109    -0.3      0.092   --        0    --
+r15D  (trial)  ECO round 2, global routes -0.171    -1.1      0.085   --        0    --
+r15E  275277f  ECO round 3 on r15C        -0.163    -0.2      0.100   --        0    --
 ====  =======  ========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
@@ -61,4 +65,5 @@ signoff`` from a clean checkout, and the layers' capacitance fitted to its extra
 module by module, the reciprocal without restoring, the lane trial r13 and the route of
 r12 with the fitted capacitance, r12c), ``r14_outline_eco.rst`` (the frozen outline,
 constants across module ports, and the ECO stage sizing on extracted parasitics in the
-chain to the GDS).
+chain to the GDS), ``r15_eco_rounds.rst`` (further ECO rounds on r14's routed database;
+the r15 figures are the flow's extraction, with no GDS or sign-off run).

@@ -29,11 +29,18 @@ in every mode and corner, and the antenna, slew and capacitance misses of earlie
 are gone. Of the project's own checks, only the clock check fails, on the port registers
 (0.341 ns apart, at most 0.3). Release 1.0 (run r09c) is superseded.
 
-The worst path of r14 runs through a 0.68 ns delay cell (`hold36856`) that the ECO
-stage's hold repair put at the output of `identifier.position[8]`, ahead of the buffer
-tree that feeds `identifier.f_old18`. Before the hold repair, the ECO's sizing had taken
-setup from -0.877 ns to -0.042 ns, measured by extracting the sized design on its
-wires (`runs/r14_outline_eco.rst`).
+The flow now has a second ECO round after the first (`make eco2`, `flow/eco2.tcl`), which
+`make final` takes. It has not yet been carried to a GDS, views or a sign-off run, so the
+release stays on r14. Run on r14's ECO database (runs r15A to r15E,
+`runs/r15_eco_rounds.rst`, the flow's own extraction with sign-off's rules), it took out
+the delay cell that made r14's worst path (`hold36856`, 0.68 ns at
+`identifier.position[8]`), gave the early port register `bus_if.smp_west[57]` a clock
+buffer of its own, sized for setup and routed the design again. Run r15C ended at setup
+-0.109 ns (4 endpoints, `band_stats.divider.remainder[35]`,
+`identifier.lanes[2].lane.tap_sum[21]`, `scheduler.factor[3]`), recovery met, hold
++0.092 ns, 0 router violations and antenna nets, and `scripts/check_clock.tcl` passes
+every item (port registers within 0.194 ns). A third round on r15C ended at -0.163 ns
+and is not in the chain.
 
 `make signoff` was run on r14 in two halves side by side (`signoff run
 signoff/ancd.toml -D layout=build/flow --record` and the own checks that the target
@@ -70,17 +77,19 @@ rules and LVS pass.
 
 ## Open items
 
-- Setup misses by 0.508 ns on r14 (82 endpoints), recovery by 0.021 ns. The worst
-  paths run through the ECO's hold delay cell at `identifier.position[8]` (16 endpoints
-  of `identifier.f_old18`), then `scheduler.set_payload` (-0.178 ns), `scheduler.factor`
-  (-0.216 ns) and `identifier.u_old18` (-0.139 ns). The ECO's sizing alone had read
-  -0.042 ns on the unchanged wires. The next ECO round must keep the hold repair off
-  setup-critical drivers, and its figures after the full route differ from those on
-  the old wires by up to 0.47 ns on single nets.
-- The port registers of r14 are 0.341 ns apart (at most 0.3 ns), from the tree of this
-  placement, before the ECO (0.346 ns). One register makes the miss:
-  `bus_if.smp_west[57]` is clocked at 1.646 ns, and the other 231 lie within 1.819 to
-  1.987 ns (0.167 ns). Its leaf needs moving onto a neighbouring west-edge leaf.
+- Setup misses by 0.508 ns on r14 (82 endpoints), recovery by 0.021 ns; the port
+  registers of r14 are 0.341 ns apart (at most 0.3 ns). The second ECO round (run
+  r15C, not signed off) reads -0.109 ns on 4 endpoints with recovery met and the port
+  registers within 0.194 ns. Each full route leaves the worst paths 0.17 to 0.24 ns
+  below what the sizing read on the old wires, partly because the resized cells' nets
+  are read without wires, and the worst endpoints move between rounds
+  (`runs/r15_eco_rounds.rst`). Routing only the changed nets left 470 drivers partly
+  unconnected (r15B), so every round routes the whole design. The chain with round 2
+  still needs its GDS, views and sign-off run.
+- In r15C and r15E `scheduler.coef_memory.macro/A_DOUT[34]` reads 0.07 pF against the
+  library's 0.06 pF after sizing took its buffer `wire36653` to `sg13g2_buf_8`; taking
+  it back to `buf_4` in round 3 (r15E) routed to 0.07 pF again. Sign-off's electrical
+  item was not run on either.
 - Synthesis with constants carried across module ports (`SYNTH_OPT_HIER`) is slightly
   slower on the netlist than r12c's (evaluator partial products 4.92 against 4.70 ns),
   and the global route read -0.833 ns against r12c's -0.712 ns.
@@ -116,7 +125,7 @@ SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci NUM_CORES=8` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the row test, and the flow through placement with the floorplan check, `signoff run --early` and the netlist simulations, each check with its self-test |
 | `make signoff NUM_CORES=8` | every stage from a clean checkout to GDS and the views, then `signoff run signoff/ancd.toml` and every own check below; it fails if any fails (`SIGNOFF_ARGS=--record` records the figures) |
-| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `final` takes its database and writes the netlist, DEF, SPEF at each corner and GDS |
+| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, sizes for setup, mends hold at register inputs and routes the whole design again; `final` takes round 2's database and writes the netlist, DEF, SPEF at each corner and GDS |
 | `NETLIST=file openroad -exit scripts/time_netlist.tcl` | times a synthesized netlist alone (slow corner, no wires) and prints its cell area and the worst arithmetic ends |
 | `make views` | Liberty and SPEF at the slow, typical and fast corners (one corner a session), the SDC of each mode, the LEF abstract, the netlist, the pin table and the GDS, in `build/flow/views/` |
 | `make check-models`, `make test-check-models` | every port arc of the three models against the routed netlist with its SPEF, and the check's failure on a model from scaled parasitics |
