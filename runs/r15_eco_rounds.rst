@@ -72,5 +72,8 @@ r15E  7        round 3 on r15C, margin 0.3           +0.007       -0.163      -0
   busy), two antenna rounds 22 to 28 min; 0 router violations, 0 antenna nets, no open
   driver in r15A, r15C, r15D and r15E.
 
+``r15c_route.png`` is r15C's routed database (``5_4_eco2.odb``) drawn by OpenROAD's
+``save_image`` over the whole die.
+
 ``make final`` takes round 2's database (``make eco2``, as r15C). ``make eco3`` is not
 in the chain.
