@@ -52,6 +52,7 @@ r15A  275277f  ECO round 2, margin 0.15   -0.210    -0.5      0.089   --        
 r15C  275277f  ECO round 2, margin 0.3    -0.109    -0.3      0.092   --        0    --
 r15D  (trial)  ECO round 2, global routes -0.171    -1.1      0.085   --        0    --
 r15E  275277f  ECO round 3 on r15C        -0.163    -0.2      0.100   --        0    --
+r16   f62b7cd  r15C to GDS, sign-off      -0.109    -0.3      0.092   --        0    1,367,780
 ====  =======  ========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
@@ -66,4 +67,5 @@ module by module, the reciprocal without restoring, the lane trial r13 and the r
 r12 with the fitted capacitance, r12c), ``r14_outline_eco.rst`` (the frozen outline,
 constants across module ports, and the ECO stage sizing on extracted parasitics in the
 chain to the GDS), ``r15_eco_rounds.rst`` (further ECO rounds on r14's routed database;
-the r15 figures are the flow's extraction, with no GDS or sign-off run).
+the r15 figures are the flow's extraction, with no GDS or sign-off run), ``r16_release.rst``
+(r15C's database taken to the GDS, views and sign-off, release 1.2).

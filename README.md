@@ -9,87 +9,75 @@ limited rate. It runs at 147.456 MHz (768 cycles per 192 kHz sample) and is hard
 IHP SG13G2 as one flat, abuttable macro with eight SRAMs, so that four instances abut in a
 row on a headset die and one stands alone on an earbud die.
 
-![Routed layout](runs/r14_route.png)
+![Routed layout](runs/r15c_route.png)
 
-The picture is the routed design of run r14: memories TAP0/TAP1 on the north edge,
-HIST_SPK/SPEC and HIST_FF/COEF in the inner rows, TAP2/TAP3 on the south edge, the bus
-pins on the west and east edges of the centre band, clock and test pins on the north edge,
-and the TopMetal1 supply stripes over the whole height.
+The picture is the routed design of release 1.2 (run r15C, the database that run r16 took
+to the GDS): memories TAP0/TAP1 on the north edge, HIST_SPK/SPEC and HIST_FF/COEF in the
+inner rows, TAP2/TAP3 on the south edge, the bus pins on the west and east edges of the
+centre band, clock and test pins on the north edge, and the TopMetal1 supply stripes over
+the whole height.
 
 ## Status
 
-Release 1.1 is **not signed off**. Its layout is run r14 (commit 3055eb3, recorded in
-`runs/r14_outline_eco.rst`), and the views in `views/` (LEF abstract and Liberty at three
-corners) are r14's. r14 is the first layout on the frozen outline (2,358.72 x 1,474.20
-um) and the first whose GDS comes from the ECO stage. Sign-off passes every item on it
-but `slack` and `faults`: setup misses by 0.508 ns (82 endpoints) and recovery by 0.021
-ns (9 endpoints) at the slow corner in mode `func`, and the clock check's fault entry
-cannot tell its late memory clock from r14 itself, on which the check already fails. Hold is met
-in every mode and corner, and the antenna, slew and capacitance misses of earlier runs
-are gone. Of the project's own checks, only the clock check fails, on the port registers
-(0.341 ns apart, at most 0.3). Release 1.0 (run r09c) is superseded.
+Release 1.2 is **not signed off**. Its layout is run r16 (commit f62b7cd, recorded in
+`runs/r16_release.rst`): r14's first ECO round followed by the second round of run r15C
+(`runs/r15_eco_rounds.rst`), taken through `make final` and `make views`. The views in
+`views/` (LEF abstract and Liberty at three corners), `runs/signoff.csv` and
+`signoff/pending` are r16's. Sign-off passes every item on r16 but two. Setup misses by
+0.109 ns on 4 endpoints at the slow corner in mode `func` (TNS -0.29 ns), through the
+divider's remainder compare, a lane's tap sum and the scheduler's factor compare. One
+memory output, `scheduler.coef_memory.macro/A_DOUT[34]`, carries 71.93 fF against its
+64 fF limit, because its buffer sits 220 um from the pin. Recovery and hold are met in
+every mode and corner, and every one of the project's own checks passes, the clock check
+included (port registers within 0.194 ns). Release 1.1 (run r14, setup -0.508 ns) is
+superseded.
 
-The flow now has a second ECO round after the first (`make eco2`, `flow/eco2.tcl`), which
-`make final` takes. It has not yet been carried to a GDS, views or a sign-off run, so the
-release stays on r14. Run on r14's ECO database (runs r15A to r15E,
-`runs/r15_eco_rounds.rst`, the flow's own extraction with sign-off's rules), it took out
-the delay cell that made r14's worst path (`hold36856`, 0.68 ns at
-`identifier.position[8]`), gave the early port register `bus_if.smp_west[57]` a clock
-buffer of its own, sized for setup and routed the design again. Run r15C ended at setup
--0.109 ns (4 endpoints, `band_stats.divider.remainder[35]`,
-`identifier.lanes[2].lane.tap_sum[21]`, `scheduler.factor[3]`), recovery met, hold
-+0.092 ns, 0 router violations and antenna nets, and `scripts/check_clock.tcl` passes
-every item (port registers within 0.194 ns). A third round on r15C ended at -0.163 ns
-and is not in the chain.
-
-`make signoff` was run on r14 in two halves side by side (`signoff run
+`make signoff` was run on r16 in two halves side by side (`signoff run
 signoff/ancd.toml -D layout=build/flow --record` and the own checks that the target
-lists), after `make views` had built every stage from a clean clone. That run's verdict
-was `SIGNOFF FAIL`: `slack` open, `faults` (the clock check, which must fail on a late
-memory clock, already fails on r14's port registers), and `antenna`, `electrical` and
-`rebuilt`, which only said that `signoff/pending` and `views/` in that clone were still
-r12c's and r09c's. With the `pending`, views and `runs/signoff.csv` of commit 774f257,
-`signoff run signoff/ancd.toml --release` on the same layout gives `SIGNOFF FAIL` on
-`slack` and `faults` alone (29 items pass, `record` among them). DRC with the kit's extra
-rules and LVS pass.
+lists), with the stages up to round 2 taken from r14 and r15C rather than rebuilt. That
+run's verdict was `SIGNOFF FAIL` on `electrical` and `slack`, and on `rebuilt`, which only
+said that `views/` in that clone was still r14's. With the views, `pending` and
+`runs/signoff.csv` of r16 committed, `signoff run signoff/ancd.toml --release` on the
+same layout gives `SIGNOFF FAIL` on `slack` and `electrical` alone (29 items pass, `faults` and
+`record` among them). DRC with the kit's extra rules and LVS pass.
+
+Round 2 reproduces r15C's database only at 7 threads (`make eco2 NUM_CORES=7`), because
+the router's result depends on the thread count.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sample period, busy cycles (`bench_sample_busy_cycles`) | at most 768 | 544 | `signoff --only bench`, commit d63e6ae |
 | Sample overruns (`bench_sample_overruns`) | 0 | 0 | same |
-| West-to-east latency (`bench_bus_latency_cycles`) | at most 3, same in every mode | 3 in func, capture and shift, on the RTL and on the synthesized and routed r14 netlists (run `modes`) | bench, sign-off's gatesim on r14 (24 of 24 runs pass) |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants`, commit 300c698, and sign-off on r14 |
+| West-to-east latency (`bench_bus_latency_cycles`) | at most 3, same in every mode | 3 in func, capture and shift, on the RTL and on the synthesized and routed r16 netlists (run `modes`) | bench, sign-off's gatesim on r16 (24 of 24 runs pass) |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants`, commit 300c698, and sign-off on r16 |
 | Row of four flushed by the minimum reset (16 cycles) | no valid beat after release | none | `make ci-row` |
-| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r14: 8 chains of 1,046 registers, 116 bus chains of 3, all pass | `make netsim-final`, r14 |
-| Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r14 |
-| Setup, func, slow corner | WNS 0 | r14: -0.508 ns, 82 endpoints, TNS -9.5 ns; recovery -0.021 ns (r12c: -0.946 ns, recovery -0.190 ns) | sign-off, r14 |
-| Hold, every mode and corner | WNS 0 | r14: met, worst 0.085 ns (mode `shift`, fast corner) | sign-off, r14 |
-| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r14: 2.137 ns, 0.497 ns, **0.341 ns** (open; 0.346 ns before the ECO); r12c: 2.164, 0.482, 0.216 ns | `make check-clock`, r14 |
-| Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r14 (0.102 to 0.181 ns) | `make check-clock`, r14 |
-| Flow's last figures against sign-off's | within 25 ps | setup -0.508 ns and recovery -0.021 ns in both; hold at the fast corner 0.085 ns in the flow (test pins free), 0.0847 ns in sign-off's mode `shift` | `make final` and sign-off, r14 |
-| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r14: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, sign-off `goals`, r14 |
-| Region density at synthesis | below 60% | 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r14 |
-| Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in r14's synthesized netlist without its buffers, 58,437 (plain Yosys) | r14, run r01 |
-| Abutted timing, two instances | setup and hold met across the joint | r14 flat: 3.236 ns setup (slow), 0.269 ns hold (fast); on the models 3.400 ns (slow), 0.335 ns (fast); row of four and single instance met on both | `make abut-timing`, `make abut-models`, r14 |
-| Liberty models against the routed netlist | within 3% or 30 ps | setup and hold exact, clock to output within 1.4 ps at every corner | `make check-models`, r14 |
-| Power, static IR drop | IR drop at most 3% per rail | 104.2 mW (sum of sign-off's instance table, typical corner, workload run); 0.17% on VDD (1.99 mV), 0.16% on VSS (1.93 mV) | sign-off `power`, `ir`, r14 |
-| DRC, LVS, antennas | clean | r14: DRC passes with the kit's extra rules, LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 4 gates over 200 (below) | sign-off, r14 |
+| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r16: 8 chains of 1,046 registers, 116 bus chains of 3, all pass | `make netsim-final`, r16 |
+| Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r16 |
+| Setup, func, slow corner | WNS 0 | r16: **-0.109 ns**, 4 endpoints, TNS -0.29 ns; recovery met (r14: -0.508 ns, recovery -0.021 ns) | sign-off, r16 |
+| Hold, every mode and corner | WNS 0 | r16: met, worst 0.092 ns (fast corner) | sign-off, r16 |
+| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r16: 2.132 ns, 0.497 ns, 0.194 ns (r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r16 |
+| Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r16 | `make check-clock`, r16 |
+| Flow's last figures against sign-off's | within 25 ps | setup -0.109 ns in both (sign-off -0.10865 ns); hold at the fast corner 0.092 ns in both | `make final` and sign-off, r16 |
+| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r16: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, sign-off `goals`, r16 |
+| Region density at synthesis | below 60% | 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r16 |
+| Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14 and r16 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
+| Abutted timing, two instances | setup and hold met across the joint | r16 flat: 3.305 ns setup (slow), 0.267 ns hold (fast); on the models 3.468 ns (slow), 0.332 ns (fast); row of four and single instance met on both | `make abut-timing`, `make abut-models`, r16 |
+| Liberty models against the routed netlist | within 3% or 30 ps | setup and hold exact, clock to output within 1.0 ps at every corner | `make check-models`, r16 |
+| Power, static IR drop | IR drop at most 3% per rail | 104.2 mW (sum of sign-off's instance table, typical corner, workload run); 0.17% on VDD (1.99 mV), 0.16% on VSS (1.93 mV) | sign-off `power`, `ir`, r16 |
+| DRC, LVS, antennas | clean | r16: DRC passes with the kit's extra rules, LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); on r14 the stricter antenna deck found 4 gates over 200 (below) | sign-off, r16 |
 
 ## Open items
 
-- Setup misses by 0.508 ns on r14 (82 endpoints), recovery by 0.021 ns; the port
-  registers of r14 are 0.341 ns apart (at most 0.3 ns). The second ECO round (run
-  r15C, not signed off) reads -0.109 ns on 4 endpoints with recovery met and the port
-  registers within 0.194 ns. Each full route leaves the worst paths 0.17 to 0.24 ns
-  below what the sizing read on the old wires, partly because the resized cells' nets
-  are read without wires, and the worst endpoints move between rounds
-  (`runs/r15_eco_rounds.rst`). Routing only the changed nets left 470 drivers partly
-  unconnected (r15B), so every round routes the whole design. The chain with round 2
-  still needs its GDS, views and sign-off run.
-- In r15C and r15E `scheduler.coef_memory.macro/A_DOUT[34]` reads 0.07 pF against the
-  library's 0.06 pF after sizing took its buffer `wire36653` to `sg13g2_buf_8`; taking
-  it back to `buf_4` in round 3 (r15E) routed to 0.07 pF again. Sign-off's electrical
-  item was not run on either.
+- Setup misses by 0.109 ns on r16 (4 endpoints, TNS -0.29 ns). The remaining ends are
+  long compare and add chains (`band_stats.divider.remainder[35]` through two
+  placement rebuffers, `identifier.lanes[2].lane.tap_sum[21]`,
+  `scheduler.factor[3]`). Each full route in an ECO round leaves the worst paths 0.17 to
+  0.24 ns below what the sizing read on the old wires, partly because the resized cells'
+  nets are read without wires, and the worst endpoints move between rounds
+  (`runs/r15_eco_rounds.rst`).
+- `scheduler.coef_memory.macro/A_DOUT[34]` carries 71.93 fF against 64 fF (sign-off,
+  r16) because its buffer `wire36653` sits 220 um from the pin. Taking the buffer from
+  `sg13g2_buf_8` back to `buf_4` (r15E) routed to 0.07 pF again.
 - Synthesis with constants carried across module ports (`SYNTH_OPT_HIER`) is slightly
   slower on the netlist than r12c's (evaluator partial products 4.92 against 4.70 ns),
   and the global route read -0.833 ns against r12c's -0.712 ns.
