@@ -96,12 +96,16 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/common.tcl flow/a
 # setup paths, a clock buffer for an early port register, memory outputs under their
 # capacitance limit, one pass of sizing, hold mended at register inputs, and a full route.
 # make final takes round 2; round 3 is not in the chain, since on r15E it ended at
-# -0.163 ns against round 2's -0.109 ns (runs/r15_eco_rounds.rst).
+# -0.163 ns and on r18, r19 and r22 at -0.189 to -0.237 ns, against round 2's -0.109 ns
+# (runs/r15_eco_rounds.rst, runs/r17_eco_round3.rst).
 eco2: $(BUILD)/5_4_eco2.odb
 eco3: $(BUILD)/5_5_eco3.odb
 
+# Round 2 runs at the thread count of r15C, whose route it repeats only at that count
+ECO2_CORES ?= 7
+
 $(BUILD)/5_4_eco2.odb: $(BUILD)/5_3_eco.odb flow/eco2.tcl flow/common.tcl flow/ancd.sdc
-	ANCD_ECO_ROUND=2 $(OPENROAD) flow/eco2.tcl 2>&1 | tee $(BUILD)/5_4_eco2.log
+	ANCD_ECO_ROUND=2 NUM_CORES=$(ECO2_CORES) openroad -exit -no_init -threads $(ECO2_CORES) flow/eco2.tcl 2>&1 | tee $(BUILD)/5_4_eco2.log
 
 $(BUILD)/5_5_eco3.odb: $(BUILD)/5_4_eco2.odb flow/eco2.tcl flow/common.tcl flow/ancd.sdc
 	ANCD_ECO_ROUND=3 $(OPENROAD) flow/eco2.tcl 2>&1 | tee $(BUILD)/5_5_eco3.log

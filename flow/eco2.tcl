@@ -11,13 +11,13 @@
 #  - it takes out each delay cell that sits on a failing setup path,
 #  - it gives a port register whose clock comes far ahead of the others a clock buffer
 #    of its own, so that the port registers' clock arrivals agree,
-#  - it takes a buffer on a memory output that is over its capacitance limit one size
-#    down, and holds the memory outputs' buffers from the sizing,
-#  - it sizes for setup in one pass, with a margin for the route that follows,
+#  - it moves the buffer of a memory output that is over its capacitance limit to the
+#    pin, and holds the memory outputs' buffers from the sizing,
+#  - it sizes for setup, with a margin for the route that follows,
 #  - it mends hold at register inputs alone, where the input's own setup slack pays
 #    for the delay cell, so that no delay cell lands on a shared driver,
-# and routes every net again from the guides (routing only the changed nets left clock
-# nets open, below).
+# and routes every net again from the guides, or with ANCD_ECO_ROUTE=changed only the
+# changed nets and then the nets that extraction finds partly open (below).
 
 source flow/common.tcl
 set ::ANCD_MODE func
@@ -130,13 +130,18 @@ est::set_parasitics_src detailed_routing
 
 # Take out the delay cells that sit on failing setup paths
 # The hold endpoints behind each one are mended at their own inputs below.
+# ANCD_ECO_UNBUFFER=1 takes out the placement's rebuffers on such paths as well (r22).
+set candidates [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"]
+if {[info exists ::env(ANCD_ECO_UNBUFFER)] && $::env(ANCD_ECO_UNBUFFER)} {
+    set candidates [concat $candidates [get_cells -quiet -filter "ref_name =~ sg13g2_buf_* && name =~ rebuffer*"]]
+}
 set failing {}
-foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"] {
+foreach inst $candidates {
     set name [get_full_name $inst]
     set slack [get_property [get_pins $name/X] slack_max]
     if {$slack < 0} {
         lappend failing $name
-        puts [format "Delay cell %s on a failing setup path: slack %.3f ns at its output" $name $slack]
+        puts [format "Cell %s on a failing setup path: slack %.3f ns at its output" $name $slack]
     }
 }
 foreach name $failing {
@@ -149,7 +154,7 @@ foreach name $failing {
         }
     }
     if {$driver eq ""} {
-        error "delay cell $name has no driving cell"
+        error "cell $name has no driving cell"
     }
     # remove_buffers with no match strips every buffer, the clock tree too, so it gets
     # one name at a time, each checked to exist
@@ -163,7 +168,7 @@ foreach name $failing {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "Delay cells taken out: [llength $failing] ($failing)"
+puts "Cells taken out: [llength $failing] ($failing)"
 
 # Put a cell ahead of one input pin, at the pin
 # The resizer's insert_buffer stopped this session with signal 8 in
@@ -284,11 +289,14 @@ puts "Port registers given a clock buffer: [llength $early_clocks]"
 report_slack "delay cells out and clock buffers in, estimated"
 
 # Keep the memories' outputs under their capacitance limit
-# A memory output drives one buffer, and sizing that buffer up on r15C
-# (wire36653, sg13g2_buf_4 to buf_8) took scheduler.coef_memory.macro/A_DOUT[34] to
-# 0.07 pF once routed, over the library's 0.06 pF. Where the extracted input shows a
-# memory output over its limit, each buffer that it drives goes one size down, and the
-# cells on memory outputs are held from the sizing below.
+# A memory output drives one buffer. On r15C scheduler.coef_memory.macro/A_DOUT[34]
+# read 0.07 pF once routed, over the library's 0.06 pF (sign-off: 71.93 fF against 64
+# at the slow corner), and taking its buffer wire36653 from sg13g2_buf_8 back to buf_4
+# routed to 0.07 pF again (r15E): the load is the wire, as the placer left wire36653
+# 220 um east of the pin. Where the extracted input shows a memory output over its
+# limit, each buffer that it drives more than 20 um away moves to the pin, just outside
+# the memory's edge, and is legalized with the new cells; the cells on memory outputs
+# are held from the sizing below.
 set memory_over {}
 set section ""
 set channel [open $build/${stage}_input_electrical.rpt]
@@ -306,20 +314,32 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 foreach name [lsort -unique $memory_over] {
     foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        set master [get_property $cell ref_name]
-        if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive > 1} {
-            set smaller sg13g2_buf_[expr {$drive / 2}]
-            replace_cell $cell $smaller
-            puts "Memory output $name over its limit: [get_full_name $cell] from $master to $smaller"
+        set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+        set memory [[sta::sta_to_db_pin [get_pins $name]] getInst]
+        lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found pin_x pin_y
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+        set distance [expr {(abs($load_x - $pin_x) + abs($load_y - $pin_y)) / double($dbu)}]
+        if {$distance <= 20} {
+            continue
         }
+        set box [$memory getBBox]
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        if {$pin_y - [$box yMin] > [$box yMax] - $pin_y} {
+            set y [$box yMax]
+        } else {
+            set y [expr {[$box yMin] - $height}]
+        }
+        $inst setLocation [expr {$pin_x - $width / 2}] $y
+        $inst setPlacementStatus PLACED
+        puts [format "Memory output %s over its limit: %s moved %.1f um to the pin" $name [$inst getName] $distance]
     }
 }
 set memory_loads {}
 foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     foreach pin [get_pins -of_objects $memory -filter "direction == output"] {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
+        if {$net ne "" && $net ne "NULL"} {
             foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 lappend memory_loads [get_cells -of_objects $load]
             }
@@ -331,13 +351,18 @@ if {[llength $memory_over] > 0} {
 }
 puts "Memory outputs over their capacitance limit: [llength $memory_over] ($memory_over)"
 
-# Size for setup in one pass, with a margin for the route that follows
+# Size for setup, with a margin for the route that follows
 # The extraction after sizing reads the resized cells' nets without wires, since the
 # incremental global router takes their wires off, and the full route moves the rest:
 # on r14 the first round's sizing read -0.042 ns and its route gave -0.216 ns on
 # scheduler.factor. With a margin of 0.15 ns this round read +0.025 ns and routed to
-# -0.210 ns (r15A); with 0.3 ns, +0.068 and -0.109 ns (r15C).
-repair_timing -setup -setup_margin 0.3 -max_passes 1 -sequence "sizeup"
+# -0.210 ns (r15A); with 0.3 ns, +0.068 and -0.109 ns (r15C). ANCD_ECO_MARGIN,
+# ANCD_ECO_PASSES and ANCD_ECO_SEQUENCE override the margin, the passes and the moves.
+set margin [expr {[info exists ::env(ANCD_ECO_MARGIN)] ? $::env(ANCD_ECO_MARGIN) : 0.3}]
+set passes [expr {[info exists ::env(ANCD_ECO_PASSES)] ? $::env(ANCD_ECO_PASSES) : 1}]
+set sequence [expr {[info exists ::env(ANCD_ECO_SEQUENCE)] ? $::env(ANCD_ECO_SEQUENCE) : "sizeup"}]
+puts "Sizing: margin $margin ns, $passes passes, moves $sequence"
+repair_timing -setup -setup_margin $margin -max_passes $passes -sequence $sequence
 report_slack "setup sized, estimated"
 if {[llength $memory_over] > 0} {
     unset_dont_touch $memory_loads
@@ -386,12 +411,12 @@ report_slack "hold mended, estimated"
 report_flow_hold "hold mended, estimated"
 report_electrical "hold mended, estimated" $build/${stage}_repair_electrical.rpt
 
-# Legalize only the new and resized cells
+# Legalize only the new, resized and moved cells
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [dict get $places_before $name] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -427,19 +452,25 @@ dict for {name flag} $changed_nets {
 }
 puts "Cells new, resized or moved: $touched; wires removed from $destroyed of their [dict size $changed_nets] nets"
 
-# Take the wires off every net and route the whole design again from its guides
-# Routing only the changed nets, with every other wire kept, was tried on r14's first
-# round (run r15B): the router routed the 255 changed nets in 18 minutes with no
-# violation, but left 470 drivers partly unconnected, nearly all of them clock nets
-# that this round had not touched, as on r09e. So this round routes every net again.
-set destroyed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
+# Choose the route: every net (full, the default), or only the nets of new, resized or
+# moved cells (changed)
+# The changed-net route keeps the signal wires, but it routes the broken clock nets
+# again, so the clock arrivals move as well (r18).
+set route_mode [expr {[info exists ::env(ANCD_ECO_ROUTE)] ? $::env(ANCD_ECO_ROUTE) : "full"}]
+if {$route_mode ni {full changed}} {
+    error "ANCD_ECO_ROUTE is $route_mode, not full or changed"
 }
-puts "Wires removed from $destroyed nets for a full route"
+if {$route_mode eq "full"} {
+    # Take the wires off every net and route the whole design again from its guides
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "Wires removed from $destroyed nets for a full route"
+}
 
 global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
 
@@ -515,16 +546,96 @@ proc repair_antennas_before_route {ratio_margin iterations} {
     puts "Global-route wires removed from $cleared nets after the antenna repair"
 }
 
+# Find the net of a driver that the annotation report names
+# The report escapes the brackets in names, and the database keeps some names with the
+# escapes and some without.
+proc driver_net {pin_name} {
+    global block
+    foreach name [list [string map {\\ ""} $pin_name] $pin_name] {
+        set slash [string last / $name]
+        if {$slash < 0} {
+            set bterm [$block findBTerm $name]
+            if {$bterm ne "NULL"} {
+                return [$bterm getNet]
+            }
+            continue
+        }
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL"} {
+                return [$iterm getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+# Clear the wires of drivers that the route left reaching only some of their loads
+# With the other wires kept, the first route of a round leaves some of the clock nets
+# that it was not asked to route partly open (470 drivers on r15B, 483 on r17 and r18)
+# and counts no open among its violations. Extraction in a session of its own finds
+# them; their wires are removed and they are routed again, which on r18 left none open.
+proc clear_open_drivers {} {
+    global block build stage
+    write_db $build/${stage}_check.odb
+    extract_apart $build/${stage}_check.odb $build/${stage}_check
+    file delete $build/${stage}_check.odb
+    set channel [open $build/${stage}_check.annotation.rpt]
+    set report [read $channel]
+    close $channel
+    if {![regexp {Found (\d+) partially unannotated drivers} $report -> count]} {
+        error "report_parasitic_annotation gave no count of partially annotated drivers"
+    }
+    if {$count == 0} {
+        return 0
+    }
+    set section [string range $report [string first "partially unannotated drivers" $report] end]
+    set cleared {}
+    set drivers 0
+    foreach line [lrange [split $section "\n"] 1 end] {
+        if {![regexp {^ (\S+)$} $line -> pin_name]} {
+            continue
+        }
+        incr drivers
+        set net [driver_net $pin_name]
+        if {$net eq "NULL"} {
+            error "partly unconnected driver $pin_name has no net"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend cleared [$net getName]
+        } elseif {[lsearch -exact $cleared [$net getName]] < 0} {
+            puts "Partly unconnected driver $pin_name: net [$net getName] has no wire in this session"
+        }
+    }
+    if {$drivers != $count || [llength $cleared] == 0} {
+        error "found $count partly unconnected drivers, read $drivers, cleared [llength $cleared] nets"
+    }
+    puts "Partly unconnected drivers after the route: $count; wires removed from [llength $cleared] nets: $cleared"
+    return $count
+}
+
 repair_antennas_before_route 30 3
 route_changed_nets "ECO$round route"
 
 # Repair the antennas that the routed wires still break
-for {set round 1} {$round <= 3} {incr round} {
+for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
     if {[check_antennas -report_file $build/${stage}_antennas.rpt] == 0} {
         break
     }
     repair_antennas_before_route 10 1
-    route_changed_nets "antenna round $round"
+    route_changed_nets "antenna round $antenna_round"
+}
+
+# Route again the nets that extraction finds partly open (changed-net route only)
+if {$route_mode eq "changed"} {
+    for {set attempt 1} {[clear_open_drivers] > 0} {incr attempt} {
+        if {$attempt > 3} {
+            error "the route still leaves drivers partly unconnected after three attempts"
+        }
+        route_changed_nets "open attempt $attempt"
+    }
 }
 
 # Stop before writing if the route is not clean

@@ -48,7 +48,9 @@ r15E  7        round 3 on r15C, margin 0.3           +0.007       -0.163      -0
 
 - r15B routed the 255 changed nets in 17.9 min with no violation, but the extraction
   found 470 drivers partly unconnected, nearly all clock nets that the round had not
-  touched (as on r09e). Every round therefore routes the whole design.
+  touched (as on r09e), and the script stopped on its own count of the nets to clear.
+  Every round 2 therefore routes the whole design. Runs r17 and r18
+  (``r17_eco_round3.rst``) route such nets again and find none open after that.
 - r15D sized on the global-route estimate, which read -0.729 ns (TNS -146) where the
   extraction read -0.216 ns; it resized 1,412 cells and still ended at -0.171 ns.
 - The extraction after sizing reads the resized cells' nets without wires (the

@@ -53,6 +53,11 @@ r15C  275277f  ECO round 2, margin 0.3    -0.109    -0.3      0.092   --        
 r15D  (trial)  ECO round 2, global routes -0.171    -1.1      0.085   --        0    --
 r15E  275277f  ECO round 3 on r15C        -0.163    -0.2      0.100   --        0    --
 r16   f62b7cd  r15C to GDS, sign-off      -0.109    -0.3      0.092   --        0    1,367,780
+r17   (trial)  round 3, changed nets      stopped   --        --      --        --   --
+r18   (trial)  round 3, changed nets      -0.189    -2.1      0.073   --        0    --
+r19   (trial)  round 3, full route        -0.237    -2.7      0.100   --        0    --
+r21   (trial)  round 3, unbuffer move     stopped   --        --      --        --   --
+r22   (trial)  round 3, rebuffers out     -0.226    -3.2      0.102   --        0    --
 ====  =======  ========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
@@ -68,4 +73,6 @@ r12 with the fitted capacitance, r12c), ``r14_outline_eco.rst`` (the frozen outl
 constants across module ports, and the ECO stage sizing on extracted parasitics in the
 chain to the GDS), ``r15_eco_rounds.rst`` (further ECO rounds on r14's routed database;
 the r15 figures are the flow's extraction, with no GDS or sign-off run), ``r16_release.rst``
-(r15C's database taken to the GDS, views and sign-off, release 1.2).
+(r15C's database taken to the GDS, views and sign-off, release 1.2), ``r17_eco_round3.rst``
+(a third ECO round on r15C, routing only the changed nets or the whole design; flow
+figures only).

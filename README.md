@@ -41,8 +41,9 @@ said that `views/` in that clone was still r14's. With the views, `pending` and
 same layout gives `SIGNOFF FAIL` on `slack` and `electrical` alone (29 items pass, `faults` and
 `record` among them). DRC with the kit's extra rules and LVS pass.
 
-Round 2 reproduces r15C's database only at 7 threads (`make eco2 NUM_CORES=7`), because
-the router's result depends on the thread count.
+Round 2 reproduces r15C's database only at 7 threads, because the router's result
+depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7) whatever `NUM_CORES`
+is.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -74,10 +75,16 @@ the router's result depends on the thread count.
   `scheduler.factor[3]`). Each full route in an ECO round leaves the worst paths 0.17 to
   0.24 ns below what the sizing read on the old wires, partly because the resized cells'
   nets are read without wires, and the worst endpoints move between rounds
-  (`runs/r15_eco_rounds.rst`).
+  (`runs/r15_eco_rounds.rst`). A third round on r15C ended below r16 in every form tried
+  (`runs/r17_eco_round3.rst`): routing only the changed nets -0.189 ns (r18), the whole
+  design -0.237 ns (r19), with the rebuffers taken out -0.226 ns (r22). Routing only the changed
+  nets keeps the signal wires, but the first route leaves 483 clock nets that it did not
+  route partly open, and routing those again moves the clock arrivals; the cause was not
+  found. The divider's remainder compare is the worst end in r18 and r19.
 - `scheduler.coef_memory.macro/A_DOUT[34]` carries 71.93 fF against 64 fF (sign-off,
-  r16) because its buffer `wire36653` sits 220 um from the pin. Taking the buffer from
-  `sg13g2_buf_8` back to `buf_4` (r15E) routed to 0.07 pF again.
+  r16) because its buffer `wire36653` sits 220 um from the pin. The ECO round now moves
+  such a buffer to the pin, and r18 and r19 routed with no capacitance miss, but neither
+  reached r16's setup slack, so the release keeps the miss.
 - Synthesis with constants carried across module ports (`SYNTH_OPT_HIER`) is slightly
   slower on the netlist than r12c's (evaluator partial products 4.92 against 4.70 ns),
   and the global route read -0.833 ns against r12c's -0.712 ns.
@@ -113,7 +120,7 @@ SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci NUM_CORES=8` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the row test, and the flow through placement with the floorplan check, `signoff run --early` and the netlist simulations, each check with its self-test |
 | `make signoff NUM_CORES=8` | every stage from a clean checkout to GDS and the views, then `signoff run signoff/ancd.toml` and every own check below; it fails if any fails (`SIGNOFF_ARGS=--record` records the figures) |
-| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, sizes for setup, mends hold at register inputs and routes the whole design again; `final` takes round 2's database and writes the netlist, DEF, SPEF at each corner and GDS |
+| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `final` takes round 2's database and writes the netlist, DEF, SPEF at each corner and GDS |
 | `NETLIST=file openroad -exit scripts/time_netlist.tcl` | times a synthesized netlist alone (slow corner, no wires) and prints its cell area and the worst arithmetic ends |
 | `make views` | Liberty and SPEF at the slow, typical and fast corners (one corner a session), the SDC of each mode, the LEF abstract, the netlist, the pin table and the GDS, in `build/flow/views/` |
 | `make check-models`, `make test-check-models` | every port arc of the three models against the routed netlist with its SPEF, and the check's failure on a model from scaled parasitics |
