@@ -66,4 +66,7 @@ setup 3.305 ns slow, hold 0.267 ns fast), the models at three corners (clock to 
 within 1.0 ps of the netlist) and on abutment, pin order, and each one's self-test on
 its bad input.
 
-Not run: the stricter antenna deck on r16's GDS (last run on r14).
+The kit's antenna deck made stricter, run as on r14 but on r16's ``6_final.gds`` (19 min
+at 8 threads), finds 6 gates over the ratio of 200: two standard-cell inputs at 200.1 and
+200.5 (``_087915_``, ``_111273_``) and one inside each TAP memory, at 256.5, 254.9, 252.8
+and 207.7. r14 had 4 of these gates.

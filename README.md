@@ -91,13 +91,13 @@ is.
 - The identifier lanes' accumulate enable and the gated branches' skew inside units
   (`runs/r12_module_synthesis.rst`) are still as they were.
 - The kit's antenna deck made stricter (a driver that only a higher metal joins, or a
-  diode, does not protect a gate), run once on r14's GDS (20 min at 4 threads), finds 4
-  gates over the ratio of 200. Two are standard-cell inputs at 200.2 and 200.5 (`_087176_`
-  and `_111273_`, within the 220 that may stand). The two above 220 (254.9 and 256.5)
-  lie inside the TAP memories of lanes 2 and 1, 15 um from the nearest pin of the
-  memory, so they look like the memory's own layout; that was not confirmed on a memory
-  alone. On r12c the deck found 10 gates, 5 of them above 220. Sign-off's and the
-  flow's antenna checks pass on r14.
+  diode, does not protect a gate), run on r16's GDS (19 min at 8 threads), finds 6 gates
+  over the ratio of 200. Two are standard-cell inputs at 200.1 and 200.5 (`_087915_` and
+  `_111273_`, within the 220 that may stand). The other four lie inside the four TAP
+  memories, one in each, at 256.5 (lane 1), 254.9 (lane 2), 252.8 (lane 0) and 207.7
+  (lane 3), so they look like the memory's own layout; that was not confirmed on a memory
+  alone. On r14 the deck found 4 gates (those of lanes 1 and 2 and two cell inputs), on
+  r12c 10. Sign-off's and the flow's antenna checks pass on r16.
 - A scan shift can write the memories, and the `inst_tag` register is on a chain
   (review rows V-1 and V-2); the user resets the row after a shift.
 - Mutant 11 (lane 1's clock-gate test enable stuck at 1) cannot change an output: it
