@@ -19,8 +19,8 @@ the whole height.
 
 ## Status
 
-Release 1.2 is **not signed off**. Its layout is run r16 (commit f62b7cd, recorded in
-`runs/r16_release.rst`): r14's first ECO round followed by the second round of run r15C
+Release 1.2 is **not signed off**. Its layout is run r16 (the flow of commit f62b7cd, its
+views and figures committed in 85d5597, recorded in `runs/r16_release.rst`): r14's first ECO round followed by the second round of run r15C
 (`runs/r15_eco_rounds.rst`), taken through `make final` and `make views`. The views in
 `views/` (LEF abstract and Liberty at three corners), `runs/signoff.csv` and
 `signoff/pending` are r16's. Sign-off passes every item on r16 but two. Setup misses by
@@ -43,7 +43,10 @@ same layout gives `SIGNOFF FAIL` on `slack` and `electrical` alone (29 items pas
 
 Round 2 reproduces r15C's database only at 7 threads, because the router's result
 depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7) whatever `NUM_CORES`
-is.
+is. The round's script has changed since f62b7cd (a memory output's buffer moved to its
+pin, a changed-net route and a rebuffer switch, both off by default), but none of the
+changes acts on r14's database, which has no memory output over its limit; round 2 was
+not run again with the new script.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
