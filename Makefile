@@ -20,7 +20,7 @@ RTL_FILES = $(foreach file,$(filter %.sv %.v,$(shell cat $(ANCD_FILE_LIST))),$(f
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 final layout views signoff report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
+.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 patch final layout views signoff report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
 
 # Synthesis
 synth: $(SYNTH_ODB)
@@ -89,7 +89,7 @@ final: $(BUILD)/6_final.gds
 # Last repairs on the routed database, with sign-off's parasitics, and a full route
 eco: $(BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/common.tcl flow/ancd.sdc
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_common.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
 
 # Further rounds on the last routed database (flow/eco2.tcl): delay cells off failing
@@ -104,13 +104,23 @@ eco3: $(BUILD)/5_5_eco3.odb
 # Round 2 runs at the thread count of r15C, whose route it repeats only at that count
 ECO2_CORES ?= 7
 
-$(BUILD)/5_4_eco2.odb: $(BUILD)/5_3_eco.odb flow/eco2.tcl flow/common.tcl flow/ancd.sdc
+$(BUILD)/5_4_eco2.odb: $(BUILD)/5_3_eco.odb flow/eco2.tcl flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
 	ANCD_ECO_ROUND=2 NUM_CORES=$(ECO2_CORES) openroad -exit -no_init -threads $(ECO2_CORES) flow/eco2.tcl 2>&1 | tee $(BUILD)/5_4_eco2.log
 
-$(BUILD)/5_5_eco3.odb: $(BUILD)/5_4_eco2.odb flow/eco2.tcl flow/common.tcl flow/ancd.sdc
+$(BUILD)/5_5_eco3.odb: $(BUILD)/5_4_eco2.odb flow/eco2.tcl flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
 	ANCD_ECO_ROUND=3 $(OPENROAD) flow/eco2.tcl 2>&1 | tee $(BUILD)/5_5_eco3.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco2.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
+# Held-wire patch of round 2's routed database (flow/patch.tcl, flow/patch_route.py): the
+# over-limit memory output's buffer moved to its pin and sizing on the failing setup
+# paths, with only the changed nets routed and every other wire held in place
+patch: $(BUILD)/5_5_patch.odb
+
+PATCH_CORES ?= 8
+
+$(BUILD)/5_5_patch.odb: $(BUILD)/5_4_eco2.odb flow/patch.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
+	NUM_CORES=$(PATCH_CORES) openroad -exit -no_init -threads $(PATCH_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_5_patch.log
+
+$(BUILD)/6_final.odb: $(BUILD)/5_5_patch.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # The layout file names its LEFs from the DEF's folder

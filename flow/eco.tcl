@@ -21,45 +21,7 @@ load_stage $build/5_2_route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Free or hold the test pins
-# Free, the session times the flow's own mode, whose scan paths are the shift
-# mode's hold paths. Held at 0, it times func.
-proc test_pins {state} {
-    foreach port {scan_en test_mode} {
-        if {$state eq "free"} {
-            unset_case_analysis [get_ports $port]
-        } else {
-            set_case_analysis 0 [get_ports $port]
-        }
-    }
-}
-
-# Print hold with the test pins free
-proc report_flow_hold {label} {
-    test_pins free
-    puts [format "%s: hold WNS %.3f ns (fast), %.3f ns (slow) with scan_en and test_mode free" $label \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]
-    test_pins held
-}
-
-# Count the slew and capacitance misses over both corners
-proc report_electrical {label file} {
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set counts {slew 0 capacitance 0}
-    set section ""
-    set channel [open $file]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^max (slew|capacitance)} $line -> section]} {
-            continue
-        }
-        if {[string match "*(VIOLATED)*" $line]} {
-            dict incr counts $section
-        }
-    }
-    close $channel
-    puts "$label: [dict get $counts slew] slew and [dict get $counts capacitance] capacitance misses ($file)"
-}
+source flow/eco_common.tcl
 
 # Annotate sign-off's parasitics and report the input
 foreach corner {slow fast} {

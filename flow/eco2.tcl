@@ -33,69 +33,12 @@ lassign [dict get $rounds $round] input_stage stage
 set input $build/$input_stage.odb
 set prefix eco$round
 
-# Extract a database in a session of its own
-# Extraction re-encodes the wires that it reads and drops the router's patches, so it
-# never runs in the session that writes this round's database. The session also lists
-# the drivers whose wires reach only some of their loads.
-if {[info exists ::env(ANCD_ECO2_EXTRACT)]} {
-    load_stage $::env(ANCD_ECO2_EXTRACT)
-    set_propagated_clock [all_clocks]
-    extract_signoff_rc $::env(ANCD_ECO2_PREFIX)
-    report_parasitic_annotation -report_unannotated > $::env(ANCD_ECO2_PREFIX).annotation.rpt
-    exit
-}
-proc extract_apart {odb prefix} {
-    global threads
-    puts "Extracting $odb in a separate session"
-    exec env ANCD_ECO2_EXTRACT=$odb ANCD_ECO2_PREFIX=$prefix \
-        openroad -exit -no_init -threads $threads flow/eco2.tcl >@ stdout 2>@ stderr
-    foreach corner {slow fast} {
-        read_spef -corner $corner $prefix.$corner.spef
-    }
-}
+source flow/eco_common.tcl
 
 load_stage $input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Free or hold the test pins
-proc test_pins {state} {
-    foreach port {scan_en test_mode} {
-        if {$state eq "free"} {
-            unset_case_analysis [get_ports $port]
-        } else {
-            set_case_analysis 0 [get_ports $port]
-        }
-    }
-}
-
-# Print hold with the test pins free
-proc report_flow_hold {label} {
-    test_pins free
-    puts [format "%s: hold WNS %.3f ns (fast), %.3f ns (slow) with scan_en and test_mode free" $label \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]
-    test_pins held
-}
-
-# Count the slew and capacitance misses over both corners against the flow's limits
-proc report_electrical {label file} {
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set counts {slew 0 capacitance 0}
-    set section ""
-    set channel [open $file]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^max (slew|capacitance)} $line -> section]} {
-            continue
-        }
-        if {[string match "*(VIOLATED)*" $line]} {
-            dict incr counts $section
-        }
-    }
-    close $channel
-    puts "$label: [dict get $counts slew] slew and [dict get $counts capacitance] capacitance misses ($file)"
-}
 
 # Annotate sign-off's parasitics and report the input
 extract_apart $input $build/${stage}_input
@@ -289,63 +232,13 @@ puts "Port registers given a clock buffer: [llength $early_clocks]"
 report_slack "delay cells out and clock buffers in, estimated"
 
 # Keep the memories' outputs under their capacitance limit
-# A memory output drives one buffer. On r15C scheduler.coef_memory.macro/A_DOUT[34]
-# read 0.07 pF once routed, over the library's 0.06 pF (sign-off: 71.93 fF against 64
-# at the slow corner), and taking its buffer wire36653 from sg13g2_buf_8 back to buf_4
-# routed to 0.07 pF again (r15E): the load is the wire, as the placer left wire36653
-# 220 um east of the pin. Where the extracted input shows a memory output over its
-# limit, each buffer that it drives more than 20 um away moves to the pin, just outside
-# the memory's edge, and is legalized with the new cells; the cells on memory outputs
+# Where the extracted input shows a memory output over its limit, each buffer that it
+# drives more than 20 um away moves to the pin (move_memory_loads in
+# flow/eco_common.tcl) and is legalized with the new cells; the cells on memory outputs
 # are held from the sizing below.
-set memory_over {}
-set section ""
-set channel [open $build/${stage}_input_electrical.rpt]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^max (slew|capacitance)} $line -> section]} {
-        continue
-    }
-    if {$section eq "capacitance" && [string match "*(VIOLATED)*" $line]} {
-        set pin [get_pins [lindex $line 0]]
-        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend memory_over [get_full_name $pin]
-        }
-    }
-}
-close $channel
-foreach name [lsort -unique $memory_over] {
-    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
-        set memory [[sta::sta_to_db_pin [get_pins $name]] getInst]
-        lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found pin_x pin_y
-        lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
-        set distance [expr {(abs($load_x - $pin_x) + abs($load_y - $pin_y)) / double($dbu)}]
-        if {$distance <= 20} {
-            continue
-        }
-        set box [$memory getBBox]
-        set width [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        if {$pin_y - [$box yMin] > [$box yMax] - $pin_y} {
-            set y [$box yMax]
-        } else {
-            set y [expr {[$box yMin] - $height}]
-        }
-        $inst setLocation [expr {$pin_x - $width / 2}] $y
-        $inst setPlacementStatus PLACED
-        puts [format "Memory output %s over its limit: %s moved %.1f um to the pin" $name [$inst getName] $distance]
-    }
-}
-set memory_loads {}
-foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
-    foreach pin [get_pins -of_objects $memory -filter "direction == output"] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && $net ne "NULL"} {
-            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                lappend memory_loads [get_cells -of_objects $load]
-            }
-        }
-    }
-}
+set memory_over [memory_outputs_over $build/${stage}_input_electrical.rpt]
+move_memory_loads $memory_over
+set memory_loads [memory_loads]
 if {[llength $memory_over] > 0} {
     set_dont_touch $memory_loads
 }
