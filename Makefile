@@ -20,7 +20,7 @@ RTL_FILES = $(foreach file,$(filter %.sv %.v,$(shell cat $(ANCD_FILE_LIST))),$(f
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 patch final layout views signoff report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
+.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 patch patch2 final layout views signoff report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
 
 # Synthesis
 synth: $(SYNTH_ODB)
@@ -119,6 +119,15 @@ PATCH_CORES ?= 8
 
 $(BUILD)/5_5_patch.odb: $(BUILD)/5_4_eco2.odb flow/patch.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
 	NUM_CORES=$(PATCH_CORES) openroad -exit -no_init -threads $(PATCH_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_5_patch.log
+
+# Round 2 of the patch (5_6_patch2): buffers moved to weak far drivers on failing paths,
+# then cells swapped to stronger twins one at a time on the extracted parasitics
+patch2: $(BUILD)/5_6_patch2.odb
+
+PATCH2_CORES ?= 6
+
+$(BUILD)/5_6_patch2.odb: $(BUILD)/5_5_patch.odb flow/patch.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
+	ANCD_PATCH_ROUND=2 NUM_CORES=$(PATCH2_CORES) openroad -exit -no_init -threads $(PATCH2_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_6_patch2.log
 
 $(BUILD)/6_final.odb: $(BUILD)/5_5_patch.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log

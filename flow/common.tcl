@@ -62,6 +62,17 @@ proc set_signoff_rc {} {
 }
 set ::signoff_cap_scale {slow 1.12 fast 0.88}
 
+# The rules that tie the supply pins of cells and memories to VDD and VSS
+# The database keeps them for global_connect in later stages; a database read from DEF
+# (flow/patch.tcl) does not, and gets them again here.
+proc add_supply_connections {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+}
+
 # Extract the routed design and annotate each corner with its scaled parasitics
 proc extract_signoff_rc {prefix} {
     global platform_dir

@@ -4,11 +4,7 @@ source flow/common.tcl
 load_stage $build/2_1_floorplan.odb
 
 # Connect the supply pins of cells and memories
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_supply_connections
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

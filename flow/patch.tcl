@@ -21,7 +21,15 @@ source flow/common.tcl
 source flow/eco_common.tcl
 set ::ANCD_MODE func
 set ::clock_tree_built 1
-set stage 5_5_patch
+# ANCD_PATCH_ROUND 1 (the default) reads round 2's 5_4_eco2 and writes 5_5_patch, sizing
+# with the resizer; round 2 reads 5_5_patch and writes 5_6_patch2, moving buffers to
+# weak far drivers (unless ANCD_PATCH_RELOCATE=0) and sizing with swap_sizing below
+set round [expr {[info exists ::env(ANCD_PATCH_ROUND)] ? $::env(ANCD_PATCH_ROUND) : 1}]
+set rounds {1 {5_4_eco2 5_5_patch} 2 {5_5_patch 5_6_patch2}}
+if {![dict exists $rounds $round]} {
+    error "patch round $round is not defined"
+}
+lassign [dict get $rounds $round] input_stage stage
 
 # Read the spliced DEF into the stage's database (a session of its own)
 if {[info exists ::env(ANCD_PATCH_LOAD)]} {
@@ -32,11 +40,15 @@ if {[info exists ::env(ANCD_PATCH_LOAD)]} {
         read_lef $sram_dir/lef/$sram.lef
     }
     read_def $::env(ANCD_PATCH_LOAD)
+    # DEF carries no supply-connection rules: without them the fill that the patch
+    # placed stayed off VDD and VSS in r23 (sign-off's grid check: 240,944 pins)
+    add_supply_connections
+    global_connect
     write_stage $stage
     exit
 }
 
-set input [expr {[info exists ::env(ANCD_PATCH_INPUT)] ? $::env(ANCD_PATCH_INPUT) : "$build/5_4_eco2.odb"}]
+set input [expr {[info exists ::env(ANCD_PATCH_INPUT)] ? $::env(ANCD_PATCH_INPUT) : "$build/$input_stage.odb"}]
 set size [expr {[info exists ::env(ANCD_PATCH_SIZE)] ? $::env(ANCD_PATCH_SIZE) : 1}]
 set margin [expr {[info exists ::env(ANCD_PATCH_MARGIN)] ? $::env(ANCD_PATCH_MARGIN) : 0.05}]
 set sequence [expr {[info exists ::env(ANCD_PATCH_SEQUENCE)] ? $::env(ANCD_PATCH_SEQUENCE) : "sizeup"}]
@@ -56,12 +68,16 @@ report_electrical "routed input" $build/${stage}_input_electrical.rpt
 # Without it, resizing a cell stopped the session with signal 11 in
 # grt::GlobalRouter::addDirtyNet (first trial of this stage). Its incremental routes
 # are never used: the changed nets are routed in flow/patch_route.py.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-if {![grt::have_routes]} {
-    error "the routed database has nets without guides"
+# Round 2 reads a database built from DEF, which has no guides, and changes cells
+# through odb alone, which needs no global router.
+if {$round == 1} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    if {![grt::have_routes]} {
+        error "the routed database has nets without guides"
+    }
+    global_route -start_incremental -allow_congestion
+    est::set_parasitics_src detailed_routing
 }
-global_route -start_incremental -allow_congestion
-est::set_parasitics_src detailed_routing
 
 # Free the rows and record the cells and their places before the changes
 remove_fillers
@@ -72,6 +88,179 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [$inst getLocation]
 }
 
+# The stage delay of each cell output on a path end's data path: {pin delay} pairs, in ns
+# (point arrivals and pin slacks are in ns; path-end and scene slacks in seconds)
+proc path_stages {path_end} {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+            lappend stages [list $pin [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+    }
+    return $stages
+}
+
+# The failing setup path ends at the slow corner, worst first
+proc failing_ends {margin count} {
+    return [sta::find_timing_paths -path_delay max -corner slow -group_path_count $count \
+        -endpoint_path_count 1 -slack_max $margin]
+}
+
+# Move a buffer that a weak cell drives over a long wire to beside that cell
+# On r23 the worst path ended in identifier.lanes[2].lane.tap_sum[21], whose
+# _128324_ (sg13g2_nand3_1, which has no stronger twin) took 0.581 ns to drive 46 fF of
+# wire to place21933 (sg13g2_buf_4) at the register. A buffer on a path under the
+# margin moves to its driver where it is the driver's only load, more than 50 um away,
+# and the driver's stage takes over 0.3 ns; one weaker than sg13g2_buf_4 becomes
+# sg13g2_buf_4, as it now drives the wire. Its wires are routed again with the others.
+proc relocate_buffers {margin held} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set held_names [lmap cell $held {get_full_name $cell}]
+    set moved {}
+    foreach path_end [failing_ends $margin 200] {
+        foreach stage [path_stages $path_end] {
+            lassign $stage pin delay
+            if {$delay < 0.3} {
+                continue
+            }
+            set driver [sta::sta_to_db_pin $pin]
+            set net [$driver getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1} {
+                continue
+            }
+            set buffer [[lindex $loads 0] getInst]
+            set name [$buffer getName]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || $name in $held_names || $name in $moved} {
+                continue
+            }
+            lassign [$driver getAvgXY] found driver_x driver_y
+            lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+            set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+            if {$distance <= 50} {
+                continue
+            }
+            set master [[$buffer getMaster] getName]
+            if {[regexp {_(\d+)$} $master -> drive] && $drive < 4} {
+                $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+            }
+            lassign [[$driver getInst] getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend moved $name
+            puts [format "Buffer %s (%s) moved %.1f um to its driver %s, whose stage took %.3f ns (path end %s, slack %.3f ns)" \
+                $name $master $distance [get_full_name $pin] $delay \
+                [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]]
+        }
+    }
+    puts "Buffers moved to their drivers: [llength $moved]"
+    return $moved
+}
+
+# Size up cells on failing setup paths, one swap at a time, on the routed parasitics
+# The resizer's sizing judges each trial on estimated wires: in round 1 it read -0.189
+# ns after its four swaps, and the route gave -0.078 ns. Here each swap is timed on the
+# extracted parasitics of the unchanged wires, kept only if the worst and total setup
+# slack do not get worse, the path's own end gains, and hold at both corners stays
+# above 0.05 ns (or no worse than it was). A cell takes the next stronger cell of its
+# family (sg13g2_NAME_N) that the libraries have; registers, memory loads, clock gates
+# and the platform's excluded cells are left.
+proc stronger_master {master} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive]} {
+        return ""
+    }
+    set best ""
+    foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $lib_cell]
+        if {$name in {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}} {
+            continue
+        }
+        if {[regexp "^${family}_(\\d+)\$" $name -> other] && $other > $drive
+            && ($best eq "" || $other < [lindex $best 1]) && [[ord::get_db] findMaster $name] ne "NULL"} {
+            set best [list $name $other]
+        }
+    }
+    return [lindex $best 0]
+}
+
+proc worst_hold {} {
+    return [expr {min([sta::worst_slack_scene [sta::find_scene fast] min], [sta::worst_slack_scene [sta::find_scene slow] min])}]
+}
+
+proc swap_sizing {margin held} {
+    set block [ord::get_db_block]
+    set held_names [lmap cell $held {get_full_name $cell}]
+    set slow [sta::find_scene slow]
+    set tried {}
+    set swaps {}
+    set hold_floor [expr {min(0.05e-9, [worst_hold])}]
+    for {set pass 1} {$pass <= 60} {incr pass} {
+        set progress 0
+        # Read every path before the first swap: a swap retimes the design and leaves
+        # the path objects invalid (an STA assertion in the first trial of round 2)
+        set work {}
+        foreach path_end [failing_ends $margin 20] {
+            set end_name [get_full_name [$path_end pin]]
+            set candidates {}
+            foreach stage [path_stages $path_end] {
+                lassign $stage pin delay
+                set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+                if {$inst eq "NULL" || [$inst getName] in $held_names} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                set stronger [stronger_master $master]
+                if {$stronger ne ""} {
+                    lappend candidates [list $delay [$inst getName] $master $stronger]
+                }
+            }
+            lappend work [list $end_name $candidates]
+        }
+        foreach item $work {
+            lassign $item end_name candidates
+            foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+                lassign $candidate delay name master stronger
+                set inst [$block findInst $name]
+                if {$name in $tried || [[$inst getMaster] getName] ne $master} {
+                    continue
+                }
+                set wns [sta::worst_slack_scene $slow max]
+                set tns [sta::total_negative_slack_scene_cmd $slow max]
+                set own [get_property [get_pins $end_name] slack_max]
+                $inst swapMaster [[ord::get_db] findMaster $stronger]
+                set new_wns [sta::worst_slack_scene $slow max]
+                set new_tns [sta::total_negative_slack_scene_cmd $slow max]
+                set new_own [get_property [get_pins $end_name] slack_max]
+                set hold [worst_hold]
+                if {$new_wns >= $wns - 0.5e-12 && $new_tns >= $tns - 0.5e-12 && $new_own > $own + 0.0005
+                    && $hold >= $hold_floor} {
+                    lappend swaps $name
+                    set progress 1
+                    puts [format "Swap %s %s -> %s: end %s %.3f -> %.3f ns, WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
+                        $name $master $stronger $end_name $own $new_own \
+                        [expr {$new_wns * 1e9}] [expr {$new_tns * 1e9}] [expr {$hold * 1e9}]]
+                    break
+                }
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                lappend tried $name
+            }
+        }
+        if {!$progress} {
+            break
+        }
+    }
+    puts "Cells swapped to a stronger twin: [llength $swaps] ($swaps)"
+    return $swaps
+}
+
 # Keep the memories' outputs under their capacitance limit
 set memory_over [memory_outputs_over $build/${stage}_input_electrical.rpt]
 set moved [move_memory_loads $memory_over]
@@ -80,7 +269,15 @@ puts "Memory outputs over their capacitance limit: [llength $memory_over] ($memo
 # Size up cells on the failing setup paths
 # The registers keep their cells, so that no clock net is routed again, and so do the
 # memories' loads, whose wires the memory outputs' limit is about.
-if {$size} {
+if {$size && $round == 2} {
+    set held [concat [all_registers -cells] [memory_loads]]
+    if {![info exists ::env(ANCD_PATCH_RELOCATE)] || $::env(ANCD_PATCH_RELOCATE)} {
+        relocate_buffers $margin $held
+    }
+    swap_sizing $margin $held
+    report_slack "sized, on the routed parasitics (moved buffers' nets as routed before)"
+    report_flow_hold "sized, on the routed parasitics"
+} elseif {$size} {
     set held [concat [all_registers -cells] [memory_loads]]
     set_dont_touch $held
     puts "Sizing: margin $margin ns, moves $sequence, [llength $held] cells held"
@@ -106,6 +303,7 @@ foreach inst $locked {
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
+global_connect
 
 # Take the wires off every net of a new, resized or moved cell
 set changed [dict create]
@@ -193,6 +391,12 @@ if {![string is integer -strict $antennas]} {
     error "the antenna check gave no count ($build/${stage}_check.antennas.count)"
 }
 puts "Antenna nets over the ratio in the patched layout: $antennas ($build/${stage}_check.antennas.rpt)"
+# The patch route has no antenna repair: rerouted nets that break the rule stop the
+# stage (3 nets in the first trial of round 2, r24)
+if {$antennas > 0} {
+    file rename -force $build/$stage.odb $build/${stage}_antennas.odb
+    error "the patched layout has $antennas antenna nets over the ratio; database kept as $build/${stage}_antennas.odb"
+}
 
 # Report the patched layout: this session holds the same cells, and the parasitics
 # just read are the patched layout's

@@ -91,8 +91,12 @@ begin, end, patched_blocks, patched_order = net_blocks(patched_text)
 
 # The router's patches (RECT) are not among the path shapes that odb iterates, so they
 # are read from the DEF: "NEW layer ( x y ) RECT ( dx1 dy1 dx2 dy2 )".
+# A line with a non-default rule reads "NEW layer TAPER ( x y ) RECT ...": r23 missed
+# those patches, and sign-off found a held clock net's patch 0.17 um from a rerouted
+# wire. Every RECT of a held net must match the pattern, or the script stops.
 rect_pattern = re.compile(
-    r"(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+    r"(?:ROUTED|NEW)\s+(\S+)(?:\s+TAPER|\s+TAPERRULE\s+\S+)?\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+"
+    r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
 for keyword in ("VIRTUAL", "MASK", "+ SHIELD", "FIXEDBUMP"):
     if keyword in patched_text[begin.end():end.start()]:
         fail(f"the NETS section uses {keyword}, which this script does not copy")
@@ -185,7 +189,10 @@ for net in block.getNets():
                 items.append(("via", via, x, y, bottom, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
             else:
                 items.append(("rect", shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    for match in rect_pattern.finditer(patched_blocks[name]):
+    matches = list(rect_pattern.finditer(patched_blocks[name]))
+    if len(matches) != len(re.findall(r"\bRECT\b", patched_blocks[name])):
+        fail(f"net {name}: {len(re.findall(r'RECT', patched_blocks[name]))} RECT patches, {len(matches)} read")
+    for match in matches:
         layer = tech.getDB().getTech().findLayer(match.group(1))
         if layer is None:
             fail(f"net {name}: unknown layer {match.group(1)}")
