@@ -95,7 +95,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_common.tcl fl
 # Further rounds on the last routed database (flow/eco2.tcl): delay cells off failing
 # setup paths, a clock buffer for an early port register, memory outputs under their
 # capacitance limit, one pass of sizing, hold mended at register inputs, and a full route.
-# make final takes round 2; round 3 is not in the chain, since on r15E it ended at
+# The patch stage takes round 2; round 3 is not in the chain, since on r15E it ended at
 # -0.163 ns and on r18, r19 and r22 at -0.189 to -0.237 ns, against round 2's -0.109 ns
 # (runs/r15_eco_rounds.rst, runs/r17_eco_round3.rst).
 eco2: $(BUILD)/5_4_eco2.odb
@@ -121,7 +121,9 @@ $(BUILD)/5_5_patch.odb: $(BUILD)/5_4_eco2.odb flow/patch.tcl flow/patch_route.py
 	NUM_CORES=$(PATCH_CORES) openroad -exit -no_init -threads $(PATCH_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_5_patch.log
 
 # Round 2 of the patch (5_6_patch2): buffers moved to weak far drivers on failing paths,
-# then cells swapped to stronger twins one at a time on the extracted parasitics
+# then cells swapped to stronger twins one at a time on the extracted parasitics. Not in
+# the chain: on r23 it reached -0.065 ns (r24) and -0.074 ns without the moves (r25),
+# each with 3 antenna nets among the rerouted ones (runs/r23_patch.rst).
 patch2: $(BUILD)/5_6_patch2.odb
 
 PATCH2_CORES ?= 6

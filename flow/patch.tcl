@@ -15,7 +15,8 @@
 #    nets whose low wires cross a changed cell, and holds every other net as fixed
 #    special shapes; it copies the new wiring into the DEF,
 #  - a further session reads that DEF into the stage's database, and a last one
-#    extracts it: the stage stops if any driver is left partly unconnected.
+#    extracts it: the stage stops if any driver is left partly unconnected or any net
+#    breaks the antenna rule.
 
 source flow/common.tcl
 source flow/eco_common.tcl

@@ -58,6 +58,10 @@ r18   (trial)  round 3, changed nets      -0.189    -2.1      0.073   --        
 r19   (trial)  round 3, full route        -0.237    -2.7      0.100   --        0    --
 r21   (trial)  round 3, unbuffer move     stopped   --        --      --        --   --
 r22   (trial)  round 3, rebuffers out     -0.226    -3.2      0.102   --        0    --
+r23   119ec22  patch round 1, sign-off    -0.078    -0.2      0.092   --        0    --
+r24   (trial)  patch round 2, moves       -0.065    -0.1      0.092   --        0    --
+r25   (trial)  patch round 2, no moves    -0.074    -0.2      0.092   --        0    --
+r26   eb9a1cf  patch round 1 to GDS       -0.078    -0.2      0.092   --        0    1,367,830
 ====  =======  ========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
@@ -75,4 +79,6 @@ chain to the GDS), ``r15_eco_rounds.rst`` (further ECO rounds on r14's routed da
 the r15 figures are the flow's extraction, with no GDS or sign-off run), ``r16_release.rst``
 (r15C's database taken to the GDS, views and sign-off, release 1.2), ``r17_eco_round3.rst``
 (a third ECO round on r15C, routing only the changed nets or the whole design; flow
-figures only).
+figures only), ``r23_patch.rst`` (the held-wire patch stage, its first sign-off on r23
+and the trials of a second round, r24 and r25), ``r26_release.rst`` (r26 taken to the
+GDS, views and sign-off, release 1.3).
