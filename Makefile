@@ -211,7 +211,7 @@ test-pin-order: $(BUILD)/6_final.odb
 		grep "FAIL res_in\[5\] at .* faces res_out\[5\]" $(BUILD)/pin_order_bad.log && echo "pin_order rejected the moved pin"; \
 	fi
 
-.PHONY: check-models test-check-models abut-models test-abut-models test-pin-order test-eco-guard
+.PHONY: check-models test-check-models abut-models test-abut-models test-pin-order test-eco-guard test-patch-guard
 
 # Every stage from the netlist to the GDS
 layout: final
@@ -254,6 +254,15 @@ test-eco-guard: $(BUILD)/6_final.odb
 	else \
 		grep -E "the route left [0-9]+ drivers partly unconnected" $(BUILD)/eco_guard_bad.log && \
 			echo "check_open_drivers rejected the moved load"; \
+	fi
+
+# The patch stage's open-driver stop on the same bad design
+test-patch-guard: $(BUILD)/6_final.odb
+	if ANCD_GUARD=patch $(OPENROAD) tests/cases/eco_open_net.tcl >$(BUILD)/patch_guard_bad.log 2>&1; then \
+		echo "the patch stage passed a load moved off its wires"; exit 1; \
+	else \
+		grep -E "the patch left [0-9]+ drivers partly unconnected" $(BUILD)/patch_guard_bad.log && \
+			echo "the patch stage rejected the moved load"; \
 	fi
 
 # Flat timing of two abutted instances, one corner a session

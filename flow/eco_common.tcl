@@ -132,3 +132,19 @@ proc memory_loads {} {
     }
     return $loads
 }
+
+# Stop on a route that left a driver partly unconnected, as extraction apart reports it
+# (PREFIX.annotation.rpt of flow/extract.tcl), and remove the database
+proc stop_on_open_drivers {report_file odb} {
+    set channel [open $report_file]
+    set report [read $channel]
+    close $channel
+    if {![regexp {Found (\d+) partially unannotated drivers} $report -> count]} {
+        error "report_parasitic_annotation gave no count of partially annotated drivers ($report_file)"
+    }
+    if {$count > 0} {
+        file delete $odb
+        error "the patch left $count drivers partly unconnected; $odb removed"
+    }
+    puts "Every routed driver reaches all of its loads ($report_file)"
+}

@@ -375,16 +375,7 @@ exec env ANCD_PATCH_LOAD=$build/${stage}.def openroad -exit -no_init -threads $t
 
 # Extract the written design and stop if any net is left partly open
 extract_apart $build/$stage.odb $build/${stage}_check
-set channel [open $build/${stage}_check.annotation.rpt]
-set report [read $channel]
-close $channel
-if {![regexp {Found (\d+) partially unannotated drivers} $report -> open_drivers]} {
-    error "report_parasitic_annotation gave no count of partially annotated drivers"
-}
-if {$open_drivers > 0} {
-    file delete $build/$stage.odb
-    error "the patch left $open_drivers drivers partly unconnected; $build/$stage.odb removed"
-}
+stop_on_open_drivers $build/${stage}_check.annotation.rpt $build/$stage.odb
 set channel [open $build/${stage}_check.antennas.count]
 set antennas [string trim [read $channel]]
 close $channel

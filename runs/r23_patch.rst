@@ -83,6 +83,9 @@ Taken to the GDS and views (``make final views``, 8 threads) and through ``signo
   (r26 holds 10,645 more shapes than r23). On r26's patched DEF with that one patch
   written as ``( 1113120 * ) RECT``, valid DEF that the pattern does not take, the route
   stopped: ``net clknet_leaf_124_evaluator.gate.gclk: 6 RECT patches, 5 read``.
+  The stage's stop on a driver left partly open (``stop_on_open_drivers``) was run on
+  r26's final database with one register moved 10 um off its wires (``make
+  test-patch-guard``): ``the patch left 6 drivers partly unconnected``.
 
 The same run passed ``electrical`` but for the pending row that it no longer needed, gave
 setup -0.078177 ns (3 endpoints, TNS -0.1651 ns) and passed LVS (12 of 12) and the other

@@ -30,7 +30,12 @@ capacitance or fanout miss is left. grid (7 of 7), routing (6 of 6), antenna, LV
 extra rules (density not checked).
 
 With r26's views, ``runs/signoff.csv`` and the one row of ``signoff/pending`` committed
-(commit COMMITID), the release run was started; its verdict follows below.
+(commit 66e56e8), the release run on the same layout gave ``SIGNOFF FAIL ancd (not signed
+off): 30 passed; failed: slack``, the verdict of release 1.3: ``rebuilt``,
+``electrical`` and ``record`` pass, and the only miss is the setup slack that the pending
+row names (-0.078177 ns). In release mode DRC ran without the kit's extra rules (over
+10,000 cells, 935 s); the recording run had run them (2,967 s), and they passed. Neither
+run checked density.
 
 ================================  ==========================  ==========================
 Figure                            r16 (release 1.2)           r26 (release 1.3)

@@ -26,6 +26,13 @@ foreach net [$block getNets] {
 }
 write_db $build/bad_open_net.odb
 
-# Extract it and apply the ECO stage's check
-extract_signoff_rc $build/bad_open_net
-check_open_drivers $build/bad_open_net.odb
+# Extract it and apply the ECO stage's check, or with ANCD_GUARD=patch the patch
+# stage's, which extracts in a session of its own (flow/patch.tcl)
+if {[info exists ::env(ANCD_GUARD)] && $::env(ANCD_GUARD) eq "patch"} {
+    source flow/eco_common.tcl
+    extract_apart $build/bad_open_net.odb $build/bad_open_net
+    stop_on_open_drivers $build/bad_open_net.annotation.rpt $build/bad_open_net.odb
+} else {
+    extract_signoff_rc $build/bad_open_net
+    check_open_drivers $build/bad_open_net.odb
+}

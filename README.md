@@ -37,9 +37,9 @@ lists), with the stages up to round 2 taken from r14 and r15C rather than rebuil
 run's verdict was `SIGNOFF FAIL` on `slack` (open), on `electrical`, only because the
 pending row of release 1.2 was no longer needed, and on `rebuilt`, which only said that
 `views/` in that clone was still r16's. DRC with the kit's extra rules, LVS, grid,
-routing and antennas pass. With the views, `pending` and `runs/signoff.csv` of r26 committed, `signoff run
-signoff/ancd.toml --release` on the same layout gives the verdict that
-`runs/r26_release.rst` records.
+routing and antennas pass. With the views, `pending` and `runs/signoff.csv` of r26 committed (66e56e8), `signoff run
+signoff/ancd.toml --release` on the same layout gives `SIGNOFF FAIL` on `slack` alone (30
+items pass, `rebuilt`, `electrical`, `faults` and `record` among them).
 
 Round 2 reproduces r15C's database only at 7 threads, because the router's result
 depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7) and `make patch` at
@@ -91,9 +91,7 @@ was not run again with the new script. `make grid` now sets its supply rules thr
   compare is an RTL change.
 - The patch route holds every other net as fixed special shapes and has no antenna
   repair: a rerouted net that breaks the antenna rule stops the stage (seen on r25).
-  Clock nets that cross a changed cell stay held. The stage's stop on a driver left
-  partly open reads the same report as the ECO stages' check, but has not itself been
-  seen failing on a bad input; its stop on an unread patch has (`runs/r23_patch.rst`).
+  Clock nets that cross a changed cell stay held.
 - Synthesis with constants carried across module ports (`SYNTH_OPT_HIER`) is slightly
   slower on the netlist than r12c's (evaluator partial products 4.92 against 4.70 ns),
   and the global route read -0.833 ns against r12c's -0.712 ns.
@@ -139,6 +137,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make netsim`, `make netsim-final`, `make netsim-self-test` | scan shift, bus latency and four-state reset simulations of the placed or the final netlist, and their failure on a broken netlist |
 | `make check-clock`, `make test-check-clock` | insertion delay, skew, port registers, memory clocks and hold buffers on the routed database (`ANCD_SPEF=placement` judges a tree on placement wires), and the check's failure on a late memory clock |
 | `make test-eco-guard` | the ECO stage's open-net check, and its failure on a routed design with one register moved off its wires |
+| `make test-patch-guard` | the patch stage's open-driver stop (`stop_on_open_drivers`), and its failure on the same bad design |
 | `python3 scripts/fit_layer_rc.py BUILD` | fits each routing layer's capacitance per micron to a routed build's extraction |
 | `make abut-timing`, `make test-abut-timing` | flat timing of two abutted routed instances at the slow and fast corners, and its failure with scaled parasitics |
 | `signoff run signoff/ancd.toml` | the whole sign-off on `build/flow`; `-D layout=DIR` judges another layout folder |
