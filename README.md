@@ -48,7 +48,9 @@ memory output's buffer moved to its pin, a changed-net route and a rebuffer swit
 off by default, and its shared procedures moved to `flow/eco_common.tcl`), but none of
 the changes acts on r14's database, which has no memory output over its limit; round 2
 was not run again with the new script. `make grid` now sets its supply rules through
-`add_supply_connections`, the same rules as before.
+`add_supply_connections`, the same rules as before. Since eb9a1cf, `flow/patch.tcl` has
+changed only in its header comment and in moving its open-driver stop into
+`stop_on_open_drivers` (`flow/eco_common.tcl`); r26 was not run again with it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
