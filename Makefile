@@ -120,18 +120,21 @@ PATCH_CORES ?= 8
 $(BUILD)/5_5_patch.odb: $(BUILD)/5_4_eco2.odb flow/patch.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
 	NUM_CORES=$(PATCH_CORES) openroad -exit -no_init -threads $(PATCH_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_5_patch.log
 
-# Round 2 of the patch (5_6_patch2): buffers moved to weak far drivers on failing paths,
-# then cells swapped to stronger twins one at a time on the extracted parasitics. Not in
-# the chain: on r23 it reached -0.065 ns (r24) and -0.074 ns without the moves (r25),
-# each with 3 antenna nets among the rerouted ones (runs/r23_patch.rst).
+# Round 2 of the patch (5_6_patch2), in the chain: the clock of each register at a
+# failing setup end whose own outputs have slack comes later, through a buffer or delay
+# cell beside it (useful skew), with the leaf clock nets routed again and every other
+# wire held. Sizing in this round (ANCD_PATCH_SIZE=1: buffers moved to weak far drivers,
+# then swaps to stronger twins) is not in the chain: on r23 it reached -0.065 ns (r24)
+# and -0.074 ns without the moves (r25), each with 3 antenna nets among the rerouted
+# ones (runs/r23_patch.rst).
 patch2: $(BUILD)/5_6_patch2.odb
 
-PATCH2_CORES ?= 6
+PATCH2_CORES ?= 8
 
 $(BUILD)/5_6_patch2.odb: $(BUILD)/5_5_patch.odb flow/patch.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
 	ANCD_PATCH_ROUND=2 NUM_CORES=$(PATCH2_CORES) openroad -exit -no_init -threads $(PATCH2_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_6_patch2.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_5_patch.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
+$(BUILD)/6_final.odb: $(BUILD)/5_6_patch2.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # The layout file names its LEFs from the DEF's folder

@@ -3,7 +3,7 @@
 source flow/common.tcl
 set ::ANCD_MODE func
 set ::clock_tree_built 1
-set input [expr {[info exists ::env(ANCD_FINAL_INPUT)] ? $::env(ANCD_FINAL_INPUT) : "$build/5_5_patch.odb"}]
+set input [expr {[info exists ::env(ANCD_FINAL_INPUT)] ? $::env(ANCD_FINAL_INPUT) : "$build/5_6_patch2.odb"}]
 load_stage $input
 set_propagated_clock [all_clocks]
 

@@ -7,8 +7,11 @@
 # nets, with every other wire held where it is:
 #  - it moves the buffer of a memory output that is over its capacitance limit to the
 #    pin (move_memory_loads, flow/eco_common.tcl),
-#  - with ANCD_PATCH_SIZE=1 (the default) it sizes up cells on the failing setup paths,
-#    on sign-off's extracted parasitics, registers and memory loads held,
+#  - in round 1 it sizes up cells on the failing setup paths (ANCD_PATCH_SIZE, on by
+#    default there), on sign-off's extracted parasitics, registers and memory loads held,
+#  - in round 2 it gives each register at a failing setup end whose own outputs have
+#    slack a later clock through a cell beside it (ANCD_PATCH_SKEW, on by default there;
+#    delay_captures below), and routes the leaf clock nets that this changes,
 #  - it legalizes the changed cells alone, takes the wires off their nets and writes
 #    the layout as DEF,
 #  - flow/patch_route.py routes those nets in a session of its own, with the signal
@@ -23,8 +26,9 @@ source flow/eco_common.tcl
 set ::ANCD_MODE func
 set ::clock_tree_built 1
 # ANCD_PATCH_ROUND 1 (the default) reads round 2's 5_4_eco2 and writes 5_5_patch, sizing
-# with the resizer; round 2 reads 5_5_patch and writes 5_6_patch2, moving buffers to
-# weak far drivers (unless ANCD_PATCH_RELOCATE=0) and sizing with swap_sizing below
+# with the resizer; round 2 reads 5_5_patch and writes 5_6_patch2, delaying the clocks of
+# failing ends' registers, and with ANCD_PATCH_SIZE=1 also moving buffers to weak far
+# drivers (unless ANCD_PATCH_RELOCATE=0) and sizing with swap_sizing below
 set round [expr {[info exists ::env(ANCD_PATCH_ROUND)] ? $::env(ANCD_PATCH_ROUND) : 1}]
 set rounds {1 {5_4_eco2 5_5_patch} 2 {5_5_patch 5_6_patch2}}
 if {![dict exists $rounds $round]} {
@@ -50,7 +54,12 @@ if {[info exists ::env(ANCD_PATCH_LOAD)]} {
 }
 
 set input [expr {[info exists ::env(ANCD_PATCH_INPUT)] ? $::env(ANCD_PATCH_INPUT) : "$build/$input_stage.odb"}]
-set size [expr {[info exists ::env(ANCD_PATCH_SIZE)] ? $::env(ANCD_PATCH_SIZE) : 1}]
+# Round 1 sizes cells; round 2 delays the clocks of failing ends' registers
+# (ANCD_PATCH_SKEW) and sizes only with ANCD_PATCH_SIZE=1
+set size [expr {[info exists ::env(ANCD_PATCH_SIZE)] ? $::env(ANCD_PATCH_SIZE) : ($round == 1)}]
+set skew [expr {[info exists ::env(ANCD_PATCH_SKEW)] ? $::env(ANCD_PATCH_SKEW) : ($round == 2)}]
+set skew_margin [expr {[info exists ::env(ANCD_PATCH_SKEW_MARGIN)] ? $::env(ANCD_PATCH_SKEW_MARGIN) : 0.03}]
+set ::clock_nets_changed [dict create]
 set margin [expr {[info exists ::env(ANCD_PATCH_MARGIN)] ? $::env(ANCD_PATCH_MARGIN) : 0.05}]
 set sequence [expr {[info exists ::env(ANCD_PATCH_SEQUENCE)] ? $::env(ANCD_PATCH_SEQUENCE) : "sizeup"}]
 file delete $build/$stage.odb
@@ -262,6 +271,151 @@ proc swap_sizing {margin held} {
     return $swaps
 }
 
+# Delay the clock of a register at a failing setup end (useful skew)
+# On r26 the three failing ends were registers whose own outputs had 4.4 to 5.3 ns of
+# setup slack: identifier.lanes[2].lane.tap_sum[21] (-0.078 ns), whose last gate is a
+# nand3_1 with no stronger twin, and band_stats.divider.remainder[35] and [34] (-0.075,
+# -0.012 ns) at the end of the 37-bit remainder compare, where sizing was exhausted.
+# A cell between the register's leaf clock net and its clock pin makes its clock later:
+# sg13g2_buf_1 (about 0.09 ns at the slow corner) and, where that is not enough,
+# sg13g2_dlygate4sd1_1 (about 0.19 ns). A delay is kept only if the end gains, the worst
+# and total setup slack do not get worse, hold at both corners stays above 0.05 ns (or
+# no worse than it was), every input of the register keeps 0.1 ns of hold, and its clock
+# comes no later than the latest register clock before the change, so that the tree's
+# insertion delay and skew stay as they were. Registers on ports and memory outputs are
+# left, as their clock windows are targets of their own (scripts/check_clock.tcl).
+proc through_buffers {net direction} {
+    # direction "in": the cell that drives the net, through buffers; "out": whether the
+    # net reaches a port through buffers
+    if {$direction eq "in"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+                    return [through_buffers [[$inst findITerm A] getNet] in]
+                }
+                return $inst
+            }
+        }
+        return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+            && [through_buffers [[$inst findITerm X] getNet] out]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc register_hold {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+            set slack [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+            if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+proc delay_captures {margin} {
+    set block [ord::get_db_block]
+    set slow [sta::find_scene slow]
+    set latest 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    set hold_floor [expr {min(0.05e-9, [worst_hold])}]
+    set delayed {}
+    set index 0
+    set ends {}
+    foreach path_end [failing_ends $margin 100] {
+        lappend ends [get_full_name [$path_end pin]]
+    }
+    foreach end_name $ends {
+        set pin [sta::sta_to_db_pin [get_pins $end_name]]
+        set inst [$pin getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set clock [$inst findITerm CLK]
+        if {![string match {sg13g2_*df*} $master] || $clock eq "NULL" || [[$pin getMTerm] getName] ne "D"
+            || $name in $delayed} {
+            continue
+        }
+        set source [through_buffers [$pin getNet] in]
+        if {$source eq "" || [string match {RM_IHPSG13_*} [[$source getMaster] getName]]
+            || [through_buffers [[$inst findITerm Q] getNet] out]} {
+            puts "Register $name: on a port or memory output, its clock is left"
+            continue
+        }
+        set wns [sta::worst_slack_scene $slow max]
+        set tns [sta::total_negative_slack_scene_cmd $slow max]
+        set own [get_property [get_pins $end_name] slack_max]
+        set cell_name patch_clock_$index
+        set net_name patch_clock_net_$index
+        incr index
+        set leaf [$clock getNet]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $cell_name]
+        set net [odb::dbNet_create $block $net_name]
+        $net setSigType CLOCK
+        $clock disconnect
+        [$cell findITerm A] connect $leaf
+        [$cell findITerm X] connect $net
+        $clock connect $net
+        lassign [$clock getAvgXY] found x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set kept ""
+        foreach delay_master {sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
+            if {[[$cell getMaster] getName] ne $delay_master} {
+                $cell swapMaster [[ord::get_db] findMaster $delay_master]
+            }
+            set new_own [get_property [get_pins $end_name] slack_max]
+            set arrival [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
+            set fits [expr {$new_own > $own + 0.0005
+                && [sta::worst_slack_scene $slow max] >= $wns - 0.5e-12
+                && [sta::total_negative_slack_scene_cmd $slow max] >= $tns - 0.5e-12
+                && [worst_hold] >= $hold_floor && [register_hold $inst] >= 0.1
+                && $arrival <= $latest}]
+            puts [format "Register %s: %s on its clock, clock %.3f ns (latest %.3f), end %.3f -> %.3f ns, out %.3f ns, inputs' hold %.3f ns%s" \
+                $name $delay_master $arrival $latest $own $new_own [get_property [sta::find_pin "$name/Q"] slack_max] \
+                [register_hold $inst] [expr {$fits ? "" : ", not kept"}]]
+            if {$fits} {
+                set kept $delay_master
+                if {$new_own >= $margin} {
+                    break
+                }
+            }
+        }
+        if {$kept eq ""} {
+            $clock disconnect
+            [$cell findITerm A] disconnect
+            $clock connect $leaf
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            continue
+        }
+        if {[[$cell getMaster] getName] ne $kept} {
+            $cell swapMaster [[ord::get_db] findMaster $kept]
+        }
+        lappend delayed $name
+        dict set ::clock_nets_changed [$leaf getName] 1
+        dict set ::clock_nets_changed $net_name 1
+    }
+    puts "Registers given a later clock: [llength $delayed] ($delayed)"
+    return $delayed
+}
+
 # Keep the memories' outputs under their capacitance limit
 set memory_over [memory_outputs_over $build/${stage}_input_electrical.rpt]
 set moved [move_memory_loads $memory_over]
@@ -278,7 +432,7 @@ if {$size && $round == 2} {
     swap_sizing $margin $held
     report_slack "sized, on the routed parasitics (moved buffers' nets as routed before)"
     report_flow_hold "sized, on the routed parasitics"
-} elseif {$size} {
+} elseif {$size && $round == 1} {
     set held [concat [all_registers -cells] [memory_loads]]
     set_dont_touch $held
     puts "Sizing: margin $margin ns, moves $sequence, [llength $held] cells held"
@@ -286,6 +440,11 @@ if {$size && $round == 2} {
     unset_dont_touch $held
     report_slack "sized, estimated on the routed parasitics"
     report_flow_hold "sized, estimated on the routed parasitics"
+}
+if {$skew} {
+    delay_captures $skew_margin
+    report_slack "clocks delayed, on the routed parasitics (new clock nets without wires)"
+    report_flow_hold "clocks delayed, on the routed parasitics"
 }
 
 # Legalize only the resized and moved cells
@@ -331,7 +490,7 @@ if {[dict size $changed] == 0} {
 }
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $::clock_nets_changed $name]} {
         error "the patch touches clock net $name"
     }
     if {[$net getWire] ne "NULL"} {
