@@ -60,6 +60,8 @@ set size [expr {[info exists ::env(ANCD_PATCH_SIZE)] ? $::env(ANCD_PATCH_SIZE) :
 set skew [expr {[info exists ::env(ANCD_PATCH_SKEW)] ? $::env(ANCD_PATCH_SKEW) : ($round == 2)}]
 set skew_margin [expr {[info exists ::env(ANCD_PATCH_SKEW_MARGIN)] ? $::env(ANCD_PATCH_SKEW_MARGIN) : 0.03}]
 set ::clock_nets_changed [dict create]
+# Round 2 also puts antenna diodes beside the TAP memories' address inputs (ANCD_PATCH_DIODES)
+set diodes [expr {[info exists ::env(ANCD_PATCH_DIODES)] ? $::env(ANCD_PATCH_DIODES) : ($round == 2)}]
 set margin [expr {[info exists ::env(ANCD_PATCH_MARGIN)] ? $::env(ANCD_PATCH_MARGIN) : 0.05}]
 set sequence [expr {[info exists ::env(ANCD_PATCH_SEQUENCE)] ? $::env(ANCD_PATCH_SEQUENCE) : "sizeup"}]
 file delete $build/$stage.odb
@@ -416,6 +418,77 @@ proc delay_captures {margin} {
     return $delayed
 }
 
+# Put an antenna diode beside each address input of the TAP memories
+# The memories' LEF gives their input pins no gate area, so neither the flow's antenna
+# repair nor sign-off's antenna check counts the gate behind them. The kit's antenna
+# deck made stricter (a diffusion that only a higher metal joins does not protect a
+# gate) found one address input of each TAP memory over the ratio of 200 on r26 and r27
+# (256.5, 254.9, 252.8 and 207.7: lanes 1, 2, 0 and 3), and none on the memory's own
+# layout: each gate behind those pins has 0.201 um2, and 0.182 um2 of Metal1 and 15 to
+# 51 um2 of Metal2 with the wire that reaches the pin. A sg13g2_antennanp (2.0 um2 of
+# diffusion) on the net protects every layer that joins it. Each diode goes to the
+# pin and is legalized with the other new cells; its net is routed again.
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc protect_memory_inputs {masters pins} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set added {}
+    set index 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![matches_any $master $masters]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || ![matches_any $pin $pins]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            # Start beside the pin, outside the memory, in the direction that its pins face
+            if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+                set y [expr {[$box yMin] - 4 * $dbu}]
+            } else {
+                set y [expr {[$box yMax] + 1 * $dbu}]
+            }
+            set cell [odb::dbInst_create $block $diode patch_diode_$index]
+            incr index
+            [$cell findITerm A] connect $net
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            lappend added [list $cell $iterm]
+        }
+    }
+    puts "Antenna diodes put beside memory inputs: [llength $added]"
+    return $added
+}
+
+proc report_diode_distances {added} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set worst 0
+    foreach item $added {
+        lassign $item cell iterm
+        lassign [$iterm getAvgXY] found px py
+        lassign [[$cell findITerm A] getAvgXY] found dx dy
+        set distance [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]
+        if {$distance > $worst} {
+            set worst $distance
+        }
+    }
+    puts [format "Antenna diodes: %d, the farthest %.1f um from its memory pin" [llength $added] $worst]
+}
+
 # Keep the memories' outputs under their capacitance limit
 set memory_over [memory_outputs_over $build/${stage}_input_electrical.rpt]
 set moved [move_memory_loads $memory_over]
@@ -441,6 +514,10 @@ if {$size && $round == 2} {
     report_slack "sized, estimated on the routed parasitics"
     report_flow_hold "sized, estimated on the routed parasitics"
 }
+set added_diodes {}
+if {$diodes} {
+    set added_diodes [protect_memory_inputs {RM_IHPSG13_2P_256x32_*} {A_ADDR* B_ADDR*}]
+}
 if {$skew} {
     delay_captures $skew_margin
     report_slack "clocks delayed, on the routed parasitics (new clock nets without wires)"
@@ -464,6 +541,9 @@ foreach inst $locked {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
+if {[llength $added_diodes] > 0} {
+    report_diode_distances $added_diodes
+}
 
 # Take the wires off every net of a new, resized or moved cell
 set changed [dict create]
