@@ -9,9 +9,9 @@ one instance land on the west pins of the next. Clock, reset, instance strap and
 pins are on the north edge, and the supply pins are TopMetal1 stripes across the whole
 height.
 
-The measured figures on this page come from run r26, the layout of release 1.3 (see
-``runs/r26_release.rst`` and the README), unless a line names another run. Release
-1.3 is not signed off, and its open items are listed in ``signoff/pending``.
+The measured figures on this page come from run r28, the layout of release 1.4 (see
+``runs/r28_release.rst`` and the README), unless a line names another run. Release
+1.4 passes sign-off on that layout; the README lists what is still open.
 
 Pins
 ----
@@ -80,9 +80,9 @@ delay below. The Liberty models carry it as their clock tree path arcs.
 ======  ===========  ================  =================  ==================  =============
 Corner  Pin (pF)     Earliest (ns)     Latest (ns)        Mean of registers   Source
 ======  ===========  ================  =================  ==================  =============
-slow    0.020        1.502             1.976              1.766               r26 models
-typ     0.020        0.970             1.262              1.139               r26 models
-fast    0.021        0.677             0.867              0.788               r26 models
+slow    0.020        1.502             1.976              1.766               r28 models
+typ     0.020        0.970             1.262              1.139               r28 models
+fast    0.021        0.677             0.867              0.788               r28 models
 ======  ===========  ================  =================  ==================  =============
 
 The mean arrival is taken over every register, the memories aside, from the clock pin with
@@ -93,7 +93,7 @@ run from the east port registers of one instance to the west port registers of t
 The specification's budget allows the clock of the west instance to be up to 0.819 ns
 later than that of its east neighbour. The other way, the east instance may be no later
 than the joint's hold slack, which was 0.267 ns at the fast corner in the flat timing of
-r26.
+r28.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -134,7 +134,7 @@ not the block's clock tree behind a setup or hold arc, so a joint timed on the m
 reads more hold slack than flat timing of the routed instances does:
 
 =================================  ===============  ===============  ===============  ===============
-Joint of two instances, r26        Setup, slow      Hold, slow       Setup, fast      Hold, fast
+Joint of two instances, r28        Setup, slow      Hold, slow       Setup, fast      Hold, fast
 =================================  ===============  ===============  ===============  ===============
 on the models                      3.466 ns         0.851 ns         5.310 ns         0.332 ns
 flat, netlists with sign-off SPEF  3.303 ns         0.686 ns         5.245 ns         0.267 ns
@@ -142,7 +142,7 @@ flat, netlists with sign-off SPEF  3.303 ns         0.686 ns         5.245 ns   
 
 On r08, pin by pin, the models read hold 0.10 ns (slow) and 0.05 ns (fast) more
 optimistic than flat timing in the median, and up to 1.35 ns at pins whose nets run far
-inside the block (``smp_out[73]``, ``res_out[4]``); on r26 the joint's worst hold is
+inside the block (``smp_out[73]``, ``res_out[4]``); on r28 the joint's worst hold is
 0.165 ns (slow) and 0.065 ns (fast) more optimistic on the models. Time the joints of a row flat, with each
 instance's netlist and SPEF, as ``scripts/abut_timing.tcl`` does, rather than trust the
 models' hold slack there.
@@ -177,7 +177,7 @@ Port                      Use
 
 Every register except the 348 bus stages and the first stage of the reset synchronizer is
 on one of the eight internal chains, which the flow stitches by location. Their lengths
-therefore change with each layout: in r26 each of the eight chains holds 1,046 registers. The bus stages form chains of their own, three registers from each west bus pin to
+therefore change with each layout: in r28 each of the eight chains holds 1,046 registers. The bus stages form chains of their own, three registers from each west bus pin to
 its east twin, 116 chains in all. In a row of four they join into 116 chains of 12
 registers from the west end to the east end.
 
@@ -197,7 +197,7 @@ block leaves free, with TopVia2 where your straps cross the stripes. Note that i
 stripes do not keep their pitch across a joint: the last VSS stripe of one instance is
 90.72 um from the first of the next, and the VDD stripes are 166.32 um apart there.
 
-On the workload run of r26 the block drew 104.2 mW at 1.20 V (about 87 mA) in sign-off's
+On the workload run of r28 the block drew 104.2 mW at 1.20 V (about 87 mA) in sign-off's
 instance table at the typical corner, so a row of four draws about 417 mW. Its static
 drop, with every stripe held at the supply along its length, was 0.17% on VDD (1.99 mV)
 and 0.16% on VSS (1.93 mV). The block and the chip share the 3% allowed on each rail,
@@ -244,7 +244,7 @@ only this netlist.
 What was run on the views
 -------------------------
 
-These checks were run on the views of r26 (``make check-models``, ``make abut-models``
+These checks were run on the views of r28 (``make check-models``, ``make abut-models``
 and their self-tests):
 
 * ``scripts/check_models.tcl`` at each corner compared every port arc of the model with
@@ -258,8 +258,8 @@ and their self-tests):
   instance on the models at slow and fast. Every joint met setup and hold (table above).
   At the ends facing your logic, with your registers clocked at the mean arrival, setup
   at the east end had 0.827 ns at slow (``res_out[7]``; -0.362 ns on r08), and hold at
-  the west end 0.596 ns (slow) and 0.209 ns (fast); at the east end hold had 0.213 ns
-  (slow) and 0.065 ns (fast). The check failed, as it must, on a model without the arcs
+  the west end 0.596 ns (slow) and 0.209 ns (fast); at the east end hold had 0.212 ns
+  (slow) and 0.064 ns (fast). The check failed, as it must, on a model without the arcs
   of ``res_in[5]``.
 * On r08 only: ``ancd_func.sdc`` with the netlist and the slow SPEF gave sign-off's
   slack (setup -1.600 ns, hold -1.222 ns), and the LEF was read back by OpenROAD and the
@@ -269,7 +269,10 @@ and their self-tests):
 
 Not run: a chip-level placement, route, antenna check or sign-off run with these views,
 DRC and LVS of a die that holds them, and any timing of mode ``shift`` on the models,
-which have no view of it. A stricter copy of the kit's antenna deck, in which neither a
-driver that only a higher metal joins nor a diode protects a gate, was run once on the
-block's GDS of r26: 6 gates exceed the ratio of 200, two standard-cell inputs at 200.1 and
-200.5 and one inside each TAP memory, at 207.7 to 256.5 (see the README).
+which have no view of it. A stricter copy of the kit's antenna deck, in which a
+diffusion (a driver's or a diode's) protects a gate only at and above the layer through
+which it joins it, was run on the block's GDS of r28: 3 gates exceed the ratio of 200, all
+within 220, two standard-cell inputs at 200.1 and 200.5 and the gate behind lane 2's
+``B_ADDR[4]`` at 203.6 (see the README). The block puts an antenna diode at each address
+input of its TAP memories; a chip-level antenna check sees the block's own pin nets only
+through the ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` of the LEF.

@@ -9,104 +9,104 @@ limited rate. It runs at 147.456 MHz (768 cycles per 192 kHz sample) and is hard
 IHP SG13G2 as one flat, abuttable macro with eight SRAMs, so that four instances abut in a
 row on a headset die and one stands alone on an earbud die.
 
-![Routed layout](runs/r26_route.png)
+![Routed layout](runs/r28_route.png)
 
-The picture is the routed design of release 1.3 (run r26): memories TAP0/TAP1 on the
+The picture is the routed design of release 1.4 (run r28): memories TAP0/TAP1 on the
 north edge, HIST_SPK/SPEC and HIST_FF/COEF in the inner rows, TAP2/TAP3 on the south
 edge, the bus pins on the west and east edges of the centre band, clock and test pins on
 the north edge, and the TopMetal1 supply stripes over the whole height.
 
 ## Status
 
-Release 1.3 is **not signed off**. Its layout is run r26 (the flow of commit eb9a1cf,
-recorded in `runs/r26_release.rst`): r14's first ECO round, the second round of run r15C
-(`runs/r15_eco_rounds.rst`) and the held-wire patch (`make patch`,
-`runs/r23_patch.rst`), taken through `make final` and `make views`. The views in `views/`
-(LEF abstract and Liberty at three corners), `runs/signoff.csv` and `signoff/pending` are
-r26's. Sign-off passes every item on r26 but one: setup misses by 0.078 ns on 3 endpoints
-at the slow corner in mode `func` (TNS -0.17 ns), through a lane's tap sum and the
-divider's remainder compare. The capacitance miss of release 1.2 (`A_DOUT[34]`, 71.93 fF)
-is gone: the patch moved its buffer to the pin and routed only the changed nets, with
-every other wire held. Recovery and hold are met in every mode and corner, and every one
-of the project's own checks passes. Release 1.2 (run r16, setup -0.109 ns) is
-superseded.
+Release 1.4 passes sign-off on its layout, run r28 (the flow of commit 9fc0448, recorded
+in `runs/r28_release.rst`): r14's first ECO round, the second round of run r15C
+(`runs/r15_eco_rounds.rst`), the held-wire patch (`make patch`, `runs/r23_patch.rst`)
+and its second round (`make patch2`), taken through `make final` and `make views`.
+`signoff run signoff/ancd.toml -D layout=build/flow --record` on r28 gave `SIGNOFF PASS`
+(30 checks pass; lock, frozen, levels and record not applicable), and every one of the
+project's own checks that `make signoff` lists passed. The views in `views/`, the figures
+in `runs/signoff.csv` are r28's, and `signoff/pending` is gone, since nothing is left to
+fail.
+The release run (`signoff run signoff/ancd.toml --release`) with these files committed
+is recorded in `runs/r28_release.rst`.
 
-`make signoff` was run on r26 in two halves side by side (`signoff run
-signoff/ancd.toml -D layout=build/flow --record` and the own checks that the target
-lists), with the stages up to round 2 taken from r14 and r15C rather than rebuilt. That
-run's verdict was `SIGNOFF FAIL` on `slack` (open), on `electrical`, only because the
-pending row of release 1.2 was no longer needed, and on `rebuilt`, which only said that
-`views/` in that clone was still r16's. DRC with the kit's extra rules, LVS, grid,
-routing and antennas pass. With the views, `pending` and `runs/signoff.csv` of r26 committed (66e56e8), `signoff run
-signoff/ancd.toml --release` on the same layout gives `SIGNOFF FAIL` on `slack` alone (30
-items pass, `rebuilt`, `electrical`, `faults` and `record` among them).
+The second patch round closed setup: the three failing ends of r26 were registers whose
+own outputs had 4.4 to 5.3 ns to spare, and seven such registers now take their clock
+through a buffer or delay cell beside them (useful skew, kept under the latest register
+clock, so insertion delay and skew are unchanged). It also puts an antenna diode at each
+address input of the four TAP memories, whose gates the stricter antenna deck found over
+the ratio from the top's wiring. Setup is met by 0.024 ns (sign-off 0.023592 ns), hold by
+0.082 ns (fast corner).
+
+What this is not: the layout was not rebuilt from a clean checkout. The stages up to
+round 2 (`5_4_eco2.odb`) are r14's and r15C's, built by earlier commits of the same stage
+scripts, and the patch round 1 database is r26's. A clean rebuild of commit 9fc0448
+(`make signoff NUM_CORES=8` in an empty build folder) gave the same floorplan,
+placement and placement repair figures as r14, but its clock tree stage read a hold TNS
+of -48.81 ns at the fast corner against r14's -48.92 ns (every other figure equal), and
+from there the layout is its own: global route -0.793 ns against r14's -0.833 ns. Such a
+rebuild makes a different layout whose sign-off figures are not known; how far it got is
+in `runs/r28_release.rst`.
 
 Round 2 reproduces r15C's database only at 7 threads, because the router's result
-depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7) and `make patch` at
-`PATCH_CORES` (8) whatever `NUM_CORES` is. Round 2's script has changed since f62b7cd (a
-memory output's buffer moved to its pin, a changed-net route and a rebuffer switch, both
-off by default, and its shared procedures moved to `flow/eco_common.tcl`), but none of
-the changes acts on r14's database, which has no memory output over its limit; round 2
-was not run again with the new script. `make grid` now sets its supply rules through
-`add_supply_connections`, the same rules as before. Since eb9a1cf, `flow/patch.tcl` has
-changed only in its header comment and in moving its open-driver stop into
-`stop_on_open_drivers` (`flow/eco_common.tcl`); r26 was not run again with it.
+depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7) and `make patch`
+and `make patch2` at 8 (`PATCH_CORES`, `PATCH2_CORES`) whatever `NUM_CORES` is. Round 2's
+script has changed since f62b7cd (a memory output's buffer moved to its pin, a
+changed-net route and a rebuffer switch, both off by default, and its shared procedures
+moved to `flow/eco_common.tcl`), but none of the changes acts on r14's database, which
+has no memory output over its limit. `make grid` now sets its supply rules through
+`add_supply_connections`, the same rules as before. Round 1 of the patch behaves as it
+did for r26: the changes to `flow/patch.tcl` since act only in round 2.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sample period, busy cycles (`bench_sample_busy_cycles`) | at most 768 | 544 | `signoff --only bench`, commit d63e6ae |
 | Sample overruns (`bench_sample_overruns`) | 0 | 0 | same |
-| West-to-east latency (`bench_bus_latency_cycles`) | at most 3, same in every mode | 3 in func, capture and shift, on the RTL and on the synthesized and routed r26 netlists (run `modes`) | bench, sign-off's gatesim on r26 (24 of 24 runs pass) |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants`, commit 300c698, and sign-off on r26 |
+| West-to-east latency (`bench_bus_latency_cycles`) | at most 3, same in every mode | 3 in func, capture and shift, on the RTL and on the synthesized and routed r28 netlists (run `modes`) | bench, sign-off's gatesim on r28 (24 of 24 runs pass) |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants`, commit 300c698, and sign-off on r28 |
 | Row of four flushed by the minimum reset (16 cycles) | no valid beat after release | none | `make ci-row` |
-| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r26: 8 chains of 1,046 registers, 116 bus chains of 3, all pass | `make netsim-final`, r26 |
-| Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r26 |
-| Setup, func, slow corner | WNS 0 | r26: **-0.078 ns**, 3 endpoints, TNS -0.17 ns; recovery met (r16: -0.109 ns; r14: -0.508 ns, recovery -0.021 ns) | sign-off, r26 |
-| Hold, every mode and corner | WNS 0 | r26: met, worst 0.092 ns (mode shift, fast corner) | sign-off, r26 |
-| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r26: 2.132 ns, 0.497 ns, 0.194 ns (r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r26 |
-| Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r26 | `make check-clock`, r26 |
-| Flow's last figures against sign-off's | within 25 ps | setup -0.078 ns in both (sign-off -0.078177 ns); hold at the fast corner 0.092 ns in both | `make final` and sign-off, r26 |
-| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r26: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, sign-off `goals`, r26 |
+| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r28: 8 chains of 1,046 registers, 116 bus chains of 3, all pass | `make netsim-final`, r28 |
+| Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r28 |
+| Setup, func, slow corner | WNS 0 | r28: met, 0.024 ns (0.023592 ns), no endpoint misses; recovery met (r26: -0.078 ns, 3 endpoints; r16: -0.109 ns; r14: -0.508 ns) | sign-off, r28 |
+| Hold, every mode and corner | WNS 0 | r28: met, worst 0.082 ns (0.081782 ns, mode func, fast corner, a TAP memory address pin; r26: 0.092 ns) | sign-off, r28 |
+| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r28: 2.132 ns, 0.497 ns, 0.194 ns, as r26 (r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r28 |
+| Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r28 (0.102 to 0.181 ns) | `make check-clock`, r28 |
+| Flow's last figures against sign-off's | within 25 ps | setup +0.024 ns (sign-off 0.023592 ns); hold at the fast corner 0.082 ns (sign-off 0.081782 ns) | `make final` and sign-off, r28 |
+| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r28: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, sign-off `goals`, r28 |
 | Region density at synthesis | below 60% | 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r26 |
 | Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14, r16 and r26 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
-| Abutted timing, two instances | setup and hold met across the joint | r26 flat: 3.303 ns setup (slow), 0.267 ns hold (fast); on the models 3.466 ns (slow), 0.332 ns (fast); row of four and single instance met on both | `make abut-timing`, `make abut-models`, r26 |
-| Liberty models against the routed netlist | within 3% or 30 ps | setup and hold exact, clock to output within 1.1 ps at every corner | `make check-models`, r26 |
-| Power, static IR drop | IR drop at most 3% per rail | 104.2 mW (sum of sign-off's instance table, typical corner, workload run); 0.17% on VDD (1.99 mV), 0.16% on VSS (1.93 mV) | sign-off `power`, `ir`, r26 |
-| Slew, capacitance, fanout | the libraries' limits | r26: none over (r16: `A_DOUT[34]` 71.93 fF against 64 fF) | sign-off `electrical`, r26 |
-| DRC, LVS, antennas | clean | r16: DRC passes with the kit's extra rules, LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); on r14 the stricter antenna deck found 4 gates over 200 (below) | sign-off, r16 |
+| Abutted timing, two instances | setup and hold met across the joint | r28 flat: 3.303 ns setup (slow), 0.267 ns hold (fast); on the models 3.466 ns (slow), 0.332 ns (fast); row of four and single instance met on both | `make abut-timing`, `make abut-models`, r28 |
+| Liberty models against the routed netlist | within 3% or 30 ps | setup and hold exact, clock to output within 1.1 ps at every corner | `make check-models`, r28 |
+| Power, static IR drop | IR drop at most 3% per rail | 104.2 mW (sum of sign-off's instance table, typical corner, workload run); 0.17% on VDD (1.99 mV), 0.16% on VSS (1.93 mV) | sign-off `power`, `ir`, r28 |
+| Slew, capacitance, fanout | the libraries' limits | r28: none over (r16: `A_DOUT[34]` 71.93 fF against 64 fF) | sign-off `electrical`, r28 |
+| DRC, LVS, antennas | clean | r28: DRC passes with the kit's extra rules (density not checked, memories as black boxes), LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 3 gates over 200, at most 203.6, within the 220 that may stand (r26: 6, up to 256.5) | sign-off, r28; stricter deck on r28's GDS |
 
 ## Open items
 
-- Setup misses by 0.078 ns on r26 (3 endpoints, TNS -0.17 ns). The two worst ends are
-  `identifier.lanes[2].lane.tap_sum[21]`, where `_128324_` (`sg13g2_nand3_1`, which has
-  no stronger twin in the library) drives 46 fF of wire to a buffer at the register in
-  0.58 ns (read on r23, whose cells r26 repeats), and `band_stats.divider.remainder[35]`, at the end of the divider's 37-bit
-  remainder compare, about 35 stages of `nand3_1` and `nor3_2`. Every ECO round that
-  routed again lost 0.17 to 0.25 ns on the route (`runs/r15_eco_rounds.rst`,
-  `runs/r17_eco_round3.rst`); the held-wire patch routes only the changed nets and the
-  nets that cross a changed cell, and in r24 ended 14 ps below its estimate, but its
-  sizing is small (four cells in r26). A second patch round (`make patch2`, not in
-  the chain) moved the buffer to its driver and swapped 12 cells to stronger twins: -0.065
-  ns with the move (r24) and -0.074 ns without (r25), the divider then worst, and each
-  route left 3 antenna nets among the rerouted ones, which the patch cannot repair
-  (`runs/r23_patch.rst`). What limits setup is the divider's compare chain; a faster
-  compare is an RTL change.
+- The released layout does not rebuild from a clean checkout as it stands: its stages up
+  to round 2 are stored databases of r14 and r15C (see Status). Setup is met by 0.024 ns
+  only; the margin rests on the seven later clocks, and the divider's 37-bit remainder
+  compare (about 35 stages of `nand3_1` and `nor3_2`, `band_stats.divider.remainder[36]`
+  at 0.02 ns) is still the slowest logic. A faster compare is an RTL change.
 - The patch route holds every other net as fixed special shapes and has no antenna
   repair: a rerouted net that breaks the antenna rule stops the stage (seen on r25).
-  Clock nets that cross a changed cell stay held.
+  Clock nets that cross a changed cell stay held; only leaf nets that the stage itself
+  changes are routed again. The optional sizing of round 2 (`ANCD_PATCH_SIZE=1`; r24,
+  r25) left 3 antenna nets and is not in the chain.
 - Synthesis with constants carried across module ports (`SYNTH_OPT_HIER`) is slightly
   slower on the netlist than r12c's (evaluator partial products 4.92 against 4.70 ns),
   and the global route read -0.833 ns against r12c's -0.712 ns.
 - The identifier lanes' accumulate enable and the gated branches' skew inside units
   (`runs/r12_module_synthesis.rst`) are still as they were.
-- The kit's antenna deck made stricter (a driver that only a higher metal joins, or a
-  diode, does not protect a gate), run on r26's GDS (21 min at 4 threads), finds 6 gates
-  over the ratio of 200. Two are standard-cell inputs at 200.1 and 200.5 (`_087915_` and
-  `_111273_`, within the 220 that may stand). The other four lie inside the four TAP
-  memories, one in each, at 256.5 (lane 1), 254.9 (lane 2), 252.8 (lane 0) and 207.7
-  (lane 3), so they look like the memory's own layout; that was not confirmed on a memory
-  alone. r16 gave the same 6 gates; on r14 the deck found 4 (those of lanes 1 and 2 and
-  two cell inputs), on r12c 10. Sign-off's and the flow's antenna checks pass on r26.
+- The kit's antenna deck made stricter as the closing guide gives it (a diffusion
+  protects a gate only at and above the layer that joins it; limit 200 throughout), run
+  on r28's GDS, finds 3 gates over 200, all within the 220 that may stand: two
+  standard-cell inputs (`_111273_` 200.5, `_087915_` 200.1) and the gate behind lane 2's
+  `B_ADDR[4]` at 203.6, whose diode joins its net above Metal2. On r26 it found one gate
+  behind an address input of each TAP memory, up to 256.5; the memory's own GDS is clean
+  under the same deck, so those came from the top's wires, which the memories' LEF (no
+  gate area on inputs) hides from the flow and from sign-off (`runs/r28_release.rst`).
+  The other memories' inputs have no diode; the deck found none of them over the ratio.
 - A scan shift can write the memories, and the `inst_tag` register is on a chain
   (review rows V-1 and V-2); the user resets the row after a shift.
 - Mutant 11 (lane 1's clock-gate test enable stuck at 1) cannot change an output: it
@@ -129,7 +129,7 @@ SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci NUM_CORES=8` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the row test, and the flow through placement with the floorplan check, `signoff run --early` and the netlist simulations, each check with its self-test |
 | `make signoff NUM_CORES=8` | every stage from a clean checkout to GDS and the views, then `signoff run signoff/ancd.toml` and every own check below; it fails if any fails (`SIGNOFF_ARGS=--record` records the figures) |
-| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`) and stops on a driver left open or an antenna net; the optional `patch2` (not in the chain) moves buffers to weak far drivers and swaps cells to stronger twins one at a time; `final` takes the patch's database and writes the netlist, DEF, SPEF at each corner and GDS |
+| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `patch2`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`) and stops on a driver left open or an antenna net; `patch2` (8 threads, `PATCH2_CORES`) gives registers at failing setup ends whose outputs have slack a later clock through a cell beside them and puts an antenna diode at each address input of the TAP memories, routing only their nets in the same way (with `ANCD_PATCH_SIZE=1` it also moves buffers to weak far drivers and swaps cells to stronger twins, which is not in the chain); `final` takes the second patch round's database and writes the netlist, DEF, SPEF at each corner and GDS |
 | `NETLIST=file openroad -exit scripts/time_netlist.tcl` | times a synthesized netlist alone (slow corner, no wires) and prints its cell area and the worst arithmetic ends |
 | `make views` | Liberty and SPEF at the slow, typical and fast corners (one corner a session), the SDC of each mode, the LEF abstract, the netlist, the pin table and the GDS, in `build/flow/views/` |
 | `make check-models`, `make test-check-models` | every port arc of the three models against the routed netlist with its SPEF, and the check's failure on a model from scaled parasitics |
