@@ -123,8 +123,17 @@ flow's 0.082 ns), 0.081808 ns in mode ``shift``. DRC ran with the kit's extra ru
 (density not checked), with the memories as black boxes. Power 104.2 mW (typical corner,
 workload run), static drop 0.166% on VDD (1.99 mV) and 0.161% on VSS (1.93 mV).
 
-The release run (``signoff run signoff/ancd.toml --release``) with r28's views and
-figures committed is recorded below.
+With r28's views and ``runs/signoff.csv`` committed and ``signoff/pending`` removed
+(commit 2c7060b), the release run on the same layout gave::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 223 s
+    PASS  drc          3 of 3 items passed, 1013 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ancd: 31 passed; not applicable: lock, frozen, levels
+
+the verdict of release 1.4. In release mode DRC ran without the kit's extra rules; the
+recording run had run them, and they passed. Neither run checked density.
 
 
 =================================  ==========================  ==========================

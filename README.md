@@ -27,8 +27,10 @@ and its second round (`make patch2`), taken through `make final` and `make views
 project's own checks that `make signoff` lists passed. The views in `views/`, the figures
 in `runs/signoff.csv` are r28's, and `signoff/pending` is gone, since nothing is left to
 fail.
-The release run (`signoff run signoff/ancd.toml --release`) with these files committed
-is recorded in `runs/r28_release.rst`.
+With these files committed (2c7060b), `signoff run signoff/ancd.toml --release` on the
+same layout gives `SIGNOFF PASS ancd: 31 passed; not applicable: lock, frozen, levels`:
+the figures equal the recorded ones (`record`, 18 of 18), `rebuilt` passes and DRC passes
+in release mode.
 
 The second patch round closed setup: the three failing ends of r26 were registers whose
 own outputs had 4.4 to 5.3 ns to spare, and seven such registers now take their clock
