@@ -74,8 +74,13 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_2_hold.odb flow/global_route.tcl flow/common.tc
 # Fill and detailed route
 detail-route: $(BUILD)/5_2_route.odb
 
+# The detailed router's result depends on its thread count, so the routing stages run at
+# a fixed count whatever NUM_CORES is (r14 was routed at 8)
+ROUTE_CORES ?= 8
+ECO_CORES ?= 8
+
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/common.tcl
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log
+	NUM_CORES=$(ROUTE_CORES) openroad -exit -no_init -threads $(ROUTE_CORES) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log
 
 # Final database, netlist, DEF, SPEF and GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -90,7 +95,7 @@ final: $(BUILD)/6_final.gds
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_common.tcl flow/common.tcl flow/ancd.sdc
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+	NUM_CORES=$(ECO_CORES) openroad -exit -no_init -threads $(ECO_CORES) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
 
 # Further rounds on the last routed database (flow/eco2.tcl): delay cells off failing
 # setup paths, a clock buffer for an early port register, memory outputs under their

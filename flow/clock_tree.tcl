@@ -166,7 +166,7 @@ foreach iterm [$clock_net getITerms] {
         error "clock sink [$inst getName]/[[$iterm getMTerm] getName] is no register, gate or memory"
     }
 }
-set memories [lsort -unique [lmap iterm $memory_pins {$iterm getInst}]]
+set memories [unique_by_name [lmap iterm $memory_pins {$iterm getInst}]]
 puts [format "Clock sinks: %d registers, %d clock gates, %d memory clock pins on %d memories" \
     [llength $registers] [llength $gates] [llength $memory_pins] [llength $memories]]
 foreach inst $registers {
@@ -228,7 +228,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 foreach side {west east} {
-    set port_registers [lsort -unique $ports($side)]
+    set port_registers [unique_by_name $ports($side)]
     foreach inst $port_registers {
         if {![info exists free([$inst getName])]} {
             error "port register [$inst getName] is not on the free-running clock"
@@ -250,7 +250,7 @@ foreach memory $memories {
             lappend readers {*}[registers_behind [$iterm getNet]]
         }
     }
-    set readers [lsort -unique $readers]
+    set readers [unique_by_name $readers]
     set mine {}
     foreach inst $readers {
         if {[info exists free([$inst getName])]} {

@@ -92,6 +92,19 @@ proc extract_signoff_rc {prefix} {
 }
 
 # Count the drivers whose extracted wires reach only some of their loads
+# Database objects, without repeats, in the order of their names
+# A plain lsort of odb objects orders them by their handles, which carry memory
+# addresses that change from one run to the next: the clock tree stage took its memory
+# taps in another order in a clean rebuild than in r14, and its tree came out different
+# (runs/r28_release.rst).
+proc unique_by_name {objects} {
+    set by_name [dict create]
+    foreach object $objects {
+        dict set by_name [$object getName] $object
+    }
+    return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
+}
+
 proc partially_annotated_drivers {} {
     sta::redirect_string_begin
     report_parasitic_annotation

@@ -199,7 +199,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set port_registers [lsort -unique $port_registers]
+set port_registers [unique_by_name $port_registers]
 if {[llength $port_registers] != 232} {
     error "found [llength $port_registers] port registers, expected 232"
 }

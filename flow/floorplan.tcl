@@ -245,7 +245,7 @@ foreach pin $east_pins {
     set middle [driving_register [[$east findITerm D] getNet]]
     lappend bus_stages $east $middle
 }
-set bus_stages [lsort -unique $bus_stages]
+set bus_stages [unique_by_name $bus_stages]
 if {[llength $bus_stages] != 348} {
     error "found [llength $bus_stages] bus stage registers, expected 348"
 }

@@ -178,7 +178,22 @@ line for line. The clock tree stage did not::
     r14:    setup repaired: setup WNS -0.330 ns, TNS -4.2 ns (slow), 2.094 ns (fast); hold WNS -0.302 ns, TNS -48.92 ns (fast), -0.710 ns (slow)
 
 and global routing, after its repair, read -0.793 ns (TNS -183.5 ns) against r14's
--0.833 ns (-188.2 ns). The scripts of those stages are unchanged since r14 but for a
-shared procedure that sets the grid's supply rules (the same rules); the cause of the
-difference was not found. The rebuild therefore lays out a design of its own, and r28
-stands on the stored databases of r14, r15C and r26.
+-0.833 ns (-188.2 ns). The scripts of those stages are unchanged since r14. The tree
+builder took the clock nets in another order (``clock_identifier_hist_spk_tap_net``
+came eighth of 23 in r14, last in the rebuild): ``flow/clock_tree.tcl`` ordered
+the memories, their read registers and the port registers with ``lsort -unique`` on
+odb handles, whose text carries memory addresses that change from run to run. The same
+pattern stood in ``flow/floorplan.tcl`` (bus stages, whose order did not matter there)
+and ``flow/eco2.tcl`` (port registers). They now order by name (``unique_by_name`` in
+``flow/common.tcl``): the floorplan stage with it gave the rebuild's log line for line,
+and two runs of the clock tree stage on the rebuild's placement at 4 threads gave equal
+figures (tree built: hold TNS -48.79 ns at the fast corner in both, against -48.71 and
+-48.82 ns in the two runs of the old script), and after repair the same figures (setup
+-0.330 ns, hold TNS -48.90 ns), logs equal line for line and databases equal byte for
+byte.
+
+The detailed route and the first ECO round now also run at a fixed thread count
+(``ROUTE_CORES``, ``ECO_CORES``, 8, the count of r14), as rounds 2 and the patch did
+already, since the router's result depends on it. No committed script reproduces r14's
+tree, so r28 stands on the stored databases of r14, r15C and r26, and a clean rebuild
+lays out a design of its own.

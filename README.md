@@ -46,13 +46,17 @@ scripts, and the patch round 1 database is r26's. A clean rebuild of commit 9fc0
 (`make signoff NUM_CORES=8` in an empty build folder) gave the same floorplan,
 placement and placement repair figures as r14, but its clock tree stage read a hold TNS
 of -48.81 ns at the fast corner against r14's -48.92 ns (every other figure equal), and
-from there the layout is its own: global route -0.793 ns against r14's -0.833 ns. Such a
-rebuild makes a different layout whose sign-off figures are not known; how far it got is
-in `runs/r28_release.rst`.
+from there the layout is its own: global route -0.793 ns against r14's -0.833 ns. The
+cause was the clock tree script's order of memories and registers, taken from odb handles
+that carry memory addresses; the floorplan, clock tree and round 2 scripts now order them
+by name, and two runs of the clock tree stage then gave equal databases. No committed
+script reproduces r14's tree, so a clean rebuild lays out a design of its own, whose
+sign-off figures are not known yet (`runs/r28_release.rst`).
 
 Round 2 reproduces r15C's database only at 7 threads, because the router's result
-depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7) and `make patch`
-and `make patch2` at 8 (`PATCH_CORES`, `PATCH2_CORES`) whatever `NUM_CORES` is. Round 2's
+depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7), and `make detail-route`, `make eco`,
+`make patch` and `make patch2` at 8 (`ROUTE_CORES`, `ECO_CORES`, `PATCH_CORES`,
+`PATCH2_CORES`), whatever `NUM_CORES` is. Round 2's
 script has changed since f62b7cd (a memory output's buffer moved to its pin, a
 changed-net route and a rebuffer switch, both off by default, and its shared procedures
 moved to `flow/eco_common.tcl`), but none of the changes acts on r14's database, which
