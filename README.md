@@ -59,8 +59,9 @@ depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7), and `make 
 `PATCH2_CORES`), whatever `NUM_CORES` is. Round 2's
 script has changed since f62b7cd (a memory output's buffer moved to its pin, a
 changed-net route and a rebuffer switch, both off by default, and its shared procedures
-moved to `flow/eco_common.tcl`), but none of the changes acts on r14's database, which
-has no memory output over its limit. `make grid` now sets its supply rules through
+moved to `flow/eco_common.tcl`, and its port registers taken in name order), but none
+of the changes acts on r14's database, which has no memory output over its limit and one
+port register to buffer. `make grid` now sets its supply rules through
 `add_supply_connections`, the same rules as before. Round 1 of the patch behaves as it
 did for r26: the changes to `flow/patch.tcl` since act only in round 2.
 
@@ -79,8 +80,8 @@ did for r26: the changes to `flow/patch.tcl` since act only in round 2.
 | Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r28 (0.102 to 0.181 ns) | `make check-clock`, r28 |
 | Flow's last figures against sign-off's | within 25 ps | setup +0.024 ns (sign-off 0.023592 ns); hold at the fast corner 0.082 ns (sign-off 0.081782 ns) | `make final` and sign-off, r28 |
 | Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r28: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, sign-off `goals`, r28 |
-| Region density at synthesis | below 60% | 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r26 |
-| Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14, r16 and r26 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
+| Region density at synthesis | below 60% | 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r28 |
+| Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14, r16, r26 and r28 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
 | Abutted timing, two instances | setup and hold met across the joint | r28 flat: 3.303 ns setup (slow), 0.267 ns hold (fast); on the models 3.466 ns (slow), 0.332 ns (fast); row of four and single instance met on both | `make abut-timing`, `make abut-models`, r28 |
 | Liberty models against the routed netlist | within 3% or 30 ps | setup and hold exact, clock to output within 1.1 ps at every corner | `make check-models`, r28 |
 | Power, static IR drop | IR drop at most 3% per rail | 104.2 mW (sum of sign-off's instance table, typical corner, workload run); 0.17% on VDD (1.99 mV), 0.16% on VSS (1.93 mV) | sign-off `power`, `ir`, r28 |
