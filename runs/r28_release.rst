@@ -197,3 +197,12 @@ The detailed route and the first ECO round now also run at a fixed thread count
 already, since the router's result depends on it. No committed script reproduces r14's
 tree, so r28 stands on the stored databases of r14, r15C and r26, and a clean rebuild
 lays out a design of its own.
+
+A clean rebuild of commit 4cedade (``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` in
+an empty build folder) was started after the fix and had not finished when this was
+written. Its clock tree stage gave the figures of the two trial runs once more (setup
+-0.330 ns, hold TNS -48.90 ns at the fast corner). Its layout is its own from there:
+global route after repair -0.891 ns (r14 -0.833 ns), detailed route -1.030 ns extracted
+(TNS -63.2 ns; r14 -0.877 ns, TNS -143.9 ns), and the first ECO round's sizing
+-0.019 ns on the extracted routes (r14 -0.042 ns) before its full route. Its later
+stages and its sign-off are still to run.
