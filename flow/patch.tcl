@@ -54,14 +54,23 @@ if {[info exists ::env(ANCD_PATCH_LOAD)]} {
 }
 
 set input [expr {[info exists ::env(ANCD_PATCH_INPUT)] ? $::env(ANCD_PATCH_INPUT) : "$build/$input_stage.odb"}]
+# An antenna pass (ANCD_PATCH_ANTENNA_PASS 1 to $antenna_passes, set by the stage itself
+# when its route leaves nets over the antenna ratio) reads the stage's own patched
+# database and only puts a diode at each gate over the ratio; nothing else changes
+set antenna_pass [expr {[info exists ::env(ANCD_PATCH_ANTENNA_PASS)] ? $::env(ANCD_PATCH_ANTENNA_PASS) : 0}]
+set antenna_passes 3
 # Round 1 sizes cells; round 2 delays the clocks of failing ends' registers
 # (ANCD_PATCH_SKEW) and sizes only with ANCD_PATCH_SIZE=1
 set size [expr {[info exists ::env(ANCD_PATCH_SIZE)] ? $::env(ANCD_PATCH_SIZE) : ($round == 1)}]
 set skew [expr {[info exists ::env(ANCD_PATCH_SKEW)] ? $::env(ANCD_PATCH_SKEW) : ($round == 2)}]
+if {$antenna_pass > 0} {
+    set size 0
+    set skew 0
+}
 set skew_margin [expr {[info exists ::env(ANCD_PATCH_SKEW_MARGIN)] ? $::env(ANCD_PATCH_SKEW_MARGIN) : 0.03}]
 set ::clock_nets_changed [dict create]
 # Round 2 also puts antenna diodes beside the TAP memories' address inputs (ANCD_PATCH_DIODES)
-set diodes [expr {[info exists ::env(ANCD_PATCH_DIODES)] ? $::env(ANCD_PATCH_DIODES) : ($round == 2)}]
+set diodes [expr {[info exists ::env(ANCD_PATCH_DIODES)] ? $::env(ANCD_PATCH_DIODES) : ($round == 2 && $antenna_pass == 0)}]
 set margin [expr {[info exists ::env(ANCD_PATCH_MARGIN)] ? $::env(ANCD_PATCH_MARGIN) : 0.05}]
 set sequence [expr {[info exists ::env(ANCD_PATCH_SEQUENCE)] ? $::env(ANCD_PATCH_SEQUENCE) : "sizeup"}]
 file delete $build/$stage.odb
@@ -82,7 +91,7 @@ report_electrical "routed input" $build/${stage}_input_electrical.rpt
 # are never used: the changed nets are routed in flow/patch_route.py.
 # Round 2 reads a database built from DEF, which has no guides, and changes cells
 # through odb alone, which needs no global router.
-if {$round == 1} {
+if {$round == 1 && $antenna_pass == 0} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
     if {![grt::have_routes]} {
         error "the routed database has nets without guides"
@@ -489,6 +498,56 @@ proc report_diode_distances {added} {
     puts [format "Antenna diodes: %d, the farthest %.1f um from its memory pin" [llength $added] $worst]
 }
 
+# Put an antenna diode beside each gate that an antenna report finds over the ratio
+# The report (check_antennas -report_file) gives each net, then each of its gate pins,
+# then the pin's layers, with (VIOLATED) on a layer over the ratio. Stops if a
+# violating pin is not found in the database or the report names none.
+proc protect_antenna_pins {report prefix} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set violating [dict create]
+    set net ""
+    set pin ""
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$net eq "" || $pin eq ""} {
+                error "antenna report $report: a violation outside a net's pin"
+            }
+            dict set violating $pin $net
+        }
+    }
+    close $channel
+    if {[dict size $violating] == 0} {
+        error "antenna report $report names no pin over the ratio"
+    }
+    set added {}
+    set index 0
+    dict for {pin net} $violating {
+        set slash [string last "/" $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "antenna report $report: no instance for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string map {\\ ""} [[$iterm getNet] getName]] ne [string map {\\ ""} $net]} {
+            error "antenna report $report: pin $pin is not on net $net"
+        }
+        lassign [$iterm getAvgXY] found x y
+        set cell [odb::dbInst_create $block $diode ${prefix}_$index]
+        incr index
+        [$cell findITerm A] connect [$iterm getNet]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend added [list $cell $iterm]
+        puts "Antenna diode ${prefix}_[expr {$index - 1}] at $pin (net $net)"
+    }
+    return $added
+}
+
 # Keep the memories' outputs under their capacitance limit
 set memory_over [memory_outputs_over $build/${stage}_input_electrical.rpt]
 set moved [move_memory_loads $memory_over]
@@ -517,6 +576,10 @@ if {$size && $round == 2} {
 set added_diodes {}
 if {$diodes} {
     set added_diodes [protect_memory_inputs {RM_IHPSG13_2P_256x32_*} {A_ADDR* B_ADDR*}]
+}
+if {$antenna_pass > 0} {
+    set added_diodes [concat $added_diodes \
+        [protect_antenna_pins $build/${stage}_input.antennas.rpt patch_antenna_${round}_${antenna_pass}]]
 }
 if {$skew} {
     delay_captures $skew_margin
@@ -622,11 +685,25 @@ if {![string is integer -strict $antennas]} {
     error "the antenna check gave no count ($build/${stage}_check.antennas.count)"
 }
 puts "Antenna nets over the ratio in the patched layout: $antennas ($build/${stage}_check.antennas.rpt)"
-# The patch route has no antenna repair: rerouted nets that break the rule stop the
-# stage (3 nets in the first trial of round 2, r24)
+# The patch route has no antenna repair of its own (3 nets over the ratio in the first
+# trial of round 2, r24; 1 net in round 2 of the clean rebuild of 4cedade, r29): the
+# stage then runs an antenna pass on its own database, in a session of its own, which
+# puts a diode at each gate over the ratio and routes those nets with the rest held,
+# and checks again. It stops after $antenna_passes passes that leave nets over the ratio.
 if {$antennas > 0} {
     file rename -force $build/$stage.odb $build/${stage}_antennas.odb
-    error "the patched layout has $antennas antenna nets over the ratio; database kept as $build/${stage}_antennas.odb"
+    file copy -force $build/${stage}_check.antennas.rpt $build/${stage}_antennas_[expr {$antenna_pass + 1}].rpt
+    if {$antenna_pass >= $antenna_passes} {
+        error "the patched layout has $antennas antenna nets over the ratio after $antenna_pass antenna passes; database kept as $build/${stage}_antennas.odb"
+    }
+    puts "Antenna pass [expr {$antenna_pass + 1}]: diodes for $antennas nets over the ratio, in a separate session"
+    exec env ANCD_PATCH_INPUT=$build/${stage}_antennas.odb ANCD_PATCH_ANTENNA_PASS=[expr {$antenna_pass + 1}] \
+        openroad -exit -no_init -threads $threads flow/patch.tcl >@ stdout 2>@ stderr
+    if {![file exists $build/$stage.odb]} {
+        error "antenna pass [expr {$antenna_pass + 1}] wrote no $build/$stage.odb"
+    }
+    # The pass reports the patched layout itself
+    exit
 }
 
 # Report the patched layout: this session holds the same cells, and the parasitics
