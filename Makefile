@@ -219,7 +219,7 @@ test-pin-order: $(BUILD)/6_final.odb
 		grep "FAIL res_in\[5\] at .* faces res_out\[5\]" $(BUILD)/pin_order_bad.log && echo "pin_order rejected the moved pin"; \
 	fi
 
-.PHONY: check-models test-check-models abut-models test-abut-models test-pin-order test-eco-guard test-patch-guard
+.PHONY: check-models test-check-models abut-models test-abut-models test-pin-order test-eco-guard test-patch-guard test-patch-antenna
 
 # Every stage from the netlist to the GDS
 layout: final
@@ -271,6 +271,19 @@ test-patch-guard: $(BUILD)/6_final.odb
 	else \
 		grep -E "the patch left [0-9]+ drivers partly unconnected" $(BUILD)/patch_guard_bad.log && \
 			echo "the patch stage rejected the moved load"; \
+	fi
+
+# The patch stage's antenna pass: a diode on a named pin's net, and a stop on a report
+# whose pin is not on the named net
+test-patch-antenna: $(BUILD)/6_final.odb
+	$(OPENROAD) tests/cases/patch_antenna_report.tcl > $(BUILD)/patch_antenna_good.log 2>&1 || \
+		{ tail -5 $(BUILD)/patch_antenna_good.log; echo "the antenna pass failed on a good report"; exit 1; }
+	grep -E "^antenna pass: one sg13g2_antennanp on " $(BUILD)/patch_antenna_good.log
+	if ANCD_CASE=bad $(OPENROAD) tests/cases/patch_antenna_report.tcl >$(BUILD)/patch_antenna_bad.log 2>&1; then \
+		echo "the antenna pass took a pin on another net"; exit 1; \
+	else \
+		grep -E "antenna report .*: pin .* is not on net " $(BUILD)/patch_antenna_bad.log && \
+			echo "the antenna pass rejected the pin on another net"; \
 	fi
 
 # Flat timing of two abutted instances, one corner a session
