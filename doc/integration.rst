@@ -9,9 +9,10 @@ one instance land on the west pins of the next. Clock, reset, instance strap and
 pins are on the north edge, and the supply pins are TopMetal1 stripes across the whole
 height.
 
-The measured figures on this page come from run r28, the layout of release 1.4 (see
-``runs/r28_release.rst`` and the README), unless a line names another run. Release
-1.4 passes sign-off on that layout; the README lists what is still open.
+The measured figures on this page come from run r29, the layout of release 1.5, built
+from a clean checkout (see ``runs/r29_clean_rebuild.rst`` and the README), unless a line
+names another run. Release 1.5 passes sign-off on that layout; the README lists what is
+still open.
 
 Pins
 ----
@@ -80,9 +81,9 @@ delay below. The Liberty models carry it as their clock tree path arcs.
 ======  ===========  ================  =================  ==================  =============
 Corner  Pin (pF)     Earliest (ns)     Latest (ns)        Mean of registers   Source
 ======  ===========  ================  =================  ==================  =============
-slow    0.020        1.502             1.976              1.766               r28 models
-typ     0.020        0.970             1.262              1.139               r28 models
-fast    0.021        0.677             0.867              0.788               r28 models
+slow    0.020        1.516             1.976              1.777               r29 models
+typ     0.020        0.977             1.275              1.147               r29 models
+fast    0.021        0.681             0.878              0.794               r29 models
 ======  ===========  ================  =================  ==================  =============
 
 The mean arrival is taken over every register, the memories aside, from the clock pin with
@@ -92,8 +93,8 @@ Deliver the clock to every instance of a row at the same time. In a row the join
 run from the east port registers of one instance to the west port registers of the next.
 The specification's budget allows the clock of the west instance to be up to 0.819 ns
 later than that of its east neighbour. The other way, the east instance may be no later
-than the joint's hold slack, which was 0.267 ns at the fast corner in the flat timing of
-r28.
+than the joint's hold slack, which was 0.272 ns at the fast corner in the flat timing of
+r29.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -134,16 +135,16 @@ not the block's clock tree behind a setup or hold arc, so a joint timed on the m
 reads more hold slack than flat timing of the routed instances does:
 
 =================================  ===============  ===============  ===============  ===============
-Joint of two instances, r28        Setup, slow      Hold, slow       Setup, fast      Hold, fast
+Joint of two instances, r29        Setup, slow      Hold, slow       Setup, fast      Hold, fast
 =================================  ===============  ===============  ===============  ===============
-on the models                      3.466 ns         0.851 ns         5.310 ns         0.332 ns
-flat, netlists with sign-off SPEF  3.303 ns         0.686 ns         5.245 ns         0.267 ns
+on the models                      3.269 ns         0.870 ns         5.191 ns         0.339 ns
+flat, netlists with sign-off SPEF  3.105 ns         0.701 ns         5.126 ns         0.272 ns
 =================================  ===============  ===============  ===============  ===============
 
 On r08, pin by pin, the models read hold 0.10 ns (slow) and 0.05 ns (fast) more
 optimistic than flat timing in the median, and up to 1.35 ns at pins whose nets run far
-inside the block (``smp_out[73]``, ``res_out[4]``); on r28 the joint's worst hold is
-0.165 ns (slow) and 0.065 ns (fast) more optimistic on the models. Time the joints of a row flat, with each
+inside the block (``smp_out[73]``, ``res_out[4]``); on r29 the joint's worst hold is
+0.169 ns (slow) and 0.067 ns (fast) more optimistic on the models. Time the joints of a row flat, with each
 instance's netlist and SPEF, as ``scripts/abut_timing.tcl`` does, rather than trust the
 models' hold slack there.
 
@@ -177,7 +178,7 @@ Port                      Use
 
 Every register except the 348 bus stages and the first stage of the reset synchronizer is
 on one of the eight internal chains, which the flow stitches by location. Their lengths
-therefore change with each layout: in r28 each of the eight chains holds 1,046 registers. The bus stages form chains of their own, three registers from each west bus pin to
+therefore change with each layout: in r29 each of the eight chains holds 1,046 registers. The bus stages form chains of their own, three registers from each west bus pin to
 its east twin, 116 chains in all. In a row of four they join into 116 chains of 12
 registers from the west end to the east end.
 
@@ -197,11 +198,11 @@ block leaves free, with TopVia2 where your straps cross the stripes. Note that i
 stripes do not keep their pitch across a joint: the last VSS stripe of one instance is
 90.72 um from the first of the next, and the VDD stripes are 166.32 um apart there.
 
-On the workload run of r28 the block drew 104.2 mW at 1.20 V (about 87 mA) in sign-off's
+On the workload run of r29 the block drew 104.2 mW at 1.20 V (about 87 mA) in sign-off's
 instance table at the typical corner, so a row of four draws about 417 mW. Its static
-drop, with every stripe held at the supply along its length, was 0.17% on VDD (1.99 mV)
-and 0.16% on VSS (1.93 mV). The block and the chip share the 3% allowed on each rail,
-because their drops add, which leaves your grid 2.83% on VDD and 2.84% on VSS up to the
+drop, with every stripe held at the supply along its length, was 0.19% on VDD (2.31 mV)
+and 0.17% on VSS (2.05 mV). The block and the chip share the 3% allowed on each rail,
+because their drops add, which leaves your grid 2.81% on VDD and 2.83% on VSS up to the
 stripes.
 
 Layers and abstract
@@ -244,22 +245,22 @@ only this netlist.
 What was run on the views
 -------------------------
 
-These checks were run on the views of r28 (``make check-models``, ``make abut-models``
+These checks were run on the views of r29 (``make check-models``, ``make abut-models``
 and their self-tests):
 
 * ``scripts/check_models.tcl`` at each corner compared every port arc of the model with
   the same figure timed on the routed netlist with its extracted SPEF: setup and hold
   of each input, clock to output of each output at 15 fF, rise and fall, the clock tree
   arcs and the mean arrival. Every arc agreed within 3% or 30 ps. The worst differences
-  were 0.0 ps on setup and hold and -1.1 ps (slow) and -1.0 ps (typical and fast) on
+  were 0.0 ps on setup and hold and -1.3 ps (slow) and -1.0 ps (typical and fast) on
   clock to output (on r08, with a buffer on each output, -25.2 to -26.7 ps). The check
-  failed, as it must, on a model written from parasitics scaled by 1.5 (248 pins).
+  failed, as it must, on a model written from parasitics scaled by 1.5 (250 pins at the slow corner on r29).
 * ``scripts/abut_models.tcl`` timed two instances, the row of four and the single
   instance on the models at slow and fast. Every joint met setup and hold (table above).
   At the ends facing your logic, with your registers clocked at the mean arrival, setup
-  at the east end had 0.827 ns at slow (``res_out[7]``; -0.362 ns on r08), and hold at
-  the west end 0.596 ns (slow) and 0.209 ns (fast); at the east end hold had 0.212 ns
-  (slow) and 0.064 ns (fast). The check failed, as it must, on a model without the arcs
+  at the east end had 0.992 ns at slow (``res_out[21]``; -0.362 ns on r08), and hold at
+  the west end 0.618 ns (slow) and 0.221 ns (fast); at the east end hold had 0.201 ns
+  (slow) and 0.059 ns (fast). The check failed, as it must, on a model without the arcs
   of ``res_in[5]``.
 * On r08 only: ``ancd_func.sdc`` with the netlist and the slow SPEF gave sign-off's
   slack (setup -1.600 ns, hold -1.222 ns), and the LEF was read back by OpenROAD and the
@@ -271,8 +272,8 @@ Not run: a chip-level placement, route, antenna check or sign-off run with these
 DRC and LVS of a die that holds them, and any timing of mode ``shift`` on the models,
 which have no view of it. A stricter copy of the kit's antenna deck, in which a
 diffusion (a driver's or a diode's) protects a gate only at and above the layer through
-which it joins it, was run on the block's GDS of r28: 3 gates exceed the ratio of 200, all
-within 220, two standard-cell inputs at 200.1 and 200.5 and the gate behind lane 2's
-``B_ADDR[4]`` at 203.6 (see the README). The block puts an antenna diode at each address
+which it joins it, was run on the block's GDS of r29: 3 gates exceed the ratio of 200, all
+standard-cell inputs within 220 (200.5 to 200.7), none behind a memory pin (see the
+README). The block puts an antenna diode at each address
 input of its TAP memories; a chip-level antenna check sees the block's own pin nets only
 through the ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` of the LEF.

@@ -9,97 +9,98 @@ limited rate. It runs at 147.456 MHz (768 cycles per 192 kHz sample) and is hard
 IHP SG13G2 as one flat, abuttable macro with eight SRAMs, so that four instances abut in a
 row on a headset die and one stands alone on an earbud die.
 
-![Routed layout](runs/r28_route.png)
+![Routed layout](runs/r29_route.png)
 
-The picture is the routed design of release 1.4 (run r28): memories TAP0/TAP1 on the
+The picture is the routed design of release 1.5 (run r29): memories TAP0/TAP1 on the
 north edge, HIST_SPK/SPEC and HIST_FF/COEF in the inner rows, TAP2/TAP3 on the south
 edge, the bus pins on the west and east edges of the centre band, clock and test pins on
 the north edge, and the TopMetal1 supply stripes over the whole height.
 
 ## Status
 
-Release 1.4 passes sign-off on its layout, run r28 (the flow of commit 9fc0448, recorded
-in `runs/r28_release.rst`): r14's first ECO round, the second round of run r15C
-(`runs/r15_eco_rounds.rst`), the held-wire patch (`make patch`, `runs/r23_patch.rst`)
-and its second round (`make patch2`), taken through `make final` and `make views`.
-`signoff run signoff/ancd.toml -D layout=build/flow --record` on r28 gave `SIGNOFF PASS`
-(30 checks pass; lock, frozen, levels and record not applicable), and every one of the
-project's own checks that `make signoff` lists passed. The views in `views/`, the figures
-in `runs/signoff.csv` are r28's, and `signoff/pending` is gone, since nothing is left to
-fail.
-With these files committed (2c7060b), `signoff run signoff/ancd.toml --release` on the
-same layout gives `SIGNOFF PASS ancd: 31 passed; not applicable: lock, frozen, levels`:
-the figures equal the recorded ones (`record`, 18 of 18), `rebuilt` passes and DRC passes
-in release mode.
+Release 1.5 is the layout of run r29, built from a clean checkout: `make NUM_CORES=8
+signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 4cedade with an empty build
+folder, taken on at commit 093598e from round 2 of the patch, whose route had stopped on
+one antenna net (`runs/r29_clean_rebuild.rst`). Every stage from synthesis to the GDS
+and the views comes from committed scripts; no stored database of an earlier run is in
+it. `signoff run` in that run gave 29 passes and one miss, `rebuilt`, on the three
+timing views only, since r28's were still committed; the views in `views/` and the
+figures in `runs/signoff.csv` are now r29's (LEF unchanged). With those files committed
+(58020ca), `signoff run signoff/ancd.toml --release` on r29's layout gives `SIGNOFF PASS
+ancd: 31 passed; not applicable: lock, frozen, levels` (record 18 of 18, rebuilt 4 of 4,
+DRC in release mode). Every one of the project's own checks that `make signoff` lists
+passed in r29's run, and `make test-patch-antenna` passed on r29's database.
+`signoff/pending` stays removed: nothing is left to fail.
 
-The second patch round closed setup: the three failing ends of r26 were registers whose
-own outputs had 4.4 to 5.3 ns to spare, and seven such registers now take their clock
-through a buffer or delay cell beside them (useful skew, kept under the latest register
-clock, so insertion delay and skew are unchanged). It also puts an antenna diode at each
-address input of the four TAP memories, whose gates the stricter antenna deck found over
-the ratio from the top's wiring. Setup is met by 0.024 ns (sign-off 0.023592 ns), hold by
-0.082 ns (fast corner).
+The stages repeat: a second clone built the same stages at the same thread counts in a
+build folder of its own, and floorplan, placement, placement repair, clock tree, hold
+repair, detailed route and the first ECO round gave databases equal byte for byte
+(global route: the same guides and log). The run was stopped once by the end of a
+working session during the first ECO round, which then ran again from its input and
+repeated the stopped run's log; round 1 of the patch was not run again after 093598e,
+which changes nothing for a route without antenna nets.
 
-What this is not: the layout was not rebuilt from a clean checkout. The stages up to
-round 2 (`5_4_eco2.odb`) are r14's and r15C's, built by earlier commits of the same stage
-scripts, and the patch round 1 database is r26's. A clean rebuild of commit 9fc0448
-(`make signoff NUM_CORES=8` in an empty build folder) gave the same floorplan,
-placement and placement repair figures as r14, but its clock tree stage read a hold TNS
-of -48.81 ns at the fast corner against r14's -48.92 ns (every other figure equal), and
-from there the layout is its own: global route -0.793 ns against r14's -0.833 ns. The
-cause was the clock tree script's order of memories and registers, taken from odb handles
-that carry memory addresses; the floorplan, clock tree and round 2 scripts now order them
-by name, and two runs of the clock tree stage then gave equal databases. No committed
-script reproduces r14's tree, so a clean rebuild lays out a design of its own, whose
-sign-off figures are not known yet (`runs/r28_release.rst`).
+The patch stage now repairs its own antenna nets: where its check finds a net over the
+ratio, it runs up to three antenna passes in sessions of their own, each putting a
+`sg13g2_antennanp` at every gate pin that the report names and routing those nets with
+every other wire held (`make test-patch-antenna` shows the pass on a routed design and
+its stop on a report whose pin is on another net). In r29 one pass put one diode at
+`scheduler.mem_addr[2]/D` and left 0 antenna nets.
+
+r29's layout is its own: the first ECO round ended at -0.761 ns against r14's -0.508
+ns, round 2 at -0.161 ns against r15C's -0.109 ns, and the second patch round gave four
+registers a later clock. Setup is met by 0.008 ns (sign-off 0.007775 ns,
+`scheduler.factor[1]` to `factor[2]`, a 40-stage compare), hold by 0.077 ns (fast
+corner). Release 1.4 (r28, `runs/r28_release.rst`) met setup by 0.024 ns but stood on
+stored databases that no committed script reproduces.
 
 Round 2 reproduces r15C's database only at 7 threads, because the router's result
 depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7), and `make detail-route`, `make eco`,
 `make patch` and `make patch2` at 8 (`ROUTE_CORES`, `ECO_CORES`, `PATCH_CORES`,
-`PATCH2_CORES`), whatever `NUM_CORES` is. Round 2's
-script has changed since f62b7cd (a memory output's buffer moved to its pin, a
-changed-net route and a rebuffer switch, both off by default, and its shared procedures
-moved to `flow/eco_common.tcl`, and its port registers taken in name order), but none
-of the changes acts on r14's database, which has no memory output over its limit and one
-port register to buffer. `make grid` now sets its supply rules through
-`add_supply_connections`, the same rules as before. Round 1 of the patch behaves as it
-did for r26: the changes to `flow/patch.tcl` since act only in round 2.
+`PATCH2_CORES`), whatever `NUM_CORES` is. The other stages ran at `NUM_CORES=8` in r29
+and in the repeat.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sample period, busy cycles (`bench_sample_busy_cycles`) | at most 768 | 544 | `signoff --only bench`, commit d63e6ae |
 | Sample overruns (`bench_sample_overruns`) | 0 | 0 | same |
-| West-to-east latency (`bench_bus_latency_cycles`) | at most 3, same in every mode | 3 in func, capture and shift, on the RTL and on the synthesized and routed r28 netlists (run `modes`) | bench, sign-off's gatesim on r28 (24 of 24 runs pass) |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants`, commit 300c698, and sign-off on r28 |
+| West-to-east latency (`bench_bus_latency_cycles`) | at most 3, same in every mode | 3 in func, capture and shift, on the RTL and on the synthesized and routed r29 netlists (run `modes`) | bench, sign-off's gatesim on r29 (24 of 24 runs pass) |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants`, commit 300c698, and sign-off on r29 |
 | Row of four flushed by the minimum reset (16 cycles) | no valid beat after release | none | `make ci-row` |
-| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r28: 8 chains of 1,046 registers, 116 bus chains of 3, all pass | `make netsim-final`, r28 |
-| Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r28 |
-| Setup, func, slow corner | WNS 0 | r28: met, 0.024 ns (0.023592 ns), no endpoint misses; recovery met (r26: -0.078 ns, 3 endpoints; r16: -0.109 ns; r14: -0.508 ns) | sign-off, r28 |
-| Hold, every mode and corner | WNS 0 | r28: met, worst 0.082 ns (0.081782 ns, mode func, fast corner, a TAP memory address pin; r26: 0.092 ns) | sign-off, r28 |
-| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r28: 2.132 ns, 0.497 ns, 0.194 ns, as r26 (r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r28 |
-| Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r28 (0.102 to 0.181 ns) | `make check-clock`, r28 |
-| Flow's last figures against sign-off's | within 25 ps | setup +0.024 ns (sign-off 0.023592 ns); hold at the fast corner 0.082 ns (sign-off 0.081782 ns) | `make final` and sign-off, r28 |
-| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r28: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, sign-off `goals`, r28 |
-| Region density at synthesis | below 60% | 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r28 |
-| Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14, r16, r26 and r28 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
-| Abutted timing, two instances | setup and hold met across the joint | r28 flat: 3.303 ns setup (slow), 0.267 ns hold (fast); on the models 3.466 ns (slow), 0.332 ns (fast); row of four and single instance met on both | `make abut-timing`, `make abut-models`, r28 |
-| Liberty models against the routed netlist | within 3% or 30 ps | setup and hold exact, clock to output within 1.1 ps at every corner | `make check-models`, r28 |
-| Power, static IR drop | IR drop at most 3% per rail | 104.2 mW (sum of sign-off's instance table, typical corner, workload run); 0.17% on VDD (1.99 mV), 0.16% on VSS (1.93 mV) | sign-off `power`, `ir`, r28 |
-| Slew, capacitance, fanout | the libraries' limits | r28: none over (r16: `A_DOUT[34]` 71.93 fF against 64 fF) | sign-off `electrical`, r28 |
-| DRC, LVS, antennas | clean | r28: DRC passes with the kit's extra rules (density not checked, memories as black boxes), LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 3 gates over 200, at most 203.6, within the 220 that may stand (r26: 6, up to 256.5) | sign-off, r28; stricter deck on r28's GDS |
+| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r29: 8 chains of 1,046 registers, 116 bus chains of 3, all pass | `make netsim-final`, r29 |
+| Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r29 |
+| Setup, func, slow corner | WNS 0 | r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r29 |
+| Hold, every mode and corner | WNS 0 | r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r29 |
+| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r29: 2.133 ns, 0.484 ns, 0.191 ns (r28: 2.132, 0.497, 0.194 ns; r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r29 |
+| Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r29 (0.099 to 0.180 ns) | `make check-clock`, r29 |
+| Flow's last figures against sign-off's | within 25 ps | r29: setup +0.008 ns (sign-off 0.007775 ns); hold at the fast corner 0.077 ns (sign-off 0.077358 ns) | `make final` and sign-off, r29 |
+| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r29: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, sign-off `goals`, r29 |
+| Region density at synthesis | below 60% | 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r29 |
+| Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14, r16, r26, r28 and r29 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
+| Abutted timing, two instances | setup and hold met across the joint | r29 flat: 3.105 ns setup (slow), 0.272 ns hold (fast); on the models 3.269 ns (slow), 0.339 ns (fast); row of four and single instance met on both (east end hold 0.201 ns slow, 0.059 ns fast). The script's closing line, the whole row's WNS (r29 slow: setup -0.796 ns, hold -1.379 ns; r28: -0.981, -1.388 ns), also times the row's outer ports and the instances' internal paths under the row's own constraints, without the block's exceptions; it is not one of the script's checks, and its paths were not read | `make abut-timing`, `make abut-models`, r29 |
+| Liberty models against the routed netlist | within 3% or 30 ps | r29: setup and hold exact, clock to output within 1.3 ps at every corner | `make check-models`, r29 |
+| Power, static IR drop | IR drop at most 3% per rail | r29: 104.2 mW (sum of sign-off's instance table, typical corner, workload run); 0.19% on VDD (2.31 mV), 0.17% on VSS (2.05 mV) | sign-off `power`, `ir`, r29 |
+| Slew, capacitance, fanout | the libraries' limits | r29: none over; closest `band_stats.spec_memory.macro/A_DOUT[42]` 63.95 fF against 64 fF at the slow corner (r16: `A_DOUT[34]` 71.93 fF) | sign-off `electrical`, r29 |
+| DRC, LVS, antennas | clean | r29: DRC passes (in the recording run with the kit's extra rules, density not checked, memories as black boxes; in release mode too), LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 3 gates over 200, at most 200.7, within the 220 that may stand (r28: 3, up to 203.6; r26: 6, up to 256.5) | sign-off, r29; stricter deck on r29's GDS |
 
 ## Open items
 
-- The released layout does not rebuild from a clean checkout as it stands: its stages up
-  to round 2 are stored databases of r14 and r15C (see Status). Setup is met by 0.024 ns
-  only; the margin rests on the seven later clocks, and the divider's 37-bit remainder
-  compare (about 35 stages of `nand3_1` and `nor3_2`, `band_stats.divider.remainder[36]`
-  at 0.02 ns) is still the slowest logic. A faster compare is an RTL change.
-- The patch route holds every other net as fixed special shapes and has no antenna
-  repair: a rerouted net that breaks the antenna rule stops the stage (seen on r25).
-  Clock nets that cross a changed cell stay held; only leaf nets that the stage itself
-  changes are routed again. The optional sizing of round 2 (`ANCD_PATCH_SIZE=1`; r24,
-  r25) left 3 antenna nets and is not in the chain.
+- Setup is met by 0.008 ns only (r29). The margin rests on four later clocks, and the
+  long compares are still the slowest logic: `scheduler.factor[1]` to `factor[2]` on
+  r29, the divider's 37-bit remainder compare (`band_stats.divider.remainder[34]` to
+  `[35]`, given later clocks) on r28 and r29. A faster compare is an RTL change.
+- r29 was not built in one uninterrupted run: the first ECO round ran twice (the first
+  was stopped), and round 2 of the patch ran again after 093598e with round 1's
+  database marked up to date (see Status). A clean checkout of the release commit has
+  not been built end to end from an empty folder in one run; the stages that were run
+  twice repeated their databases byte for byte.
+- The patch route holds every other net as fixed special shapes. Its antenna passes
+  (093598e) put a diode at the gate pin and route that net again; they stop after three
+  passes. Clock nets that cross a changed cell stay held; only leaf nets that the stage
+  itself changes are routed again. The optional sizing of round 2 (`ANCD_PATCH_SIZE=1`;
+  r24, r25, before the antenna passes) left 3 antenna nets and is not in the chain. The
+  pass's log line gives a diode's distance "from its memory pin" also where the pin is a
+  register's.
 - Synthesis with constants carried across module ports (`SYNTH_OPT_HIER`) is slightly
   slower on the netlist than r12c's (evaluator partial products 4.92 against 4.70 ns),
   and the global route read -0.833 ns against r12c's -0.712 ns.
@@ -107,9 +108,11 @@ did for r26: the changes to `flow/patch.tcl` since act only in round 2.
   (`runs/r12_module_synthesis.rst`) are still as they were.
 - The kit's antenna deck made stricter as the closing guide gives it (a diffusion
   protects a gate only at and above the layer that joins it; limit 200 throughout), run
-  on r28's GDS, finds 3 gates over 200, all within the 220 that may stand: two
-  standard-cell inputs (`_111273_` 200.5, `_087915_` 200.1) and the gate behind lane 2's
-  `B_ADDR[4]` at 203.6, whose diode joins its net above Metal2. On r26 it found one gate
+  on r29's GDS, finds 3 gates over 200, all standard-cell inputs and all within the 220
+  that may stand: `_087176_` (`sg13g2_o21ai_1`) 200.7, the port buffer `output31590`
+  200.6 and `place31042` 200.5, each from Metal4 up. On r28 it found 3, among them the
+  gate behind lane 2's `B_ADDR[4]` at 203.6, whose diode joins its net above Metal2;
+  r29 has none at a memory pin. On r26 it found one gate
   behind an address input of each TAP memory, up to 256.5; the memory's own GDS is clean
   under the same deck, so those came from the top's wires, which the memories' LEF (no
   gate area on inputs) hides from the flow and from sign-off (`runs/r28_release.rst`).
@@ -136,7 +139,7 @@ SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci NUM_CORES=8` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the row test, and the flow through placement with the floorplan check, `signoff run --early` and the netlist simulations, each check with its self-test |
 | `make signoff NUM_CORES=8` | every stage from a clean checkout to GDS and the views, then `signoff run signoff/ancd.toml` and every own check below; it fails if any fails (`SIGNOFF_ARGS=--record` records the figures) |
-| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `patch2`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`) and stops on a driver left open or an antenna net; `patch2` (8 threads, `PATCH2_CORES`) gives registers at failing setup ends whose outputs have slack a later clock through a cell beside them and puts an antenna diode at each address input of the TAP memories, routing only their nets in the same way (with `ANCD_PATCH_SIZE=1` it also moves buffers to weak far drivers and swaps cells to stronger twins, which is not in the chain); `final` takes the second patch round's database and writes the netlist, DEF, SPEF at each corner and GDS |
+| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `patch2`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`); it stops on a driver left open, and where nets break the antenna rule it runs up to three antenna passes (a diode at each gate pin over the ratio, its net routed again the same way) before it stops; `patch2` (8 threads, `PATCH2_CORES`) gives registers at failing setup ends whose outputs have slack a later clock through a cell beside them and puts an antenna diode at each address input of the TAP memories, routing only their nets in the same way (with `ANCD_PATCH_SIZE=1` it also moves buffers to weak far drivers and swaps cells to stronger twins, which is not in the chain); `final` takes the second patch round's database and writes the netlist, DEF, SPEF at each corner and GDS |
 | `NETLIST=file openroad -exit scripts/time_netlist.tcl` | times a synthesized netlist alone (slow corner, no wires) and prints its cell area and the worst arithmetic ends |
 | `make views` | Liberty and SPEF at the slow, typical and fast corners (one corner a session), the SDC of each mode, the LEF abstract, the netlist, the pin table and the GDS, in `build/flow/views/` |
 | `make check-models`, `make test-check-models` | every port arc of the three models against the routed netlist with its SPEF, and the check's failure on a model from scaled parasitics |
@@ -147,6 +150,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make check-clock`, `make test-check-clock` | insertion delay, skew, port registers, memory clocks and hold buffers on the routed database (`ANCD_SPEF=placement` judges a tree on placement wires), and the check's failure on a late memory clock |
 | `make test-eco-guard` | the ECO stage's open-net check, and its failure on a routed design with one register moved off its wires |
 | `make test-patch-guard` | the patch stage's open-driver stop (`stop_on_open_drivers`), and its failure on the same bad design |
+| `make test-patch-antenna` | the patch stage's antenna pass (`protect_antenna_pins`) on the routed design: one diode on a named pin's net, and a stop on a report whose pin is on another net |
 | `python3 scripts/fit_layer_rc.py BUILD` | fits each routing layer's capacitance per micron to a routed build's extraction |
 | `make abut-timing`, `make test-abut-timing` | flat timing of two abutted routed instances at the slow and fast corners, and its failure with scaled parasitics |
 | `signoff run signoff/ancd.toml` | the whole sign-off on `build/flow`; `-D layout=DIR` judges another layout folder |
