@@ -74,8 +74,16 @@ global route gave the same guides and log (its database differs in 8 bytes of on
 round 1: 192,976,632 bytes).
 
 The same held for round 2 of the ECO (``5_4_eco2.odb``, 194,506,196 bytes, equal byte
-for byte). The second clone's stages ran beside r29's at a lower priority; their times
-differ (ECO round 1's route 39.3 against 46.4 min), their results do not.
+for byte). The second clone was then brought to 93c96b2, the release commit, and
+``make NUM_CORES=8 views`` ran the patch rounds, ``make final`` and the views there:
+round 1 of the patch (``5_5_patch.odb``), round 2 before its antenna pass
+(``5_6_patch2_antennas.odb``) and after it (``5_6_patch2.odb``), ``6_final.odb``, the
+netlist, the DEF, the three Liberty models, the LEF, the SDC files and the pin table
+equal r29's byte for byte; the GDS and the SPEF files differ only in their time stamps
+(the GDS's 397 library and structure dates, the SPEF's ``*DATE`` line). The committed
+views of 58020ca equal the ones this clone built. The second clone's stages ran beside
+r29's at a lower priority; their times differ (ECO round 1's route 39.3 against 46.4
+min), their results do not.
 
 Sign-off
 --------
@@ -127,11 +135,12 @@ up: ``_087176_`` (``sg13g2_o21ai_1``) 200.7, ``output31590`` 200.6 and ``place31
 What this run does not show
 ---------------------------
 
-- The release commit (58020ca and later) was not itself built from an empty folder in
-  one uninterrupted run: r29 is 4cedade's flow up to round 1 of the patch and
-  093598e's from round 2 of the patch, and its first ECO round ran twice. The second
-  clone repeated every stage up to round 2 of the ECO byte for byte, which is the
-  ground for expecting a fresh build to give the same layout.
+- No single ``make signoff`` of the release commit ran from an empty folder to its
+  verdict. r29 is 4cedade's flow up to round 1 of the patch and 093598e's from round 2
+  of the patch, and its first ECO round ran twice; the second clone built synthesis to
+  ECO round 2 at 8babc43 (flow files equal to 4cedade's) and the rest at 93c96b2, and
+  was not judged by sign-off itself. Both gave the same layout and views, and the
+  release commit's sign-off of that layout passes.
 - Setup margin is 0.008 ns; r28 on its stored databases had 0.024 ns. The flow's
   figures lay within 1 ps of sign-off's at both corners (setup +0.008 against
   0.007775 ns, hold 0.077 against 0.077358 ns).

@@ -32,13 +32,17 @@ DRC in release mode). Every one of the project's own checks that `make signoff` 
 passed in r29's run, and `make test-patch-antenna` passed on r29's database.
 `signoff/pending` stays removed: nothing is left to fail.
 
-The stages repeat: a second clone built the same stages at the same thread counts in a
-build folder of its own, and floorplan, placement, placement repair, clock tree, hold
-repair, detailed route and the first ECO round gave databases equal byte for byte
-(global route: the same guides and log). The run was stopped once by the end of a
-working session during the first ECO round, which then ran again from its input and
-repeated the stopped run's log; round 1 of the patch was not run again after 093598e,
-which changes nothing for a route without antenna nets.
+The stages repeat: a second clone built every stage at the same thread counts in a
+build folder of its own, up to the second ECO round at 8babc43 (flow files equal to
+4cedade's) and from the patch rounds to the views at 93c96b2, and every database, the
+netlist, the models, the LEF and the SDC files equal r29's byte for byte (global route:
+the same guides and log; GDS and SPEF: equal but for their time stamps). The committed
+views therefore equal what `make views` builds from a clean checkout. r29 itself was
+stopped once by the end of a working session during the first ECO round, which then
+ran again from its input and repeated the stopped run's log; in r29 round 1 of the patch
+was not run again after 093598e (marked up to date), and the second clone's run of it
+at 93c96b2 gave the same database. No single `make signoff` of the release commit ran
+from an empty folder to its verdict (`runs/r29_clean_rebuild.rst`).
 
 The patch stage now repairs its own antenna nets: where its check finds a net over the
 ratio, it runs up to three antenna passes in sessions of their own, each putting a
@@ -91,9 +95,10 @@ and in the repeat.
   `[35]`, given later clocks) on r28 and r29. A faster compare is an RTL change.
 - r29 was not built in one uninterrupted run: the first ECO round ran twice (the first
   was stopped), and round 2 of the patch ran again after 093598e with round 1's
-  database marked up to date (see Status). A clean checkout of the release commit has
-  not been built end to end from an empty folder in one run; the stages that were run
-  twice repeated their databases byte for byte.
+  database marked up to date (see Status). No single `make signoff` of the release
+  commit has run from an empty folder to its verdict; a second clone built every stage
+  again and gave the same layout and views byte for byte (GDS and SPEF but for time
+  stamps), and was not judged by sign-off itself.
 - The patch route holds every other net as fixed special shapes. Its antenna passes
   (093598e) put a diode at the gate pin and route that net again; they stop after three
   passes. Clock nets that cross a changed cell stay held; only leaf nets that the stage
