@@ -139,8 +139,11 @@ What this run does not show
   verdict. r29 is 4cedade's flow up to round 1 of the patch and 093598e's from round 2
   of the patch, and its first ECO round ran twice; the second clone built synthesis to
   ECO round 2 at 8babc43 (flow files equal to 4cedade's) and the rest at 93c96b2, and
-  was not judged by sign-off itself. Both gave the same layout and views, and the
-  release commit's sign-off of that layout passes.
+  was then judged by ``make NUM_CORES=8 signoff`` at bcf45c0: ``SIGNOFF PASS ancd: 31
+  passed; not applicable: lock, frozen, levels`` (record 18 of 18, rebuilt 4 of 4, DRC
+  3 of 3 with the kit's extra rules, 2,723 s); the project's own checks that follow in
+  that target had not finished when this was written. Both clones gave the same layout
+  and views.
 - Setup margin is 0.008 ns; r28 on its stored databases had 0.024 ns. The flow's
   figures lay within 1 ps of sign-off's at both corners (setup +0.008 against
   0.007775 ns, hold 0.077 against 0.077358 ns).

@@ -41,8 +41,11 @@ views therefore equal what `make views` builds from a clean checkout. r29 itself
 stopped once by the end of a working session during the first ECO round, which then
 ran again from its input and repeated the stopped run's log; in r29 round 1 of the patch
 was not run again after 093598e (marked up to date), and the second clone's run of it
-at 93c96b2 gave the same database. No single `make signoff` of the release commit ran
-from an empty folder to its verdict (`runs/r29_clean_rebuild.rst`).
+at 93c96b2 gave the same database. In that clone, `make NUM_CORES=8 signoff` (at bcf45c0) then gave `SIGNOFF PASS ancd: 31
+passed; not applicable: lock, frozen, levels` (record 18 of 18 against r29's figures,
+rebuilt 4 of 4, DRC 3 of 3 with the kit's extra rules); its own checks were still
+running when this was written. No single `make signoff` ran from an empty folder to its
+verdict (`runs/r29_clean_rebuild.rst`).
 
 The patch stage now repairs its own antenna nets: where its check finds a net over the
 ratio, it runs up to three antenna passes in sessions of their own, each putting a
@@ -98,7 +101,8 @@ and in the repeat.
   database marked up to date (see Status). No single `make signoff` of the release
   commit has run from an empty folder to its verdict; a second clone built every stage
   again and gave the same layout and views byte for byte (GDS and SPEF but for time
-  stamps), and was not judged by sign-off itself.
+  stamps), and `make signoff` there gave SIGNOFF PASS (31 passed); its own checks had
+  not finished when this was written (r29's all passed on the same files).
 - The patch route holds every other net as fixed special shapes. Its antenna passes
   (093598e) put a diode at the gate pin and route that net again; they stop after three
   passes. Clock nets that cross a changed cell stay held; only leaf nets that the stage
