@@ -18,7 +18,14 @@ export ANCD_SYNTH_ODB = $(SYNTH_ODB)
 export ANCD_FILE_LIST := $(abspath $(ANCD_FILE_LIST))
 RTL_FILES = $(foreach file,$(filter %.sv %.v,$(shell cat $(ANCD_FILE_LIST))),$(firstword $(wildcard $(file) $(dir $(ANCD_FILE_LIST))$(file)) $(file)))
 
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
+# Every stage that writes a database runs at the thread count that built the released
+# layout, whatever NUM_CORES is, so that make with its defaults repeats it byte for byte
+# (the detailed router, repair and tree builder give other results at other counts).
+# NUM_CORES sets only the checks.
+LAYOUT_CORES ?= 8
+STAGE_OPENROAD = NUM_CORES=$(LAYOUT_CORES) openroad -exit -no_init -threads $(LAYOUT_CORES)
+
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(LAYOUT_CORES)
 
 .PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 patch patch2 final layout views signoff report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
 
@@ -33,43 +40,43 @@ floorplan: $(BUILD)/2_1_floorplan.odb
 
 $(BUILD)/2_1_floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl flow/common.tcl flow/ancd.sdc
 	mkdir -p $(BUILD)
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_1_floorplan.log
+	$(STAGE_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_1_floorplan.log
 
 # Power grid
 grid: $(BUILD)/2_2_grid.odb
 
 $(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/grid.tcl flow/common.tcl
-	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/2_2_grid.log
+	$(STAGE_OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/2_2_grid.log
 
 # Global and detailed placement
 place: $(BUILD)/3_place.odb report-place
 
 $(BUILD)/3_place.odb: $(BUILD)/2_2_grid.odb flow/place.tcl flow/common.tcl flow/ancd.sdc
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log
+	$(STAGE_OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log
 
 # Setup repair after placement
 repair-place: $(BUILD)/3_2_repair.odb
 
 $(BUILD)/3_2_repair.odb: $(BUILD)/3_place.odb flow/repair_place.tcl flow/common.tcl flow/ancd.sdc
-	$(OPENROAD) flow/repair_place.tcl 2>&1 | tee $(BUILD)/3_2_repair.log
+	$(STAGE_OPENROAD) flow/repair_place.tcl 2>&1 | tee $(BUILD)/3_2_repair.log
 
 # Clock tree and setup repair against it
 cts: $(BUILD)/4_1_cts.odb
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_2_repair.odb flow/cts.tcl flow/clock_tree.tcl flow/common.tcl flow/ancd.sdc
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
+	$(STAGE_OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
 
 # Hold repair in both modes
 hold: $(BUILD)/4_2_hold.odb
 
 $(BUILD)/4_2_hold.odb: $(BUILD)/4_1_cts.odb flow/hold.tcl flow/common.tcl flow/ancd.sdc
-	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/4_2_hold.log
+	$(STAGE_OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/4_2_hold.log
 
 # Global route, repair on its parasitics and antenna diodes
 global-route: $(BUILD)/5_1_grt.odb
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_2_hold.odb flow/global_route.tcl flow/common.tcl flow/ancd.sdc
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log
+	$(STAGE_OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log
 
 # Fill and detailed route
 detail-route: $(BUILD)/5_2_route.odb
@@ -140,7 +147,7 @@ $(BUILD)/5_6_patch2.odb: $(BUILD)/5_5_patch.odb flow/patch.tcl flow/patch_route.
 	ANCD_PATCH_ROUND=2 NUM_CORES=$(PATCH2_CORES) openroad -exit -no_init -threads $(PATCH2_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_6_patch2.log
 
 $(BUILD)/6_final.odb: $(BUILD)/5_6_patch2.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
+	$(STAGE_OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # The layout file names its LEFs from the DEF's folder
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
@@ -161,11 +168,11 @@ views: $(foreach corner,slow typ fast,$(VIEWS)/ancd_$(corner).lib) $(VIEWS)/ancd
 
 $(VIEWS)/ancd_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/ancd.sdc
 	mkdir -p $(VIEWS)
-	ANCD_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
+	ANCD_CORNER=$* $(STAGE_OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
 
 # Each mode's constraints read the slow and fast SPEF; mode func also writes the abstract and netlist
 $(VIEWS)/ancd_%.sdc: $(VIEWS)/ancd_slow.lib $(VIEWS)/ancd_fast.lib flow/views.tcl flow/ancd.sdc
-	ANCD_CORNER=none ANCD_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
+	ANCD_CORNER=none ANCD_MODE=$* $(STAGE_OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
 
 $(VIEWS)/ancd.lef $(VIEWS)/ancd.v: $(VIEWS)/ancd_func.sdc
 
@@ -375,3 +382,33 @@ signoff: final views
 	exit $$status
 
 .PHONY: netsim-final
+
+# Release 1.6: the functional ECO on release 1.5's final database
+# rtl/, tb/, tests/, scripts/ and flow/ stay as release 1.5 has them. The ECO's source
+# changes are patches in eco/, applied in name order to a copy in $(ECO_SRC); its layout
+# stages read $(BUILD)/6_final.odb and write to $(ECO_BUILD).
+ECO_SRC = build/eco/src
+ECO_SYNTH = build/eco/synth
+ECO_BUILD = build/eco/flow
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = $(shell git ls-files rtl tb tests scripts) design.json
+
+eco-sources: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(ECO_COPIED)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests scripts design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence check
+eco-synth: $(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb
+
+$(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb: $(ECO_SRC)/design.json flow/config.mk flow/synth.tcl flow/ancd.sdc
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_SYNTH)/orfs \
+		NUM_CORES=$(LAYOUT_CORES) ANCD_FILE_LIST=$(CURDIR)/$(ECO_SRC)/rtl/files.f synth
+
+.PHONY: eco-sources eco-synth
