@@ -146,8 +146,11 @@ PATCH2_CORES ?= 8
 $(BUILD)/5_6_patch2.odb: $(BUILD)/5_5_patch.odb flow/patch.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
 	ANCD_PATCH_ROUND=2 NUM_CORES=$(PATCH2_CORES) openroad -exit -no_init -threads $(PATCH2_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_6_patch2.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_6_patch2.odb flow/final.tcl flow/common.tcl flow/ancd.sdc
-	$(STAGE_OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
+# The ECO's own make (ECO_MAKE) reads its stage's database instead
+FINAL_INPUT ?= $(BUILD)/5_6_patch2.odb
+
+$(BUILD)/6_final.odb: $(FINAL_INPUT) flow/final.tcl flow/common.tcl flow/ancd.sdc
+	ANCD_FINAL_INPUT=$(FINAL_INPUT) $(STAGE_OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # The layout file names its LEFs from the DEF's folder
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
@@ -396,19 +399,50 @@ ECO_COPIED = $(shell git ls-files rtl tb tests scripts) design.json
 eco-sources: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(ECO_PATCHES) $(ECO_COPIED)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests scripts design.json $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -r rtl tb tests scripts design.json $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
 		echo "eco: applying $$patch"; \
-		patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+		patch -d $(ECO_SRC).new -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
+	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	touch $@
+
+# The patched RTL's checksum changes only with its content, so that a new patch of the
+# bench or the checks does not synthesize again
+$(ECO_SRC)/rtl.sha1: $(ECO_SRC)/design.json
+	cat $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/files.f | sha1sum > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesis of the patched RTL, the reference of the ECO's equivalence check
 eco-synth: $(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb
 
-$(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb: $(ECO_SRC)/design.json flow/config.mk flow/synth.tcl flow/ancd.sdc
+$(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb: $(ECO_SRC)/rtl.sha1 flow/config.mk flow/synth.tcl flow/ancd.sdc
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_SYNTH)/orfs \
 		NUM_CORES=$(LAYOUT_CORES) ANCD_FILE_LIST=$(CURDIR)/$(ECO_SRC)/rtl/files.f synth
 
 .PHONY: eco-sources eco-synth
+
+# The ECO stage on release 1.5's final database (eco/eco.tcl)
+ECO_START ?= $(BUILD)/6_final.odb
+ECO_STAGE_CORES ?= 8
+
+eco-layout: $(ECO_BUILD)/7_eco.odb
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_START) eco/eco.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
+	mkdir -p $(ECO_BUILD)
+	ANCD_BUILD=$(ECO_BUILD) ANCD_ECO_START=$(ECO_START) NUM_CORES=$(ECO_STAGE_CORES) \
+		openroad -exit -no_init -threads $(ECO_STAGE_CORES) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/7_eco.log
+
+# Final database, GDS and views of the ECO's layout, by the release's own rules
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_INPUT=$(ECO_BUILD)/7_eco.odb ECO_START=$(ECO_START)
+
+eco-final: $(ECO_START)
+	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
+
+eco-views: eco-final
+	$(ECO_MAKE) views
+
+.PHONY: eco-layout eco-final eco-views
