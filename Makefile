@@ -412,14 +412,14 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(ECO_COPIED)
 
 # The patched RTL's checksum changes only with its content, so that a new patch of the
 # bench or the checks does not synthesize again
-$(ECO_SRC)/rtl.sha1: $(ECO_SRC)/design.json
+build/eco/rtl.sha1: $(ECO_SRC)/design.json
 	cat $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/files.f | sha1sum > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesis of the patched RTL, the reference of the ECO's equivalence check
 eco-synth: $(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb
 
-$(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb: $(ECO_SRC)/rtl.sha1 flow/config.mk flow/synth.tcl flow/ancd.sdc
+$(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb: build/eco/rtl.sha1 flow/config.mk flow/synth.tcl flow/ancd.sdc
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_SYNTH)/orfs \
 		NUM_CORES=$(LAYOUT_CORES) ANCD_FILE_LIST=$(CURDIR)/$(ECO_SRC)/rtl/files.f synth
 
@@ -446,3 +446,58 @@ eco-views: eco-final
 	$(ECO_MAKE) views
 
 .PHONY: eco-layout eco-final eco-views
+
+# Netlist simulations of the ECO's layout: the patched checks with the ECO's own chain lengths
+ECO_NETSIM = bash $(ECO_SRC)/tests/netlist/run.sh
+
+eco-netsim: eco-sources
+	$(ECO_NETSIM) $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/7_eco_chains.log
+
+eco-netsim-self-test: eco-sources
+	$(ECO_NETSIM) --self-test $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/7_eco_chains.log
+
+# The patched shift simulation must fail on release 1.5's final netlist, whose enables
+# toggle during the shift and whose own_tag registers shift chain data
+test-eco-netsim-release: eco-sources
+	mkdir -p build/eco/netsim
+	if NETSIM_BUILD=build/eco/netsim/release $(ECO_NETSIM) $(BUILD)/6_final.odb $(BUILD)/3_place.log >build/eco/netsim/release.log 2>&1; then \
+		echo "the patched shift simulation passed release 1.5's netlist"; exit 1; \
+	else \
+		grep -E "^scan: MEN of .* high in [1-9]" build/eco/netsim/release.log && \
+		grep -E "^scan: bus_if\.own_tag\[[01]\] differs" build/eco/netsim/release.log && \
+			echo "the patched shift simulation rejected release 1.5's netlist"; \
+	fi
+
+# The ECO's layout with TAP2's port-B enable put back on its ungated net must fail the
+# shift simulation
+test-eco-ungated: eco-sources
+	mkdir -p build/eco/netsim
+	ANCD_ECO_ODB=$(ECO_BUILD)/6_final.odb ANCD_BAD_ODB=$(ECO_BUILD)/bad_ungated_memory.odb \
+		openroad -exit -no_init $(ECO_SRC)/tests/cases/ungated_memory.tcl >build/eco/netsim/ungated_build.log 2>&1 || \
+		{ tail -5 build/eco/netsim/ungated_build.log; echo "no database with an ungated enable"; exit 1; }
+	if NETSIM_BUILD=build/eco/netsim/ungated $(ECO_NETSIM) $(ECO_BUILD)/bad_ungated_memory.odb $(ECO_BUILD)/7_eco_chains.log >build/eco/netsim/ungated.log 2>&1; then \
+		echo "the shift simulation passed an ungated enable"; exit 1; \
+	else \
+		grep -E "^scan: MEN of identifier\.lanes\[2\]\.lane\.memory\.macro/B_MEN high in [1-9]" build/eco/netsim/ungated.log && \
+			echo "the shift simulation rejected the ungated enable"; \
+	fi
+
+# Sign-off of the ECO and the project's checks on its layout
+ECO_CHECKS = eco-netsim eco-netsim-self-test test-eco-netsim-release test-eco-ungated
+ECO_LAYOUT_CHECKS = check-clock abut-timing check-models abut-models
+
+eco-signoff: eco-sources eco-synth eco-views
+	@status=0; \
+	signoff run signoff/ancd_eco.toml -D layout=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(ECO_CHECKS); do \
+		echo "eco-signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check || { echo "eco-signoff: $$check FAILED"; status=1; }; \
+	done; \
+	for check in $(ECO_LAYOUT_CHECKS); do \
+		echo "eco-signoff: $$check on the ECO's layout"; \
+		$(ECO_MAKE) $$check || { echo "eco-signoff: $$check FAILED"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && echo "eco-signoff: every check passed" || echo "eco-signoff: some checks FAILED"; \
+	exit $$status
+
+.PHONY: eco-netsim eco-netsim-self-test test-eco-netsim-release test-eco-ungated eco-signoff
