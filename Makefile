@@ -340,12 +340,16 @@ ci-model:
 ci-signoff:
 	signoff run signoff/ancd.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
+# The ECO's patched sources under the sign-off tool
+ci-eco: eco-sources
+	signoff run signoff/ancd_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci-eco
+
 # Row of four instances flushed by the minimum reset
 ci-row:
 	bash tests/row/run.sh
 
 # Everything that CI runs; the flow runs beside the simulations
-CI_PARTS = ci-model ci-signoff ci-row ci-flow
+CI_PARTS = ci-model ci-signoff ci-eco ci-row ci-flow
 
 ci:
 	@mkdir -p build/ci; \
@@ -362,9 +366,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
-.PHONY: ci ci-model ci-signoff ci-row
+.PHONY: ci ci-model ci-signoff ci-eco ci-row
 
-# Every stage to GDS and the views, then sign-off and the project's own checks.
+# Every stage to GDS and the views, then sign-off and the project's own checks, for
+# release 1.5 and then for the ECO of release 1.6 (eco-signoff).
 # Each check runs even after another has failed, and the target fails if any did.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = check-floorplan test-check-floorplan check-clock test-check-clock \
@@ -381,6 +386,8 @@ signoff: final views
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	echo "signoff: release 1.6, the ECO"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	[ $$status = 0 ] && echo "signoff: every check passed" || echo "signoff: some checks FAILED"; \
 	exit $$status
 

@@ -43,18 +43,26 @@ if {[info exists ::env(ANCD_ECO_LOAD)]} {
 # The worst setup (slow) and hold (fast) slack at each memory enable pin, in ns
 proc enable_slacks {} {
     set slacks {}
-    foreach pin [lsort [get_full_name [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_MEN"]]] {
+    set pins [lmap object [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_MEN"] {get_full_name $object}]
+    foreach pin [lsort $pins] {
         set net [get_nets -quiet -of_objects [get_pins $pin]]
-        if {$net eq "" || [string match "*_LO" [get_full_name [get_pins -of_objects $net -filter "direction == output"]]]} {
+        if {$net eq ""} {
             continue
         }
-        set setup [sta::find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
-        set hold [sta::find_timing_paths -path_delay min -corner fast -to [get_pins $pin]]
-        if {[llength $setup] == 0 || [llength $hold] == 0} {
-            error "memory enable $pin has no timed path"
+        set drivers [lmap object [get_pins -quiet -of_objects $net -filter "direction == output"] {get_full_name $object}]
+        if {[llength $drivers] == 1 && [string match "*/L_LO" [lindex $drivers 0]]} {
+            continue
         }
-        dict set slacks $pin [list [expr {[get_property [lindex $setup 0] slack] * 1e9}] \
-            [expr {[get_property [lindex $hold 0] slack] * 1e9}]]
+        # A search frees the path ends of the one before, so read each slack at once
+        set pair {}
+        foreach {delay corner} {max slow min fast} {
+            set paths [sta::find_timing_paths -path_delay $delay -corner $corner -to [get_pins $pin]]
+            if {[llength $paths] == 0} {
+                error "memory enable $pin has no timed $delay path"
+            }
+            lappend pair [get_property [lindex $paths 0] slack]
+        }
+        dict set slacks $pin $pair
     }
     return $slacks
 }
@@ -147,6 +155,7 @@ report_slack "start, extracted"
 report_flow_hold "start, extracted"
 if {$antenna_pass == 0} {
     report_enable_slacks "start"
+    file copy -force $build/${stage}_input.antennas.rpt $build/${stage}_start.antennas.rpt
 }
 
 # Record the cells and their places before the change
@@ -182,6 +191,9 @@ proc nearest_fill_run {rows px py width} {
     set best {}
     set best_distance ""
     dict for {y cells} $rows {
+        if {$best_distance ne "" && abs($y - $py) >= $best_distance} {
+            continue
+        }
         set count [llength $cells]
         for {set first 0} {$first < $count} {incr first} {
             lassign [lindex $cells $first] x0 x1
@@ -269,8 +281,22 @@ proc move_pin {iterm net} {
     dict set changed_nets [$net getName] 1
 }
 
-# Put a diode beside each gate pin that an antenna report finds over the ratio
-proc protect_antenna_pins {report prefix} {
+# The nets that an antenna report (check_antennas -report_file) lists
+proc antenna_nets {report} {
+    set nets {}
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    return $nets
+}
+
+# Put a diode beside each gate pin that an antenna report finds over the ratio, on the
+# nets that the start did not have over it
+proc protect_antenna_pins {report prefix start_nets} {
     global new_cells changed_nets
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -286,12 +312,14 @@ proc protect_antenna_pins {report prefix} {
             if {$net eq "" || $pin eq ""} {
                 error "antenna report $report: a violation outside a net's pin"
             }
-            dict set violating $pin $net
+            if {$net ni $start_nets} {
+                dict set violating $pin $net
+            }
         }
     }
     close $channel
     if {[dict size $violating] == 0} {
-        error "antenna report $report names no pin over the ratio"
+        error "antenna report $report names no pin over the ratio on a net that the ECO routed"
     }
     set index 0
     dict for {pin net} $violating {
@@ -310,6 +338,9 @@ proc protect_antenna_pins {report prefix} {
         incr index
     }
 }
+
+set start_antenna_nets [antenna_nets $build/${stage}_start.antennas.rpt]
+puts "Antenna nets over the ratio in the start: [llength $start_antenna_nets] $start_antenna_nets"
 
 if {$antenna_pass == 0} {
     # Gate each memory enable with scan_en
@@ -430,7 +461,7 @@ if {$antenna_pass == 0} {
     }
 } else {
     # An antenna pass changes nothing but the diodes
-    protect_antenna_pins $build/${stage}_input.antennas.rpt eco_antenna_$antenna_pass
+    protect_antenna_pins $build/${stage}_input.antennas.rpt eco_antenna_$antenna_pass $start_antenna_nets
     set rows [fill_rows]
     set width [[[ord::get_db] findMaster sg13g2_antennanp] getWidth]
     set placed {}
@@ -514,12 +545,14 @@ exec env ANCD_ECO_LOAD=$build/${stage}.def openroad -exit -no_init -threads $thr
 extract_apart $build/$stage.odb $build/${stage}_check
 stop_on_open_drivers $build/${stage}_check.annotation.rpt $build/$stage.odb
 set channel [open $build/${stage}_check.antennas.count]
-set antennas [string trim [read $channel]]
+set count [string trim [read $channel]]
 close $channel
-if {![string is integer -strict $antennas]} {
-    error "the antenna check gave no count ($build/${stage}_check.antennas.count)"
+set checked [antenna_nets $build/${stage}_check.antennas.rpt]
+if {![string is integer -strict $count] || $count != [llength $checked]} {
+    error "the antenna check gave no count or one that its report does not list ($build/${stage}_check.antennas.count)"
 }
-puts "Antenna nets over the ratio after the ECO route: $antennas ($build/${stage}_check.antennas.rpt)"
+set antennas [llength [lmap net $checked {expr {$net in $start_antenna_nets ? [continue] : $net}}]]
+puts "Antenna nets over the ratio after the ECO route: $count, of which $antennas not over it in the start ($build/${stage}_check.antennas.rpt)"
 
 # Put diodes at the gates over the ratio in a pass of its own, and check again
 if {$antennas > 0} {

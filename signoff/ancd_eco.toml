@@ -119,3 +119,29 @@ built = "$layout/views/ancd_typ.lib"
 [[rebuilt]]
 committed = "eco/views/ancd_fast.lib"
 built = "$layout/views/ancd_fast.lib"
+
+# The ECO's own checks, each failing on a bad input
+# Release 1.5's final database in the ECO's place: its enables toggle during the shift
+# and its own_tag registers shift chain data
+[[fault]]
+name = "release_layout_shift"
+build = "cp build/flow/6_final.odb build/eco/flow/6_final.odb"
+command = "bash build/eco/src/tests/netlist/run.sh build/eco/flow/6_final.odb build/eco/flow/7_eco_chains.log"
+says = "scan: MEN of"
+needs = ["build/flow/6_final.odb", "build/eco/flow/6_final.odb", "build/eco/flow/7_eco_chains.log"]
+
+# TAP2's port-B enable put back on its ungated net (the case that equiv and rtl cannot see)
+[[fault]]
+name = "ungated_tap2_write"
+build = "ANCD_ECO_ODB=build/eco/flow/6_final.odb ANCD_BAD_ODB=build/eco/flow/ungated.odb openroad -exit -no_init build/eco/src/tests/cases/ungated_memory.tcl && mv build/eco/flow/ungated.odb build/eco/flow/6_final.odb"
+command = "bash build/eco/src/tests/netlist/run.sh build/eco/flow/6_final.odb build/eco/flow/7_eco_chains.log"
+says = "scan: MEN of identifier.lanes[2].lane.memory.macro/B_MEN high"
+needs = ["build/eco/flow/6_final.odb", "build/eco/flow/7_eco_chains.log"]
+
+# Release 1.5's final database again: its own_tag register fills a slot of tag 3 at the
+# first edge after the shift in run modes
+[[fault]]
+name = "release_layout_slot_fill"
+build = "cp build/flow/6_final.odb build/eco/flow/6_final.odb"
+fails = "gatesim:final/test=modes"
+needs = ["build/flow/6_final.odb", "build/eco/flow/6_final.odb"]
