@@ -6,7 +6,11 @@ reviewers who had no part in it. One worked concrete cases through ordinary oper
 one through limits, errors and mode changes, and one through the budgets, and each
 reported only faults that a failing case shows. Findings R2-1 to R2-5 come from a second
 review, S-1 from the first synthesis, P-1 and P-2 from the first layout runs, and V-1 to
-V-3 from the netlist simulations and the mutants. Every fix below is in the specification.
+V-3 from the netlist simulations and the mutants. EC-1 to EC-5 come from a review of the
+plan for release 1.6, the functional ECO of release 1.5, made in the same way against the
+requirements, the plan, the specification, this table, the memory wrappers, the bus
+interface, the sign-off configuration and the scan stitching. The plan was changed for
+each of them. Every fix below is in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -182,23 +186,27 @@ V-3 from the netlist simulations and the mutants. Every fix below is in the spec
        registers spread over more than 0.3 ns, the rule cannot hold for all of them.
      - ``scripts/check_clock.tcl``, ``runs/r07_clock_tree.rst``
    * - V-1
-     - The plan holds the memory enables off while ``scan_en`` is 1. In the netlist they
-       come from registers on the chains (TAP0's write enable from
+     - The plan holds the memory enables off while ``scan_en`` is 1. In the netlist of
+       release 1.5 they come from registers on the chains (TAP0's write enable from
        ``identifier.tap_wr_en``), so a shift can read and write any memory word.
      - minor
-     - A shift is followed by a reset of at least 16 cycles, whose sweep writes 0 to
-       every memory word. The specification states what a shift leaves and what the
-       reset restores.
-     - ``modes`` on the RTL and both netlists
+     - Release 1.6 gates every memory's MEN with ``scan_en`` (12 pins, each with a gate
+       beside it), so no memory is read or written while ``scan_en`` is 1. In both
+       releases a shift is followed by a reset of at least 16 cycles, whose sweep writes
+       0 to every memory word.
+     - ``tests/netlist`` (every MEN pin 0 in every shift cycle, which must fail on
+       release 1.5's final netlist), ``modes``
    * - V-2
      - The register that holds ``inst_tag`` is on a chain, so in the first cycle after
        ``scan_en`` falls the slot fill can take an empty slot of another instance in
        the row.
      - minor
-     - The beats that pass from the end of a shift until the reset are undefined, and
-       the row is reset after every shift. Leaving ``bus_if.own_tag`` off the chains,
-       as the bus stages are, would remove the case; the flow does not do so yet.
-     - ``modes`` (only full slots are sent until the reset acts)
+     - Release 1.6 takes ``bus_if.own_tag`` off the chains, as the bus stages are, so it
+       holds the strap through a shift and the fill takes only slots of its own tag. The
+       reset after a shift stays required. In release 1.5 the beats that pass from the
+       end of a shift until the reset are undefined.
+     - ``modes`` (release 1.6: no slot of another owner filled after a shift, on the RTL
+       and both netlists), ``tests/netlist`` (chain lengths from the ECO stage)
    * - V-3
      - Mutant 97 holds the test ``log_phase == LOG_IDLE`` in the load of ``log_ok`` at 1
        and changes no output. Band finishes are at least about 588 evaluator cycles
@@ -208,3 +216,61 @@ V-3 from the netlist simulations and the mutants. Every fix below is in the spec
      - The test is redundant for this load and stays, since the RTL is frozen. The load
        itself is needed.
      - the mutant run (survivor 97, argued in the README)
+   * - EC-1
+     - The ECO leaves TAP2's port-B MEN ungated, and every planned check passes.
+       Sign-off's ``equiv`` and ``rtl`` checks hold ``scan_en`` at 0, where the enable
+       AND NOT ``scan_en`` equals the enable, the testbench sees only the ports, and the
+       reset after a shift clears every memory.
+     - serious
+     - The netlist shift simulation requires every one of the 12 MEN pins to be 0 in
+       every shift cycle, and must fail on release 1.5's final netlist. The
+       specification states that ``equiv`` and ``rtl`` prove mode ``func`` only.
+     - ``tests/netlist``, patched, on the ECO's netlist (``make eco-netsim``), on
+       release 1.5's final netlist (``make test-eco-netsim-release``) and on the ECO's
+       layout with TAP2's port-B enable ungated (``make test-eco-ungated``); so far run
+       on the rehearsal r30R and on release 1.5's placed netlist (``runs/r30_eco.rst``)
+   * - EC-2
+     - The netlist simulations take the chain lengths from the placement log and list
+       the registers that are on no chain, so the ECO's database, with two chains one
+       register shorter each and two scan cells outside every chain, fails them.
+     - serious
+     - The ECO stage writes its own chain lengths, which the simulations read, and the
+       netlist chain trace in the patched copy counts 351 registers on no chain, among
+       them ``bus_if.own_tag``, whose scan enable must be tied low. The floorplan check
+       stays a check of release 1.5's placed database, which the ECO does not change
+       (``frozen``, placement).
+     - ``tests/netlist``, patched, on the ECO's database
+   * - EC-3
+     - The plan changed ``rtl/`` and the scripts in place, so a clean ``make signoff``
+       would synthesize the new RTL through a flow that never closed it, and release
+       1.5's database could no longer be rebuilt. Synthesis to global route also ran at
+       the ``NUM_CORES`` of the command line, whose default (4) is not the 8 threads
+       that built release 1.5.
+     - serious
+     - ``rtl/``, ``tb/``, ``tests/``, ``scripts/`` and ``flow/`` stay at release 1.5.
+       Every RTL, bench and check change of the ECO is a patch in ``eco/`` that make
+       applies to a copy in ``build/eco/src``, and ``signoff/ancd_eco.toml`` has the same
+       locked limits, a ``[frozen]`` table against release 1.5's final database and its
+       own goals and views. Every layout stage is pinned to its thread count.
+     - ``make signoff`` from a clean checkout, which rebuilds release 1.5 and then the
+       ECO, and the ``frozen`` check of ``signoff/ancd_eco.toml``
+   * - EC-4
+     - A shift leaves ``identifier.tap_wr_en`` at 1 with chain-data address and data,
+       so the first capture or ``func`` edge writes a word before the reset acts. A
+       promise that the contents last until the reset cannot hold.
+     - serious
+     - The promise is that no memory is read or written while ``scan_en`` is 1, checked
+       in the shift cycles, not that contents last until the reset, which clears them
+       in any case.
+     - ``tests/netlist`` (MEN pins in every shift cycle)
+   * - EC-5
+     - Release 1.5 meets setup by 8 ps and hold by 77 ps. The new gates and ``scan_en``
+       branches route among held wires at the pin edges of COEF and the TAP memories,
+       and the frozen clock tree rules out the later clocks that closed release 1.5.
+     - serious (a risk)
+     - The ECO stage repairs in place, sizing first. A cell added to the clock tree
+       needs a ``frozen`` exception with its reason.
+     - sign-off's setup and hold in both modes on the ECO's database, not yet run on
+       release 1.5's final database. In the stage's rehearsal on the detailed-route
+       database the memory enable paths lost 0.03 to 0.33 ns of setup and kept more
+       than 0.85 ns, and their hold did not fall (``runs/r30_eco.rst``)

@@ -14,6 +14,14 @@ from a clean checkout (see ``runs/r29_clean_rebuild.rst`` and the README), unles
 names another run. Release 1.5 passes sign-off on that layout; the README lists what is
 still open.
 
+Release 1.6 is a functional ECO of that layout. It works as release 1.5 does in mode
+``func`` and differs only in what a scan shift does to the memories and to the register
+that holds ``inst_tag`` (Scan, below). It keeps the outline, the pins and the pin order of
+release 1.5, and its netlist, parasitics, models and abstract are views of its own, built
+from the ECO's database. Use the views of the release whose GDS you place, and do not mix
+the two. Release 1.6 is not signed off yet, and its views are not yet built; the README
+gives its status.
+
 Pins
 ----
 
@@ -171,22 +179,44 @@ Port                      Use
 ========================  ===========================================================
 ``test_mode``             1 for capture and shift. It bypasses the reset synchronizer,
                           so ``rst_n`` drives the resets directly and must stay high.
-``scan_en``               1 to shift, at 25 MHz. The slot fill is off while it is 1.
+``scan_en``               1 to shift, at 25 MHz. The slot fill is off while it is 1,
+                          and in release 1.6 every memory is disabled.
 ``scan_in[c]``            input of internal chain c
 ``scan_out[c]``           output of internal chain c
 ========================  ===========================================================
 
 Every register except the 348 bus stages and the first stage of the reset synchronizer is
-on one of the eight internal chains, which the flow stitches by location. Their lengths
-therefore change with each layout: in r29 each of the eight chains holds 1,046 registers. The bus stages form chains of their own, three registers from each west bus pin to
-its east twin, 116 chains in all. In a row of four they join into 116 chains of 12
-registers from the west end to the east end.
+on one of the eight internal chains, which the flow stitches by location, so their
+lengths change with each layout. In release 1.5 (r29) each of the eight chains holds
+1,046 registers. Release 1.6 also leaves the two registers that hold ``inst_tag``
+(``bus_if.own_tag``) off the chains, so chains 3 and 4, which held them, are one register
+shorter: 1,045 registers, the other six 1,046. The bus stages
+form chains of their own, three registers from each west bus pin to its east twin, 116
+chains in all. In a row of four they join into 116 chains of 12 registers from the west
+end to the east end.
 
-A shift leaves chain data in every register and arbitrary contents in the memories. Before
-you use an instance again, set ``scan_en`` and ``test_mode`` to 0 and apply the 16-cycle
-reset above, then write the configuration again. Treat the result beats that pass the
-instance between the end of a shift and the reset as undefined (specification, State
-after a shift).
+With release 1.6 you can rely on the following while ``scan_en`` is 1:
+
+* No memory word is read or written, because the enable of every memory port in use is
+  held at 0 (the 12 pins are listed in the specification, under Scan and test).
+* No result slot is filled, and both buses pass west to east in three cycles.
+* The registers that hold ``inst_tag`` keep the strap.
+
+When ``scan_en`` falls, every register on the internal chains holds chain data, and each
+capture or ``func`` edge runs the logic from it. An enable that the shift left at 1 can
+read or write a memory word at the first such edge, so the memory contents are not kept
+until the reset. Until the reset the instance can fill its own empty slots with chain
+data, but never a slot of another owner. Treat the result beats in its own slots between
+the end of a shift and the reset as undefined (specification, State after a shift).
+
+Release 1.5 does not gate the memory enables, so a shift can read and write any memory
+word. Its ``inst_tag`` register is on a chain, so in the first cycle after a shift the
+instance can fill an empty slot of any owner. With release 1.5, treat every result beat
+that passes the instance between the end of a shift and the reset as undefined.
+
+With either release, before you use an instance again after a shift, set ``scan_en`` and
+``test_mode`` to 0 and apply the 16-cycle reset above, then write the configuration
+again.
 
 Power
 -----
@@ -219,7 +249,8 @@ given.
 Hand-off files
 --------------
 
-``make views`` writes them into ``build/flow/views``.
+``make views`` writes them into ``build/flow/views``. The views of release 1.6 are built
+the same way from the ECO's database.
 
 =========================  ==============================================================
 File                       Content
@@ -245,8 +276,8 @@ only this netlist.
 What was run on the views
 -------------------------
 
-These checks were run on the views of r29 (``make check-models``, ``make abut-models``
-and their self-tests):
+These checks were run on the views of release 1.5, from r29 (``make check-models``,
+``make abut-models`` and their self-tests):
 
 * ``scripts/check_models.tcl`` at each corner compared every port arc of the model with
   the same figure timed on the routed netlist with its extracted SPEF: setup and hold
@@ -277,3 +308,5 @@ standard-cell inputs within 220 (200.5 to 200.7), none behind a memory pin (see 
 README). The block puts an antenna diode at each address
 input of its TAP memories; a chip-level antenna check sees the block's own pin nets only
 through the ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` of the LEF.
+
+These checks have not yet been run on views of release 1.6.

@@ -253,8 +253,10 @@ Memories
 
 The eight memories are macros of the IHP SG13G2 PDK, each behind its wrapper
 (``ancd_sram_2p_256x32``, ``ancd_sram_1p_256x64`` or ``ancd_sram_1p_64x64``). The wrappers
-tie DLY high and every BIST input off. A tap memory reads on port A and writes on port B,
-so the update pass can read one tap and write back another in the same cycle.
+tie DLY high and every BIST input off. In release 1.6 they also hold every macro
+enable in use at 0 while ``scan_en`` is 1 (Scan and test). A tap memory reads on port A
+and writes on port B, so the update pass can read one tap and write back another in the
+same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -543,10 +545,11 @@ carry taken from a register, and a partial product stands alone in its stage.
 Scan and test
 -------------
 
-Every flop except the 348 bus stages and the first stage of the reset synchronizer is on
-one of eight internal chains, from ``scan_in[c]`` to ``scan_out[c]``. The flow stitches
-them by location into chains of about equal length, which shift at 25 MHz in mode
-``shift`` (``test_mode`` 1, ``scan_en`` 1).
+Every flop except the 348 bus stages, the first stage of the reset synchronizer and, in
+release 1.6, the two flops of ``bus_if.own_tag`` is on one of eight internal chains, from
+``scan_in[c]`` to ``scan_out[c]``. The flow stitches them by location into chains of
+about equal length, which shift at 25 MHz in mode ``shift`` (``test_mode`` 1, ``scan_en``
+1).
 
 The bus stages are chains of their own. The slot fill is forced off while ``scan_en`` is
 1, so each bus bit is a three-flop shift register from its west pin to its east pin,
@@ -554,50 +557,110 @@ which gives 116 chains and 348 flops that the tester drives and observes at the 
 Because the bus stages are the same flops in every mode, a beat takes three cycles from
 west to east in ``func``, in capture (``test_mode`` 1, ``scan_en`` 0) and in ``shift``.
 
+``bus_if.own_tag`` holds the ``inst_tag`` strap for the slot fill and the beat decode.
+Release 1.5 stitches its two flops into chains 4 and 3 like any other register. Release
+1.6 takes them out by connection changes alone. Each chain is joined round its flop, which
+stays in place with its scan input and scan enable tied low, so it loads the strap at
+every edge in every mode. Chains 3 and 4 are therefore one register shorter in release
+1.6 (1,045 registers, the other six 1,046). The ECO stage writes these lengths, and the
+netlist simulations read them from there.
+
 ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` drives the asynchronous
 resets directly and must be held high during shift. The clock gates take their test
-enable from ``scan_en``, so every gated flop shifts. The memory enables, addresses and
-write data are not gated by ``scan_en``. They come from registers on the chains, so a
-shift can read and write any memory word.
+enable from ``scan_en``, so every gated flop shifts.
+
+The memory addresses, write data and enables come from registers on the chains, so a
+shift fills them with chain data. In release 1.6 each memory wrapper gates the macro
+enable of every port in use with ``scan_en`` (MEN is the enable AND NOT ``scan_en``).
+While ``scan_en`` is 1, every one of the 12 MEN pins below is 0, and no memory word is
+read or written, whatever the chains hold. In capture and in ``func`` each gate passes
+its enable unchanged. An enable that the shift leaves at 1 therefore reads or writes the
+word that the chain data addresses at the first capture or ``func`` edge. In release 1.5
+the enables are not gated, and a shift can read and write any memory word.
+
+========  =========================================  ================
+Memory    Macro instance                             Gated pins
+========  =========================================  ================
+TAP0      ``identifier.lanes[0].lane.memory.macro``  A_MEN, B_MEN
+TAP1      ``identifier.lanes[1].lane.memory.macro``  A_MEN, B_MEN
+TAP2      ``identifier.lanes[2].lane.memory.macro``  A_MEN, B_MEN
+TAP3      ``identifier.lanes[3].lane.memory.macro``  A_MEN, B_MEN
+HIST_SPK  ``identifier.hist_spk.macro``              A_MEN
+HIST_FF   ``identifier.hist_ff.macro``               A_MEN
+SPEC      ``band_stats.spec_memory.macro``           A_MEN
+COEF      ``scheduler.coef_memory.macro``            A_MEN
+========  =========================================  ================
+
+In the netlist of release 1.6 each gate is a cell that the ECO stage placed beside the
+MEN pin that it drives. The other macro inputs (read and write enables, addresses, data
+and masks) are not gated, and act only while MEN is 1.
 
 State after a shift
 ~~~~~~~~~~~~~~~~~~~
 
-A shift leaves none of the instance's state behind. Every register on the internal chains
-holds chain data when ``scan_en`` falls, and the memories hold whatever the shift wrote.
+A shift leaves chain data in every register on the internal chains, but in release 1.6
+it does not touch the memories or the register that holds ``inst_tag``. The table gives
+the state of release 1.6.
 
-=====================================  ========================  ==========================
-State                                  After a shift             After the reset and sweep
-=====================================  ========================  ==========================
-configuration registers, counters,     chain data                reset values
-sequencers, guard and scheduler state
-result queue and an outstanding read   chain data, never         empty
-                                       delivered
-read registers at the memory pins      chain data                not reset, loaded by the
-                                                                 next read
-memory contents                        undefined                 0 in every word
-register that holds ``inst_tag``       chain data for one cycle  reloaded every cycle
-bus stages                             the last three beats      not reset, pass traffic
-=====================================  ========================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
 
-The slot fill acts on chain data in the first cycle after ``scan_en`` falls. In that
-cycle it can fill an empty slot of any owner, because the ``inst_tag`` register is on a
-chain too, and until the reset acts it can fill the instance's own empty slots. Treat the
-result beats that pass the instance from the end of a shift until the reset is asserted
-as undefined. The sample bus passes unchanged throughout.
+   * - State
+     - After a shift
+     - After the reset and sweep
+   * - configuration registers, counters, sequencers, guard and scheduler state
+     - chain data
+     - reset values
+   * - result queue and an outstanding read
+     - chain data, never delivered
+     - empty
+   * - read registers at the memory pins
+     - chain data
+     - not reset, loaded by the next read
+   * - memory contents
+     - unchanged while ``scan_en`` is 1
+     - 0 in every word
+   * - register that holds ``inst_tag`` (``bus_if.own_tag``)
+     - the strap
+     - the strap
+   * - bus stages
+     - the last three beats
+     - not reset, pass traffic
 
-Before you use the instance again after a shift, set ``scan_en`` and ``test_mode`` to 0
-and hold ``rst_n`` low for at least 16 cycles with the clock running, as at power-up.
-The reset returns every register to its reset value, and the sweep that follows writes 0
-to every memory word. Write the configuration again after the sweep, and repeat any read
-that was outstanding.
+The memory contents are kept only while ``scan_en`` is 1. From the first capture or
+``func`` edge after a shift, the logic runs from chain data, and an enable that the shift
+left at 1, or that a sequencer in a chain-data state raises later, can read or write a
+word at any edge until the reset acts. The reset clears every word in any case.
+
+Because the register that holds ``inst_tag`` keeps the strap, the slot fill never fills
+a slot of another owner after a shift. It acts on chain data from the first cycle after
+``scan_en`` falls, so until the reset acts it can fill the instance's own empty slots
+with queue entries that were never results. Treat the result beats in the instance's
+own slots from the end of a shift until the reset as undefined. Every other result beat
+and the whole sample bus pass unchanged.
+
+Release 1.5 differs in two rows of the table. Its memory enables are not gated, so the
+memories hold whatever the shift wrote. Its ``inst_tag`` register is on a chain and holds
+chain data for the first cycle after ``scan_en`` falls, so in that cycle the slot fill
+can take an empty slot of any owner. With release 1.5, treat every result beat that
+passes the instance from the end of a shift until the reset as undefined.
+
+In both releases, before you use the instance again after a shift, set ``scan_en`` and
+``test_mode`` to 0 and hold ``rst_n`` low for at least 16 cycles with the clock running,
+as at power-up. The reset returns every register to its reset value, and the sweep that
+follows writes 0 to every memory word. Write the configuration again after the sweep,
+and repeat any read that was outstanding.
 
 Note that the RTL has no chains, since the flow stitches them after global placement, so
 an RTL simulation keeps its state through a shift. The testbench run ``modes`` therefore
-checks only what holds for both. It queues results before a shift, sends only full slots
-from just before the shift ends until the reset acts, and after the reset expects reset
-values, cleared memories, working adaptation and none of the queued results. It checks
-the bus latency in every cycle, on the RTL and on both netlists.
+checks only what holds for both. It queues results before a shift, and after the reset
+expects reset values, cleared memories, working adaptation and none of the queued
+results. It checks the bus latency in every cycle, on the RTL and on both netlists. From
+just before the shift ends until the reset acts, the run of release 1.5 sends only full
+slots, since any empty slot could be filled. The run of release 1.6 checks in that window
+that no slot of another owner is filled. The memory enables lie inside the block, out of
+the testbench's sight, so the netlist shift simulation checks them (Verification).
 
 Sample period budget
 --------------------
@@ -683,7 +746,8 @@ result beat with the reference model. Each run is selected by its name
        passing unchanged with their latency, the first beat consumed after the sweep
    * - ``modes``
      - west-to-east latency on both buses in ``func``, capture and ``shift``, no slot
-       filled while ``scan_en`` is 1
+       filled while ``scan_en`` is 1, and in release 1.6 no slot of another owner
+       filled from the end of a shift until the reset
    * - ``coefset``
      - a set sent with a steady factor, load pending, commit, a set cut short, exactly
        A and B at the ends of the factor
@@ -704,7 +768,8 @@ result beat with the reference model. Each run is selected by its name
      - on the netlist of a placed or routed database in Icarus: a pattern through each
        of the eight internal chains and the 116 bus chains, west-to-east latency on
        both buses in ``func``, capture and ``shift``, and a four-state reset after which
-       no output bit is unknown
+       no output bit is unknown. In release 1.6 the chain lengths come from the ECO
+       stage, and every one of the 12 MEN pins must be 0 in every shift cycle.
 
 The workload run prints ``FIGURE sample_busy_cycles``, ``FIGURE sample_overruns`` and
 ``FIGURE bus_latency_cycles``, which the goals in the locked limits hold to at most 768,
@@ -720,6 +785,20 @@ free, the testbench compares the results of each kind in their own order.
 On every landing CI runs the testbench through the sign-off tool with coverage and
 mutants, and the netlist simulations on the placed database.
 
+Release 1.6 is signed off with its own configuration, ``signoff/ancd_eco.toml``. It
+includes the same locked limits, and its ``[frozen]`` table holds the ECO's database to
+release 1.5's final database in ports, pins, pin order, outline, placement and clock
+tree. A cell added to the clock tree needs an exception there with its reason. The
+configuration has goals and views of its own. The testbench and the netlist simulations
+of release 1.6 are the patched copies in ``build/eco/src``.
+
+Sign-off's ``equiv`` check, against the patched RTL after synthesis, and its ``rtl``
+check hold ``scan_en`` at 0. There each gate passes its enable unchanged, so these checks
+prove mode ``func`` only, and a missing gate would pass them. The gates are proved by the
+netlist shift simulation, which requires every one of the 12 MEN pins to be 0 in every
+shift cycle. It must fail on release 1.5's final netlist, whose enables are not gated,
+which shows that it sees a missing gate.
+
 RTL freeze
 ----------
 
@@ -728,3 +807,11 @@ The first routed run (r08) and the review table call for no RTL change, because 
 misses lie in the clock tree, the routing and one bench run. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, and is recorded in ``runs/``
 with that reason.
+
+Release 1.6 leaves ``rtl/`` at that state, so that make still rebuilds release 1.5. Its
+RTL change, the enable gates in the memory wrappers and the ``scan_en`` connections to
+them, is the patch ``eco/memory_enables.patch``, which make applies to a copy in
+``build/eco/src``. Its layout is an ECO on release 1.5's final database, which adds the
+gates, takes ``bus_if.own_tag`` off its chain and routes only the changed nets. Every
+layout stage runs at a fixed thread count, because the layout can depend on it, so
+make with its defaults rebuilds release 1.5's layout as it was released.

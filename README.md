@@ -18,6 +18,48 @@ the north edge, and the TopMetal1 supply stripes over the whole height.
 
 ## Status
 
+Release 1.6 is a functional ECO of release 1.5 (`runs/r30_eco.rst`). While
+`scan_en` is 1 every memory's macro enable (MEN, 12 pins) is held at 0, and the two
+registers of `bus_if.own_tag` are off the scan chains, so they hold the `inst_tag` strap
+through a shift and the slot fill never takes a slot of another instance's tag (review
+rows V-1 and V-2, and EC-1 to EC-5 on the plan of the ECO). `rtl/`, `tb/`, `tests/`,
+`scripts/` and `flow/` stay as release 1.5 has them, so that `make` still rebuilds release
+1.5's database; the RTL, bench and check changes are patches in `eco/` that `make
+eco-sources` applies to a copy in `build/eco/src`, and the layout change is a stage of its
+own, `eco/eco.tcl` (`make eco-layout`), on release 1.5's final database built in the same
+checkout. `signoff/ancd_eco.toml` judges it, with the locked limits, a `[frozen]` table
+against release 1.5's final database and its own goals; `signoff/ancd.toml` goes on
+judging release 1.5.
+
+Release 1.6 is not signed off yet. At the time of writing the ECO stage had run only as
+a rehearsal, on the detailed-route database of r30 (release 1.5 rebuilt in this checkout,
+see below), because r30 had not yet reached its final database. In the rehearsal the
+stage put the 12 gates (`sg13g2_nor2b_1`) 14 to 48 um from their pins in place of 14 fill
+cells, joined chains 3 and 4 round `own_tag` (1,045 registers each), and routed 73 nets
+with 92,366 held, 0 router violations, no open driver and no new antenna net. The memory
+enable paths lost 0.03 to 0.33 ns of setup and kept their hold (worst setup 0.888 ns
+before, 0.855 ns after; worst hold 0.063 ns before, 0.069 ns after, on that unrepaired
+start). `signoff run signoff/ancd_eco.toml` on the rehearsal, judged against its own
+start, passed `frozen` (12 cells added; none removed, moved or resized; 66 nets
+rerouted), `equiv` (with `scan_en` at 0 only), `rtl`, `gatesim` (24 of 24, `modes`
+included), `routing`, `lvs` (12 of 12), `structure`, `crossings`, `clocks`, `sdc` and the
+other timing set-up checks; its `slack`, `antenna` and `electrical` misses are the
+start's own, which the later rounds of the release flow mend. The patched shift
+simulation passed on the rehearsal's database and failed on it with TAP2's port-B enable
+ungated (`MEN ... B_MEN high in 496 of 1110 shift cycles`). On release 1.5's placed
+netlist (whose chains are the final netlist's) it fails with all 12 enables toggling and
+`own_tag` differing from the strap in 553 and 574 of 1,109 cycles, and the patched
+`modes` run fails in sign-off's `gatesim` from every start (`empty slot ... of tag 3
+filled ... at the first edge after a shift`). On the patched RTL, the bench (15 of 15),
+coverage and mutants pass (survivors 11 and 97, as in release 1.5).
+
+Not done at the time of writing: the ECO stage on release 1.5's final database, the final
+database, GDS and views of release 1.6 (`eco/views/` is not committed, so the ECO's
+`rebuilt` check cannot pass yet), the ECO's own checks on that layout, its faults, and a
+whole `signoff run signoff/ancd_eco.toml`. r30, the rebuild of release 1.5 in this checkout that the ECO starts from, had
+reached round 2 of the release flow's ECO, with figures equal to r29's at every stage so
+far (`runs/r30_eco.rst`).
+
 Release 1.5 is the layout of run r29, built from a clean checkout: `make NUM_CORES=8
 signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 4cedade with an empty build
 folder, taken on at commit 093598e from round 2 of the patch, whose route had stopped on
@@ -61,11 +103,15 @@ registers a later clock. Setup is met by 0.008 ns (sign-off 0.007775 ns,
 corner). Release 1.4 (r28, `runs/r28_release.rst`) met setup by 0.024 ns but stood on
 stored databases that no committed script reproduces.
 
-Round 2 reproduces r15C's database only at 7 threads, because the router's result
-depends on the thread count, so `make eco2` runs at `ECO2_CORES` (7), and `make detail-route`, `make eco`,
-`make patch` and `make patch2` at 8 (`ROUTE_CORES`, `ECO_CORES`, `PATCH_CORES`,
-`PATCH2_CORES`), whatever `NUM_CORES` is. The other stages ran at `NUM_CORES=8` in r29
-and in the repeat.
+Every stage that writes a database runs at a fixed thread count, whatever `NUM_CORES`
+is, because the router's, the placer's and the repairs' results depend on it: `make eco2`
+at `ECO2_CORES` (7, the count at which it reproduces r15C's route), synthesis to global
+route, `make final`, `make views` and the ECO stage at 8 (`LAYOUT_CORES`,
+`ECO_STAGE_CORES`), and `make detail-route`, `make eco`, `make patch` and `make patch2` at
+8 (`ROUTE_CORES`, `ECO_CORES`, `PATCH_CORES`, `PATCH2_CORES`). `NUM_CORES` sets only the
+checks. Until release 1.6, synthesis to global route, the final stage and the views ran
+at `NUM_CORES`, whose default (4) is not the count that built release 1.5 (8); r29 and
+its repeat were run with `NUM_CORES=8`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -126,8 +172,29 @@ and in the repeat.
   under the same deck, so those came from the top's wires, which the memories' LEF (no
   gate area on inputs) hides from the flow and from sign-off (`runs/r28_release.rst`).
   The other memories' inputs have no diode; the deck found none of them over the ratio.
-- A scan shift can write the memories, and the `inst_tag` register is on a chain
-  (review rows V-1 and V-2); the user resets the row after a shift.
+- In release 1.5 a scan shift can write the memories, and the `inst_tag` register is on
+  a chain (review rows V-1 and V-2); release 1.6 changes both. With either release the
+  user resets the row after a shift.
+- Release 1.6 is not signed off: see Status for what ran (the stage as a rehearsal on
+  the detailed-route database) and what did not.
+- Sign-off's modes hold `scan_en` constant (0 in `func`, 1 in `shift`), so no mode times
+  `scan_en` switching through the new gates to MEN, as none times it at the scan cells'
+  SCE pins; the tester must let `scan_en` settle between shift and capture as for the
+  chains.
+- The `own_tag` registers' SCD and SCE are tied low by connection changes alone, to the
+  nearest existing tie-low net, which in the rehearsal was a BIST input's tie cell beside
+  TAP1 (433 um of new wire to `own_tag[0]`). A tie cell of their own would have been one
+  more added cell.
+- The floorplan check is not patched for release 1.6: its keep-out item would count the
+  gates, which the ECO places beside the memory pins by design, and the fill. It stays a
+  check of release 1.5's placed database, which `frozen` holds the ECO to; the ECO's
+  chains are checked by the patched netlist chain trace.
+- The patched bench changes the test pins a quarter period after the clock edge: at the
+  edge, the netlist simulation let the `own_tag` scan register see the new `scan_en`
+  before the slot fill did, which hid the miss on release 1.5. Release 1.5's bench keeps
+  the old timing. The patched `modes` run checks slots of tag 3 only, after a shift of
+  ones; the shift simulation samples MEN once a cycle without delays, so it sees no
+  glitch.
 - Mutant 11 (lane 1's clock-gate test enable stuck at 1) cannot change an output: it
   only adds clock edges while the lane is idle, when its accumulator holds, its operand
   registers are reloaded before use and its memory write needs the write enable that only
@@ -147,7 +214,13 @@ SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci NUM_CORES=8` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the row test, and the flow through placement with the floorplan check, `signoff run --early` and the netlist simulations, each check with its self-test |
-| `make signoff NUM_CORES=8` | every stage from a clean checkout to GDS and the views, then `signoff run signoff/ancd.toml` and every own check below; it fails if any fails (`SIGNOFF_ARGS=--record` records the figures) |
+| `make ci NUM_CORES=8` (part `ci-eco`) | also builds the ECO's patched copy and runs `signoff run signoff/ancd_eco.toml --only lock,design,bench,coverage,mutants` on it |
+| `make signoff NUM_CORES=8` | every stage from a clean checkout to GDS and the views, then `signoff run signoff/ancd.toml` and every own check below, then `make eco-signoff`; it fails if any fails (`SIGNOFF_ARGS=--record` records the figures) |
+| `make eco-sources`, `make eco-synth` | the patched copy of `rtl/`, `tb/`, `tests/`, `scripts/` and `design.json` in `build/eco/src` (the patches in `eco/`, applied in name order, the copy updated by content), and the synthesis of its RTL in `build/eco/synth`, the reference of the ECO's `equiv` |
+| `make eco-layout`, `make eco-final`, `make eco-views` | the ECO stage (`eco/eco.tcl`, 8 threads, `ECO_STAGE_CORES`) on `build/flow/6_final.odb`: an enable gate beside each memory enable in use, `own_tag` off its chain by connection changes, only the changed nets routed with every other wire held (`flow/patch_route.py`), extraction, open-driver and antenna checks with up to three antenna passes, timing in both modes, and the chain lengths in `build/eco/flow/7_eco_chains.log`; then the final database, GDS and views of the ECO's layout in `build/eco/flow` by the release's own rules |
+| `make eco-netsim`, `make eco-netsim-self-test` | the patched netlist simulations on the ECO's final netlist with its own chain lengths (every MEN low in each shift cycle, `own_tag` following the strap, 351 registers off the chains), and their failure on a broken netlist |
+| `make test-eco-netsim-release`, `make test-eco-ungated` | the patched shift simulation's failure on release 1.5's final netlist, and on the ECO's layout with TAP2's port-B enable put back on its ungated net |
+| `make eco-signoff` | `signoff run signoff/ancd_eco.toml`, the four ECO checks above, and the clock, abutted-timing and model checks on the ECO's layout |
 | `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `patch2`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`); it stops on a driver left open, and where nets break the antenna rule it runs up to three antenna passes (a diode at each gate pin over the ratio, its net routed again the same way) before it stops; `patch2` (8 threads, `PATCH2_CORES`) gives registers at failing setup ends whose outputs have slack a later clock through a cell beside them and puts an antenna diode at each address input of the TAP memories, routing only their nets in the same way (with `ANCD_PATCH_SIZE=1` it also moves buffers to weak far drivers and swaps cells to stronger twins, which is not in the chain); `final` takes the second patch round's database and writes the netlist, DEF, SPEF at each corner and GDS |
 | `NETLIST=file openroad -exit scripts/time_netlist.tcl` | times a synthesized netlist alone (slow corner, no wires) and prints its cell area and the worst arithmetic ends |
 | `make views` | Liberty and SPEF at the slow, typical and fast corners (one corner a session), the SDC of each mode, the LEF abstract, the netlist, the pin table and the GDS, in `build/flow/views/` |
@@ -177,6 +250,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `tb/`, `tests/` | the testbench, the vector generator and vectors, the row test, the netlist simulations and the bad inputs of the checks |
 | `flow/` | ORFS synthesis settings, the SDC and the own Tcl stages |
 | `scripts/` | the floorplan check, the clock check, the abutted timing, the model checks and the pin table |
-| `signoff/` | the sign-off configuration and the locked limits |
-| `views/` | the released LEF abstract and Liberty models, generated by `make views` (`flow/views.tcl`) |
+| `signoff/` | the sign-off configurations (`ancd.toml` for release 1.5, `ancd_eco.toml` for the ECO of release 1.6) and the locked limits |
+| `eco/` | the ECO of release 1.6: its patches of the RTL, the bench and the netlist checks, its stage `eco.tcl`, and its views (`eco/views/`, generated by `make eco-views`) |
+| `views/` | release 1.5's LEF abstract and Liberty models, generated by `make views` (`flow/views.tcl`) |
 | `runs/` | the table of runs and the records of runs that decided something |
