@@ -32,7 +32,7 @@ against release 1.5's final database and its own goals; `signoff/ancd.toml` goes
 judging release 1.5.
 
 Release 1.6 is not signed off yet. At the time of writing the ECO stage had run only as
-a rehearsal, on the detailed-route database of r30 (release 1.5 rebuilt in this checkout,
+a rehearsal (r30R, `eco/eco.tcl` of commit ad0bb4d), on the detailed-route database of r30 (release 1.5 rebuilt in this checkout,
 see below), because r30 had not yet reached its final database. In the rehearsal the
 stage put the 12 gates (`sg13g2_nor2b_1`) 14 to 48 um from their pins in place of 14 fill
 cells, joined chains 3 and 4 round `own_tag` (1,045 registers each), and routed 73 nets
@@ -51,7 +51,9 @@ netlist (whose chains are the final netlist's) it fails with all 12 enables togg
 `own_tag` differing from the strap in 553 and 574 of 1,109 cycles, and the patched
 `modes` run fails in sign-off's `gatesim` from every start (`empty slot ... of tag 3
 filled ... at the first edge after a shift`). On the patched RTL, the bench (15 of 15),
-coverage and mutants pass (survivors 11 and 97, as in release 1.5).
+coverage and mutants pass (survivors 11 and 97, as in release 1.5). `.ci/run` with an
+empty home in a fresh clone of ad0bb4d, which adds the ECO's part, gave 5 passed, 0
+failed.
 
 Not done at the time of writing: the ECO stage on release 1.5's final database, the final
 database, GDS and views of release 1.6 (`eco/views/` is not committed, so the ECO's
@@ -121,6 +123,8 @@ its repeat were run with `NUM_CORES=8`.
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants`, commit 300c698, and sign-off on r29 |
 | Row of four flushed by the minimum reset (16 cycles) | no valid beat after release | none | `make ci-row` |
 | Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r29: 8 chains of 1,046 registers, 116 bus chains of 3, all pass | `make netsim-final`, r29 |
+| Release 1.6: no memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | rehearsal r30R: all 12 low in each of 1,110 shift cycles; with TAP2's B_MEN ungated, high in 496; release 1.5's placed netlist: 12 of 12 not held low. Not yet run on release 1.6's layout | patched `tests/netlist` (`make eco-netsim`, `make test-eco-ungated`), `runs/r30_eco.rst` |
+| Release 1.6: no slot of another tag filled after a shift | none | patched RTL and resynthesized netlist pass `modes`; rehearsal r30R's netlist passes (gatesim 24 of 24); release 1.5's placed netlist fails from every start. Not yet run on release 1.6's layout | patched bench, sign-off's `gatesim` |
 | Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r29 |
 | Setup, func, slow corner | WNS 0 | r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r29 |
 | Hold, every mode and corner | WNS 0 | r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r29 |
