@@ -19,8 +19,8 @@ Release 1.6 is a functional ECO of that layout. It works as release 1.5 does in 
 that holds ``inst_tag`` (Scan, below). It keeps the outline, the pins and the pin order of
 release 1.5, and its netlist, parasitics, models and abstract are views of its own, built
 from the ECO's database. Use the views of the release whose GDS you place, and do not mix
-the two. Release 1.6 is not signed off yet, and its views are not yet built; the README
-gives its status.
+the two. Release 1.6 is built (run r30E) but not yet signed off; the README gives its
+status.
 
 Pins
 ----
@@ -249,8 +249,9 @@ given.
 Hand-off files
 --------------
 
-``make views`` writes them into ``build/flow/views``. The views of release 1.6 are built
-the same way from the ECO's database.
+``make views`` writes them into ``build/flow/views``. ``make eco-views`` builds those of
+release 1.6 the same way from the ECO's database, into ``build/eco/flow/views``; its LEF
+and Liberty files are committed in ``eco/views/``.
 
 =========================  ==============================================================
 File                       Content

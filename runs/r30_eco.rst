@@ -1,5 +1,5 @@
-r30: release 1.5 rebuilt, and the ECO stage of release 1.6 rehearsed
-=====================================================================
+r30: release 1.5 rebuilt, and the ECO of release 1.6 (r30E)
+============================================================
 
 Release 1.6 changes two things in a shift, as an ECO on release 1.5's final database:
 every memory's macro enable (MEN) is held at 0 while ``scan_en`` is 1, and the two
@@ -26,10 +26,15 @@ clock tree, repaired   -0.330      -4.2          (-0.302)  -0.330
 global route, repair   -0.891      -183.6        0.009     -0.891
 detailed route         -1.030      -63.2         -0.022    -1.030
 ECO round 1, routed    -0.761      -23.3         0.097     -0.761
+ECO round 2, routed    -0.161      -0.3          0.098     -0.161
+patch round 1          -0.161      -0.2          0.098     -0.161
+patch round 2          +0.008      0.0           0.077     +0.008
 =====================  ==========  ============  ========  ==========
 
-At the time of writing r30 was in round 2 of the ECO (``5_4_eco2``), whose extracted
-input and sizing read as r29's (-0.761 ns, then -0.010 ns after sizing).
+Round 2 of the patch stopped on one antenna net and its antenna pass put one diode at
+``scheduler.mem_addr[2]/D``, as in r29. ``make views`` on r30 gave ``ancd.lef`` and the
+three Liberty files equal byte for byte to the committed ``views/`` (r29's), so the
+pinned stages rebuild release 1.5's views with make's defaults.
 
 The ECO stage
 -------------
@@ -51,6 +56,103 @@ setup and hold at each memory enable pin. It then:
   over the ratio;
 - times the result in ``func`` and, in a session of its own, in ``shift``, and writes the
   chain lengths (``7_eco_chains.log``) that the netlist simulations read.
+
+The ECO on release 1.5's final database (r30E)
+----------------------------------------------
+
+``make eco-layout`` (8 threads) then ``make eco-final`` and ``make eco-views`` on r30's
+``6_final.odb``. The gates went 15.6 to 48.1 um from their pins (19 fill cells taken
+out), each A input on a ``scan_en`` tree net 7.0 to 147.1 um away; both ``own_tag``
+registers took ``net784``, the tie-low of a BIST input beside TAP1, 432.7 um from
+``own_tag[0]``; chain 4 was joined from ``net31435`` to lane 1's ``tap_delay[0][67]``
+and chain 3 from ``tap_delay[0][90]`` to ``tap_delay[0][40]``::
+
+    [patch route   105.6 s] detailed route done: 0 violations
+    [patch route   110.1 s] wrote build/eco/flow/7_eco.def: 69 nets routed, 0 new vias, 92498 held
+    Every routed driver reaches all of its loads (build/eco/flow/7_eco_check.annotation.rpt)
+    Antenna nets over the ratio after the ECO route: 0, of which 0 not over it in the start
+    ECO, extracted: setup WNS 0.008 ns, TNS 0.0 ns (slow), 2.100 ns (fast); hold WNS 0.082 ns, TNS 0.00 ns (fast), 0.265 ns (slow)
+    ECO, extracted, mode shift: setup WNS 27.977 ns, TNS 0.0 ns (slow), 29.019 ns (fast); hold WNS 0.098 ns, TNS 0.00 ns (fast), 0.286 ns (slow)
+    Scan chains after the ECO: 1046 1046 1046 1045 1045 1046 1046 1046, 8366 registers
+
+``runs/r30_eco_route.png`` is r30E's routed layout (the gates are too small to show at
+that scale). No repair was needed: setup stays at release 1.5's 0.008 ns and hold rises from 0.077 to
+0.082 ns. The whole stage took 7 minutes, the final database and GDS 3, the views 3.
+Setup at the slow corner and hold at the fast corner at each memory enable, extracted,
+before (release 1.5) and after:
+
+=========================  ===========  ==========  ==========  =========
+Enable                     Setup before Setup after Hold before Hold after
+=========================  ===========  ==========  ==========  =========
+SPEC A_MEN                 4.567        4.414       0.317       0.323
+HIST_FF A_MEN              1.459        1.366       0.926       0.898
+HIST_SPK A_MEN             2.961        2.758       0.450       0.456
+TAP0 A_MEN                 1.886        1.626       0.320       0.353
+TAP0 B_MEN                 4.288        4.088       0.317       0.333
+TAP1 A_MEN                 2.252        1.999       0.293       0.317
+TAP1 B_MEN                 4.773        4.462       0.153       0.209
+TAP2 A_MEN                 1.896        1.623       0.378       0.415
+TAP2 B_MEN                 3.670        3.378       0.560       0.600
+TAP3 A_MEN                 1.766        1.460       0.377       0.428
+TAP3 B_MEN                 3.795        3.528       0.528       0.554
+COEF A_MEN                 4.907        4.600       0.170       0.208
+=========================  ===========  ==========  ==========  =========
+
+Checks on r30E:
+
+- ``make eco-netsim`` (r30E's final netlist, its own lengths)::
+
+      chains: 351 registers off the chains (bus stages, first synchronizer stage, bus_if.own_tag)
+      scan: MEN of all 12 memory ports low in each of the 1110 shift cycles
+      scan: bus_if.own_tag followed inst_tag in each of the 1109 shift cycles after the first, through a change from 1 to 2
+      netsim: PASS
+
+- ``make test-eco-ungated`` (TAP2's B_MEN put back on ``net31857``)::
+
+      scan: MEN of identifier.lanes[2].lane.memory.macro/B_MEN high in 496 of 1110 shift cycles, unknown in 116
+      the shift simulation rejected the ungated enable
+
+- ``make test-eco-netsim-release`` (r30's final netlist, release 1.5)::
+
+      scan: MEN of identifier.lanes[0].lane.memory.macro/A_MEN high in 507 of 1110 shift cycles, unknown in 96
+      scan: bus_if.own_tag[0] differs from inst_tag[0] in 553 of 1109 shift cycles
+      scan: bus_if.own_tag[1] differs from inst_tag[1] in 574 of 1109 shift cycles
+      the patched shift simulation rejected release 1.5's netlist
+
+- ``signoff run signoff/ancd_eco.toml`` in parts (``--only``, 4 and 6 parallel jobs)::
+
+      PASS  antenna      1 of 1 items passed, 65 s
+      PASS  frozen       6 of 6 items passed, 100 s
+      PASS  electrical   19 of 19 items passed, 160 s
+      PASS  slack        39 of 39 items passed, 160 s
+      PASS  rebuilt      4 of 4 items passed, 0 s
+      PASS  design       14 of 14 items passed, 1 s
+      PASS  bench        15 of 15 items passed, 11 s
+      PASS  structure    6 of 6 items passed, 49 s
+      PASS  crossings    4 of 4 items passed, 136 s
+      PASS  power        3 of 3 items passed, 377 s
+      PASS  routing      6 of 6 items passed, 474 s
+      PASS  ir           2 of 2 items passed, 529 s
+      PASS  equiv        6 of 6 items passed, 560 s
+      PASS  gatesim      24 of 24 items passed, 592 s
+      PASS  lvs          12 of 12 items passed, 679 s
+      PASS  rtl          7 of 7 items passed, 718 s
+      ERROR goals        4 of 9 items passed, 0 s
+
+  ``goals`` erred on the five bounds on ``frozen``'s figures, which that part did not
+  measure (``frozen`` ran in the first part, whose figures lie within them). Power 104.2
+  mW, static drop 0.19% (2.31 mV), cell area 1,368,023 um2 (release 1.5: 1,367,914 um2);
+  and ``size``, ``placement``, ``grid``, ``macros``, ``parasitics``, ``corners``,
+  ``exceptions``, ``constrained`` and ``sdc`` passed. ``frozen`` gave cells_added 12,
+  cells_removed 0, cells_moved 0, cells_resized 0 and nets_rerouted 62 (the goals'
+  bounds are 16 added and 120 rerouted); ``slack`` gave setup 0.007775 ns and hold
+  0.08168 ns (release 1.5: 0.007775 and 0.077358 ns).
+
+- ``make check-clock``, ``make abut-timing`` and ``make check-models`` with r30E's build
+  folder passed: insertion 2.133 ns, skew 0.484 ns, port registers within 0.191 ns,
+  every memory clock 0.099 to 0.180 ns ahead of its read registers; across the joint
+  setup 3.105 ns and hold 0.701 ns (slow), 5.126 ns and 0.272 ns (fast); the models of
+  every corner passed against the routed netlist.
 
 Rehearsal on the detailed-route database
 ----------------------------------------
@@ -155,11 +257,15 @@ The patched checks
 What this run does not show
 ---------------------------
 
-- The ECO stage has not run on release 1.5's final database, so there is no release 1.6
-  layout yet: no enable slacks against the released start, no final database, GDS or
-  views of release 1.6, none of the ECO's own checks or faults on that layout, and no
-  whole ``signoff run signoff/ancd_eco.toml``.
-- The rehearsal's start lacks the later repairs of the release flow, so its setup, hold,
-  antenna and electrical figures are not release 1.6's. Where the gates land, which nets
-  the route releases and which tie-low the ``own_tag`` registers take can differ on the
-  final database, whose fill and wires differ.
+- Sign-off's ``drc`` did not run on r30E's GDS, nor its three faults (release 1.5's
+  database in the ECO's place, twice, and TAP2's ungated enable), nor ``--record``:
+  ``runs/signoff.csv`` has no rows for ``ancd_eco`` yet, so its ``record`` check cannot
+  pass. ``coverage`` and ``mutants`` ran on the patched sources at c7d364b (equal to
+  this commit's), not in the same run.
+- ``make signoff`` did not run through the ECO; the stages and checks above were run one
+  by one. ``make abut-models``, the self-tests of the release checks and the stricter
+  antenna deck were not run on r30E.
+- The ECO stage ran once on the final database; its repeat at the same thread count was
+  not checked.
+- r29's databases are not on this machine, so r30's equality with r29 rests on the
+  stages' figures, ECO round 1's database size and the views.

@@ -65,8 +65,9 @@ r26   eb9a1cf  patch round 1 to GDS       -0.078    -0.2      0.092   --        
 r27   9cc2d87  round 2, later clocks      +0.023    0.0       0.092   --        0    1,367,891
 r28   9fc0448  round 2 with diodes, GDS   +0.024    0.0       0.082   --        0    1,368,239
 r29   093598e  clean rebuild, GDS         +0.008    0.0       0.077   --        0    1,367,914
-r30   5ae809c  ECO round 1, routed       -0.761    -23.3     0.097   --        0    --
+r30   5ae809c  release 1.5 rebuilt, GDS  +0.008    0.0       0.077   --        0    --
 r30R  ad0bb4d  ECO stage on r30's route  -1.030    -63.2     -0.022  --        0    --
+r30E  ad0bb4d  ECO of release 1.6, GDS   +0.008    0.0       0.082   --        0    --
 ====  =======  ========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
@@ -91,5 +92,6 @@ clocks for the failing ends' registers, r27, and antenna diodes at the TAP memor
 address inputs, r28, release 1.4; r27's figures are the flow's, r28's sign-off's), ``r29_clean_rebuild.rst`` (every stage rebuilt from a clean checkout, the patch
 stage's antenna passes, the stages repeated in a second clone, release 1.5),
 ``r30_eco.rst`` (release 1.5 rebuilt with every stage pinned to its thread count, r30,
-and the ECO stage of release 1.6 rehearsed on its detailed-route database, r30R; r30R's
-setup, TNS and hold are its start's, which the ECO did not move).
+the ECO stage of release 1.6 rehearsed on its detailed-route database, r30R, whose setup,
+TNS and hold are its start's, which the ECO did not move, and the ECO on its final
+database, r30E, the layout of release 1.6).

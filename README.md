@@ -31,36 +31,50 @@ checkout. `signoff/ancd_eco.toml` judges it, with the locked limits, a `[frozen]
 against release 1.5's final database and its own goals; `signoff/ancd.toml` goes on
 judging release 1.5.
 
-Release 1.6 is not signed off yet. At the time of writing the ECO stage had run only as
-a rehearsal (r30R, `eco/eco.tcl` of commit ad0bb4d), on the detailed-route database of r30 (release 1.5 rebuilt in this checkout,
-see below), because r30 had not yet reached its final database. In the rehearsal the
-stage put the 12 gates (`sg13g2_nor2b_1`) 14 to 48 um from their pins in place of 14 fill
-cells, joined chains 3 and 4 round `own_tag` (1,045 registers each), and routed 73 nets
-with 92,366 held, 0 router violations, no open driver and no new antenna net. The memory
-enable paths lost 0.03 to 0.33 ns of setup and kept their hold (worst setup 0.888 ns
-before, 0.855 ns after; worst hold 0.063 ns before, 0.069 ns after, on that unrepaired
-start). `signoff run signoff/ancd_eco.toml` on the rehearsal, judged against its own
-start, passed `frozen` (12 cells added; none removed, moved or resized; 66 nets
-rerouted), `equiv` (with `scan_en` at 0 only), `rtl`, `gatesim` (24 of 24, `modes`
-included), `routing`, `lvs` (12 of 12), `structure`, `crossings`, `clocks`, `sdc` and the
-other timing set-up checks; its `slack`, `antenna` and `electrical` misses are the
-start's own, which the later rounds of the release flow mend. The patched shift
-simulation passed on the rehearsal's database and failed on it with TAP2's port-B enable
-ungated (`MEN ... B_MEN high in 496 of 1110 shift cycles`). On release 1.5's placed
-netlist (whose chains are the final netlist's) it fails with all 12 enables toggling and
-`own_tag` differing from the strap in 553 and 574 of 1,109 cycles, and the patched
-`modes` run fails in sign-off's `gatesim` from every start (`empty slot ... of tag 3
-filled ... at the first edge after a shift`). On the patched RTL, the bench (15 of 15),
-coverage and mutants pass (survivors 11 and 97, as in release 1.5). `.ci/run` with an
-empty home in a fresh clone of ad0bb4d, which adds the ECO's part, gave 5 passed, 0
-failed.
+Release 1.6 is built but not signed off: `signoff run signoff/ancd_eco.toml` has not run
+whole on its layout. Its layout is run r30E: `make eco-layout eco-final` (commit ad0bb4d's
+`eco/eco.tcl`) on the final database of r30, which is release 1.5 rebuilt in this
+checkout with empty build folders by `make NUM_CORES=8 final` (every stage's figures equal
+r29's, and `make views` there gives LEF and Liberty files equal byte for byte to the
+committed `views/`). The stage put the 12 gates (`sg13g2_nor2b_1`) 15.6 to 48.1 um from
+their pins in place of 19 fill cells, joined chains 3 and 4 round `own_tag` (1,045
+registers each), tied its SCD and SCE to an existing tie-low net, and routed 69 nets
+(39 changed, 30 whose low wires crossed a new gate) with 92,498 held: 0 router
+violations, no open driver, 0 antenna nets. The flow's extracted timing is unchanged in
+setup and better in hold: setup 0.008 ns (as release 1.5), hold 0.082 ns (release 1.5:
+0.077 ns); in mode `shift` hold 0.098 ns. The memory enable paths lost 0.09 to 0.31 ns of
+setup and kept at least 1.366 ns (1.459 ns before); their hold rose to at least 0.208 ns
+(0.153 ns before). The patched netlist simulations pass on r30E's final netlist (`make
+eco-netsim`: all 12 MEN pins low in each of 1,110 shift cycles, `own_tag` following the
+strap, 351 registers off the chains) and fail with TAP2's port-B enable ungated (`make
+test-eco-ungated`: `B_MEN high in 496 of 1110 shift cycles`). `signoff run signoff/ancd_eco.toml`, run in parts on r30E (`--only`, everything but
+`drc`, `coverage`, `mutants`, `faults`, `levels` and `record`), passed every check that
+it ran: `frozen` (12 cells added, none removed, moved or resized, 62 nets rerouted),
+`slack` (39 of 39: setup 0.007775 ns as release 1.5, hold 0.08168 ns against 0.077358
+ns), `electrical`, `antenna`, `equiv` (with `scan_en` at 0 only, so it proves `func`
+alone), `rtl` (7 of 7), `gatesim` (24 of 24, `modes` included), `routing`, `lvs` (12 of 12),
+`power`, `ir`, `rebuilt` (4 of 4, `eco/views/`), `design`, `bench` and the timing set-up
+checks; power 104.2 mW and static drop 0.19% as release 1.5, cell area 1,368,023 um2
+(release 1.5: 1,367,914 um2). `goals` was judged in the second part only, which lacked
+the `frozen` figures, so it reported those five goals as unmeasured; the first part's
+figures lie within them. `make check-clock`, `make abut-timing` and `make check-models` on r30E's layout
+pass with release 1.5's figures (insertion 2.133 ns, skew 0.484 ns, port registers
+0.191 ns; joint setup 3.105 ns, hold 0.272 ns). Not run on r30E: sign-off's `drc`, its
+faults and `--record` (no `ancd_eco` rows in `runs/signoff.csv` yet), `make
+abut-models`, and `make signoff` as one run.
 
-Not done at the time of writing: the ECO stage on release 1.5's final database, the final
-database, GDS and views of release 1.6 (`eco/views/` is not committed, so the ECO's
-`rebuilt` check cannot pass yet), the ECO's own checks on that layout, its faults, and a
-whole `signoff run signoff/ancd_eco.toml`. r30, the rebuild of release 1.5 in this checkout that the ECO starts from, had
-reached round 2 of the release flow's ECO, with figures equal to r29's at every stage so
-far (`runs/r30_eco.rst`).
+The stage ran first as a rehearsal (r30R) on r30's detailed-route database, where
+`signoff run signoff/ancd_eco.toml`, judged against that start, passed `frozen` (12
+cells added; none removed, moved or resized; 66 nets rerouted), `equiv` (with `scan_en`
+at 0 only), `rtl`, `gatesim` (24 of 24, `modes` included), `routing`, `lvs` (12 of 12),
+`structure`, `crossings`, `clocks`, `sdc` and the other timing set-up checks; its
+`slack`, `antenna` and `electrical` misses were the start's own. On release 1.5's placed
+netlist (whose chains are the final netlist's) the patched shift simulation fails with
+all 12 enables toggling and `own_tag` differing from the strap in 553 and 574 of 1,109
+cycles, and the patched `modes` run fails in sign-off's `gatesim` from every start
+(`empty slot ... of tag 3 filled ... at the first edge after a shift`). On the patched
+RTL the bench (15 of 15), coverage and mutants pass (survivors 11 and 97, as in release
+1.5).
 
 Release 1.5 is the layout of run r29, built from a clean checkout: `make NUM_CORES=8
 signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 4cedade with an empty build
@@ -179,16 +193,17 @@ its repeat were run with `NUM_CORES=8`.
 - In release 1.5 a scan shift can write the memories, and the `inst_tag` register is on
   a chain (review rows V-1 and V-2); release 1.6 changes both. With either release the
   user resets the row after a shift.
-- Release 1.6 is not signed off: see Status for what ran (the stage as a rehearsal on
-  the detailed-route database) and what did not.
+- Release 1.6 is not signed off: `signoff run signoff/ancd_eco.toml` ran only in parts
+  on r30E, without DRC, the faults and the record (see Status), and `make signoff` has
+  not run through the ECO.
 - Sign-off's modes hold `scan_en` constant (0 in `func`, 1 in `shift`), so no mode times
   `scan_en` switching through the new gates to MEN, as none times it at the scan cells'
   SCE pins; the tester must let `scan_en` settle between shift and capture as for the
   chains.
 - The `own_tag` registers' SCD and SCE are tied low by connection changes alone, to the
-  nearest existing tie-low net, which in the rehearsal was a BIST input's tie cell beside
-  TAP1 (433 um of new wire to `own_tag[0]`). A tie cell of their own would have been one
-  more added cell.
+  nearest existing tie-low net, which in r30E is a BIST input's tie cell beside TAP1
+  (`net784`, 433 um of new wire to `own_tag[0]`). A tie cell of their own would have
+  been one more added cell.
 - The floorplan check is not patched for release 1.6: its keep-out item would count the
   gates, which the ECO places beside the memory pins by design, and the fill. It stays a
   check of release 1.5's placed database, which `frozen` holds the ECO to; the ECO's
