@@ -53,7 +53,7 @@ it ran: `frozen` (12 cells added, none removed, moved or resized, 62 nets rerout
 `slack` (39 of 39: setup 0.007775 ns as release 1.5, hold 0.08168 ns against 0.077358
 ns), `electrical`, `antenna`, `equiv` (with `scan_en` at 0 only, so it proves `func`
 alone), `rtl` (7 of 7), `gatesim` (24 of 24, `modes` included), `routing`, `lvs` (12 of 12),
-`power`, `ir`, `rebuilt` (4 of 4, `eco/views/`), `design`, `bench` and the timing set-up
+`power`, `ir`, `rebuilt` (4 of 4, `eco/views/`), `clocks`, `design`, `bench` and the timing set-up
 checks; power 104.2 mW and static drop 0.19% as release 1.5, cell area 1,368,023 um2
 (release 1.5: 1,367,914 um2). `goals` was judged in the second part only, which lacked
 the `frozen` figures, so it reported those five goals as unmeasured; the first part's
@@ -137,8 +137,8 @@ its repeat were run with `NUM_CORES=8`.
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants`, commit 300c698, and sign-off on r29 |
 | Row of four flushed by the minimum reset (16 cycles) | no valid beat after release | none | `make ci-row` |
 | Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r29: 8 chains of 1,046 registers, 116 bus chains of 3, all pass | `make netsim-final`, r29 |
-| Release 1.6: no memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | rehearsal r30R: all 12 low in each of 1,110 shift cycles; with TAP2's B_MEN ungated, high in 496; release 1.5's placed netlist: 12 of 12 not held low. Not yet run on release 1.6's layout | patched `tests/netlist` (`make eco-netsim`, `make test-eco-ungated`), `runs/r30_eco.rst` |
-| Release 1.6: no slot of another tag filled after a shift | none | patched RTL and resynthesized netlist pass `modes`; rehearsal r30R's netlist passes (gatesim 24 of 24); release 1.5's placed netlist fails from every start. Not yet run on release 1.6's layout | patched bench, sign-off's `gatesim` |
+| Release 1.6: no memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r30E: all 12 low in each of 1,110 shift cycles; with TAP2's B_MEN ungated, high in 496; release 1.5's final netlist (r30): 12 of 12 not held low | patched `tests/netlist` (`make eco-netsim`, `make test-eco-ungated`), `runs/r30_eco.rst` |
+| Release 1.6: no slot of another tag filled after a shift | none | patched RTL and resynthesized netlist pass `modes`; r30E's netlist passes (gatesim 24 of 24); release 1.5's placed netlist fails from every start | patched bench, sign-off's `gatesim` |
 | Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r29 |
 | Setup, func, slow corner | WNS 0 | r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r29 |
 | Hold, every mode and corner | WNS 0 | r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r29 |
