@@ -1,5 +1,5 @@
 Run r06: fences for the centre band, and setup repair after placement
-===================================================================
+=====================================================================
 
 Run r05 left the placement density at 0.55, where the placer spread each unit over the
 whole core, and a fence for the evaluator that did not legalize. This run places the

@@ -1,5 +1,5 @@
 Run r07: clock tree, memory clocks and hold
-==========================================
+===========================================
 
 The clock tree is built by ``flow/cts.tcl`` with the stock builder, clusters of at most 8
 sinks (the slow corner's fanout limit) and a ``sg13g2_buf_16`` root. The figures below

@@ -1,5 +1,5 @@
 Run r08: first routed design and the first whole sign-off run
-============================================================
+=============================================================
 
 The placed and clock-tree design of r06 and r07 (RTL of commit 92e8a00, flow of commit
 4d58dd1) was routed to GDS at 8 threads and judged by a whole

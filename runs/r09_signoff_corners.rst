@@ -1,5 +1,5 @@
 Run r09: sign-off's corners in the flow, and the planned clock structure
-======================================================================
+========================================================================
 
 Run r09 takes the flow to sign-off's view of the design and replaces the stock clock tree
 with the planned structure. It has two branches from one placement: ``r09`` kept the tree

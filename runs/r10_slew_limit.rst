@@ -15,20 +15,20 @@ It ran at 4 threads, 1 h 31 min from placement to the end of the global route. I
 not routed in detail: its setup is over a nanosecond short, and detailed routing waits
 for timing within about 100 ps of closure.
 
-====================================================  ==============  ==============
-Slow corner, func, sign-off RC scaling                r09 / r09c      r10
-====================================================  ==============  ==============
-placement repair (r09's placement for r09c)           -0.493 ns       -0.428 ns
-tree built, before repair                             -1.615 ns       -1.454 ns
-tree, setup repaired                                  -0.907 ns       -0.625 ns
-global route, before repair                           -1.617 ns       -1.269 ns
-global route, end of stage (TNS)                      -1.617 (-333)   -1.288 (-382)
-hold after the global route, fast / slow              +0.027/+0.068   +0.002/+0.064
-overflow                                              0               0
-clock latency after balancing                         1.941-2.365 ns  1.914-2.320 ns
-clock buffers over a fanout of 8, global route        5 (16,16,9,9,9) 2 (9, 9)
-standard cells, area at the global route (um2)        91,898 / 1,370,614  92,723 / 1,383,620
-====================================================  ==============  ==============
+==============================================  ==================  ==================
+Slow corner, func, sign-off RC scaling          r09 / r09c          r10
+==============================================  ==================  ==================
+placement repair (r09's placement for r09c)     -0.493 ns           -0.428 ns
+tree built, before repair                       -1.615 ns           -1.454 ns
+tree, setup repaired                            -0.907 ns           -0.625 ns
+global route, before repair                     -1.617 ns           -1.269 ns
+global route, end of stage (TNS)                -1.617 (-333)       -1.288 (-382)
+hold after the global route, fast / slow        +0.027/+0.068       +0.002/+0.064
+overflow                                        0                   0
+clock latency after balancing                   1.941-2.365 ns      1.914-2.320 ns
+clock buffers over a fanout of 8, global route  5 (16,16,9,9,9)     2 (9, 9)
+standard cells, area at the global route (um2)  91,898 / 1,370,614  92,723 / 1,383,620
+==============================================  ==================  ==================
 
 Paths at the global route
 -------------------------
@@ -58,15 +58,15 @@ the slow corner). Synthesis variants of the same RTL were timed on their netlist
 with ``scripts/time_netlist.tcl`` (slow corner, no wires, 5% OCV, buffers removed, cell
 area without the memories):
 
-=====================================  ==========  ================  ================  ================
-Synthesis                              Cell area   partial_a_high    partial_b_high    morph_diff
-=====================================  ==========  ================  ================  ================
-committed (flat, ``ABC_AREA = 1``)     1,009,663   5.44 ns           5.18 ns           3.78 ns
-``ABC_CLOCK_PERIOD_IN_PS`` 5000, 4200  the same netlist as committed
-``SYNTH_ARGS = -booth``                972,921     5.96 ns           6.40 ns           4.15 ns
-``SYNTH_HIERARCHICAL = 1``             1,038,775   4.73 ns           4.75 ns           3.93 ns
-wrapped operators, flattened           1,186,674   4.63 ns           4.65 ns           4.15 ns
-=====================================  ==========  ================  ================  ================
+=====================================  ============  ==============  ==============  ============
+Synthesis                              Cell area     partial_a_high  partial_b_high  morph_diff
+=====================================  ============  ==============  ==============  ============
+committed (flat, ``ABC_AREA = 1``)     1,009,663     5.44 ns         5.18 ns         3.78 ns
+``ABC_CLOCK_PERIOD_IN_PS`` 5000, 4200  same netlist  as committed    as committed    as committed
+``SYNTH_ARGS = -booth``                972,921       5.96 ns         6.40 ns         4.15 ns
+``SYNTH_HIERARCHICAL = 1``             1,038,775     4.73 ns         4.75 ns         3.93 ns
+wrapped operators, flattened           1,186,674     4.63 ns         4.65 ns         4.15 ns
+=====================================  ============  ==============  ==============  ============
 
 - The ABC period has no effect with ``ABC_AREA = 1``: the platform's area script has no
   ``{D}`` in it, so Yosys passes no delay target, and the netlists at 6,781, 5,000 and

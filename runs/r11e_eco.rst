@@ -1,5 +1,5 @@
 Run r11e: the ECO stage with a full route, on r11
-================================================
+=================================================
 
 Run r11e is the ECO stage of commit 98dcb54 (``flow/eco.tcl``) on r11's routed database,
 at 8 threads in a folder of its own. It is the first run of the stage since it routes

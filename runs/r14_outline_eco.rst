@@ -1,5 +1,5 @@
 Run r14: the frozen outline, and the ECO stage in the chain
-==========================================================
+===========================================================
 
 Run r14 is ``make views`` and then ``make signoff`` at 8 threads in a clean clone of
 commit d2edc3b, with the ECO stage of commit 3055eb3 (only ``flow/eco.tcl`` differs, and

@@ -1,5 +1,5 @@
 Runs r17 to r22: a third ECO round on r15C, changed nets only or the whole design
-================================================================================
+=================================================================================
 
 Each run starts from r15C's routed database (``5_4_eco2.odb``, setup -0.109 ns, the
 layout of release 1.2) and runs ``flow/eco2.tcl`` as round 3 (``ANCD_ECO_ROUND=3``) in a

@@ -61,12 +61,12 @@ Changed cells: ``wire36653`` moved 243.4 um to ``A_DOUT[34]``; ``place29760``
 routed (11 of the changed cells, 22 left unwired by the trials, 28 crossing a changed
 cell), 92,497 held, in 3.3 min with 0 violations; the whole stage took about 11 min.
 
-====================  ========  ========  =====  =========  ========
-r23 (extracted)       WNS (ns)  TNS (ns)  Hold   Cap misses Antennas
-====================  ========  ========  =====  =========  ========
-input (r15C, r16)     -0.109    -0.3      0.092  1          0
-patched               -0.078    -0.2      0.092  0          0
-====================  ========  ========  =====  =========  ========
+=================  ========  ========  =====  ==========  ========
+r23 (extracted)    WNS (ns)  TNS (ns)  Hold   Cap misses  Antennas
+=================  ========  ========  =====  ==========  ========
+input (r15C, r16)  -0.109    -0.3      0.092  1           0
+patched            -0.078    -0.2      0.092  0           0
+=================  ========  ========  =====  ==========  ========
 
 Taken to the GDS and views (``make final views``, 8 threads) and through ``signoff run
 --record``, r23 showed two faults of the patch route that the flow had not seen:

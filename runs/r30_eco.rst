@@ -81,22 +81,22 @@ that scale). No repair was needed: setup stays at release 1.5's 0.008 ns and hol
 Setup at the slow corner and hold at the fast corner at each memory enable, extracted,
 before (release 1.5) and after:
 
-=========================  ===========  ==========  ==========  =========
-Enable                     Setup before Setup after Hold before Hold after
-=========================  ===========  ==========  ==========  =========
-SPEC A_MEN                 4.567        4.414       0.317       0.323
-HIST_FF A_MEN              1.459        1.366       0.926       0.898
-HIST_SPK A_MEN             2.961        2.758       0.450       0.456
-TAP0 A_MEN                 1.886        1.626       0.320       0.353
-TAP0 B_MEN                 4.288        4.088       0.317       0.333
-TAP1 A_MEN                 2.252        1.999       0.293       0.317
-TAP1 B_MEN                 4.773        4.462       0.153       0.209
-TAP2 A_MEN                 1.896        1.623       0.378       0.415
-TAP2 B_MEN                 3.670        3.378       0.560       0.600
-TAP3 A_MEN                 1.766        1.460       0.377       0.428
-TAP3 B_MEN                 3.795        3.528       0.528       0.554
-COEF A_MEN                 4.907        4.600       0.170       0.208
-=========================  ===========  ==========  ==========  =========
+==============  ============  ===========  ===========  ==========
+Enable          Setup before  Setup after  Hold before  Hold after
+==============  ============  ===========  ===========  ==========
+SPEC A_MEN      4.567         4.414        0.317        0.323
+HIST_FF A_MEN   1.459         1.366        0.926        0.898
+HIST_SPK A_MEN  2.961         2.758        0.450        0.456
+TAP0 A_MEN      1.886         1.626        0.320        0.353
+TAP0 B_MEN      4.288         4.088        0.317        0.333
+TAP1 A_MEN      2.252         1.999        0.293        0.317
+TAP1 B_MEN      4.773         4.462        0.153        0.209
+TAP2 A_MEN      1.896         1.623        0.378        0.415
+TAP2 B_MEN      3.670         3.378        0.560        0.600
+TAP3 A_MEN      1.766         1.460        0.377        0.428
+TAP3 B_MEN      3.795         3.528        0.528        0.554
+COEF A_MEN      4.907         4.600        0.170        0.208
+==============  ============  ===========  ===========  ==========
 
 Checks on r30E:
 
@@ -181,22 +181,22 @@ tie-low of a BIST input beside TAP1 (432.7 um from ``own_tag[0]``). It routed 73
 Setup and hold at the memory enables, before and after (slow corner setup, fast corner
 hold, extracted, on that unrepaired start):
 
-=========================  ===========  ==========  ==========  =========
-Enable                     Setup before Setup after Hold before Hold after
-=========================  ===========  ==========  ==========  =========
-SPEC A_MEN                 5.212        5.071       0.063       0.069
-HIST_FF A_MEN              0.888        0.855       1.021       0.972
-HIST_SPK A_MEN             2.854        2.701       0.454       0.436
-TAP0 A_MEN                 1.859        1.578       0.313       0.355
-TAP0 B_MEN                 4.325        4.145       0.306       0.320
-TAP1 A_MEN                 2.194        1.876       0.298       0.343
-TAP1 B_MEN                 4.803        4.566       0.146       0.190
-TAP2 A_MEN                 1.869        1.543       0.370       0.425
-TAP2 B_MEN                 3.641        3.337       0.568       0.612
-TAP3 A_MEN                 1.846        1.558       0.346       0.394
-TAP3 B_MEN                 3.896        3.714       0.487       0.500
-COEF A_MEN                 4.915        4.599       0.165       0.206
-=========================  ===========  ==========  ==========  =========
+==============  ============  ===========  ===========  ==========
+Enable          Setup before  Setup after  Hold before  Hold after
+==============  ============  ===========  ===========  ==========
+SPEC A_MEN      5.212         5.071        0.063        0.069
+HIST_FF A_MEN   0.888         0.855        1.021        0.972
+HIST_SPK A_MEN  2.854         2.701        0.454        0.436
+TAP0 A_MEN      1.859         1.578        0.313        0.355
+TAP0 B_MEN      4.325         4.145        0.306        0.320
+TAP1 A_MEN      2.194         1.876        0.298        0.343
+TAP1 B_MEN      4.803         4.566        0.146        0.190
+TAP2 A_MEN      1.869         1.543        0.370        0.425
+TAP2 B_MEN      3.641         3.337        0.568        0.612
+TAP3 A_MEN      1.846         1.558        0.346        0.394
+TAP3 B_MEN      3.896         3.714        0.487        0.500
+COEF A_MEN      4.915         4.599        0.165        0.206
+==============  ============  ===========  ===========  ==========
 
 The design's worst setup and hold did not move (-1.030 ns and -0.022 ns, the start's), and
 in mode ``shift`` setup was 26.6 ns. Sign-off on the rehearsal (``--only`` without the

@@ -8,67 +8,67 @@ figures (worst mode and corner for hold), global-route overflow and the router's
 From r09 on every stage times wires with sign-off's capacitance scaling and via resistance,
 with the clock propagated after the tree; hold before repair is the worst of both corners.
 
-====  =======  ========================  ========  ========  ======  ========  ===  ===============
-Run   Commit   Stage reached             WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Cell area (um2)
-====  =======  ========================  ========  ========  ======  ========  ===  ===============
-r02   e8b523a  detailed placement        -1.420    -567.2    --      --        --   1,238,172
-r03   726fd8f  detailed placement        -1.984    -65.1     --      --        --   1,258,363
-r04a  726fd8f  placement, repair_timing  -1.401    -55.0     --      --        --   +0.1%
-r04b  726fd8f  placement (ABC speed)     -2.834    -926.1    --      --        --   1,340,559
-r05   92e8a00  detailed placement        -3.331    -341.2    --      --        --   1,242,476
-r05a  92e8a00  placement, density 0.62   -0.666    -19.7     --      --        --   1,234,959
-r05b  92e8a00  placement, density 0.70   -0.412    -12.2     --      --        --   1,227,977
-r06   6ba885b  placement, fences         -0.637    -148.7    --      --        --   1,255,859
-r06a  6ba885b  placement, repair         0.000     0.0       --      --        --   +0.1%
-r07   4d58dd1  clock tree, repair        -0.015    -0.0      0.030   --        --   --
-r08   4d58dd1  GDS, whole sign-off       -1.600    -275.1    -1.222  0         0    1,362,097
-r09   8e59f2a  placement, repair         -0.493    -7.3      --      --        --   +0.5%
-r09   8e59f2a  stock tree, repair        -1.077    -26.6     -1.135  --        --   --
-r09c  8e59f2a  planned tree, repair      -0.907    -19.8     -0.676  --        --   --
-r09c  8e59f2a  global route, repair      -1.617    -333.3    -0.156  0         --   --
-r09c  8e59f2a  GDS, part of sign-off      -2.442    -873.3    -0.045  0         0    1,371,430
-r09e  7e8cb13  ECO on r09c, GDS (opens)   -0.941    -40.7     -0.056  --        0    +0.1%
-r10   7e8cb13  placement, repair          -0.428    -4.6      --      --        --   --
-r10   7e8cb13  planned tree, repair       -0.625    -6.2      -0.824  --        --   --
-r10   7e8cb13  global route, repair       -1.288    -381.6    0.002   0         --   1,383,620
-r10c  7e8cb13  tree again, split twice    -0.625    -6.0      -0.824  --        --   --
-r11   f423bea  placement, repair          -0.428    -4.6      --      --        --   --
-r11   f423bea  global route, repair       -1.277    -349.1    0.001   0         --   --
+====  =======  ==========================  ========  ========  ======  ========  ===  ===============
+Run   Commit   Stage reached               WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Cell area (um2)
+====  =======  ==========================  ========  ========  ======  ========  ===  ===============
+r02   e8b523a  detailed placement          -1.420    -567.2    --      --        --   1,238,172
+r03   726fd8f  detailed placement          -1.984    -65.1     --      --        --   1,258,363
+r04a  726fd8f  placement, repair_timing    -1.401    -55.0     --      --        --   +0.1%
+r04b  726fd8f  placement (ABC speed)       -2.834    -926.1    --      --        --   1,340,559
+r05   92e8a00  detailed placement          -3.331    -341.2    --      --        --   1,242,476
+r05a  92e8a00  placement, density 0.62     -0.666    -19.7     --      --        --   1,234,959
+r05b  92e8a00  placement, density 0.70     -0.412    -12.2     --      --        --   1,227,977
+r06   6ba885b  placement, fences           -0.637    -148.7    --      --        --   1,255,859
+r06a  6ba885b  placement, repair           0.000     0.0       --      --        --   +0.1%
+r07   4d58dd1  clock tree, repair          -0.015    -0.0      0.030   --        --   --
+r08   4d58dd1  GDS, whole sign-off         -1.600    -275.1    -1.222  0         0    1,362,097
+r09   8e59f2a  placement, repair           -0.493    -7.3      --      --        --   +0.5%
+r09   8e59f2a  stock tree, repair          -1.077    -26.6     -1.135  --        --   --
+r09c  8e59f2a  planned tree, repair        -0.907    -19.8     -0.676  --        --   --
+r09c  8e59f2a  global route, repair        -1.617    -333.3    -0.156  0         --   --
+r09c  8e59f2a  GDS, part of sign-off       -2.442    -873.3    -0.045  0         0    1,371,430
+r09e  7e8cb13  ECO on r09c, GDS (opens)    -0.941    -40.7     -0.056  --        0    +0.1%
+r10   7e8cb13  placement, repair           -0.428    -4.6      --      --        --   --
+r10   7e8cb13  planned tree, repair        -0.625    -6.2      -0.824  --        --   --
+r10   7e8cb13  global route, repair        -1.288    -381.6    0.002   0         --   1,383,620
+r10c  7e8cb13  tree again, split twice     -0.625    -6.0      -0.824  --        --   --
+r11   f423bea  placement, repair           -0.428    -4.6      --      --        --   --
+r11   f423bea  global route, repair        -1.277    -349.1    0.001   0         --   --
 r11   f423bea  GDS, whole sign-off         -2.855    -1491.8   -0.030  0         0    1,384,510
 r11e  98dcb54  ECO on r11, full route      -1.733    -795.9    0.077   --        0    --
-r12   9ed1b0b  placement, repair          -0.035    -0.0      --      --        --   --
-r12   9ed1b0b  planned tree, repair       -0.016    -0.0      -0.303  --        --   --
-r12   9ed1b0b  global route, repair       -0.853    -184.0    0.034   0         --   --
-r12c  1f0040a  global route, fitted RC    -0.712    -166.9    -0.007  0         --   --
+r12   9ed1b0b  placement, repair           -0.035    -0.0      --      --        --   --
+r12   9ed1b0b  planned tree, repair        -0.016    -0.0      -0.303  --        --   --
+r12   9ed1b0b  global route, repair        -0.853    -184.0    0.034   0         --   --
+r12c  1f0040a  global route, fitted RC     -0.712    -166.9    -0.007  0         --   --
 r12c  1f0040a  GDS, whole sign-off         -0.946    -75.7     -0.003  0         0    1,368,520
-r13   (trial)  placement, repair          -1.726    -27.3     --      --        --   --
-r14   d2edc3b  placement, repair          -0.196    -2.2      --      --        --   --
-r14   d2edc3b  planned tree, repair       -0.330    -4.2      0.051   --        --   --
-r14   d2edc3b  global route, repair       -0.833    -188.2    0.009   0         --   --
-r14   d2edc3b  detailed route, extracted  -0.877    -143.9    -0.021  0         0    --
-r14   3055eb3  ECO sizing, old wires      -0.042    -0.1      -0.021  --        --   --
-r14   3055eb3  ECO, full route, GDS       -0.508    -9.7      0.085   --        0    1,366,540
-r15A  275277f  ECO round 2, margin 0.15   -0.210    -0.5      0.089   --        0    --
-r15C  275277f  ECO round 2, margin 0.3    -0.109    -0.3      0.092   --        0    --
-r15D  (trial)  ECO round 2, global routes -0.171    -1.1      0.085   --        0    --
-r15E  275277f  ECO round 3 on r15C        -0.163    -0.2      0.100   --        0    --
-r16   f62b7cd  r15C to GDS, sign-off      -0.109    -0.3      0.092   --        0    1,367,780
-r17   (trial)  round 3, changed nets      stopped   --        --      --        --   --
-r18   (trial)  round 3, changed nets      -0.189    -2.1      0.073   --        0    --
-r19   (trial)  round 3, full route        -0.237    -2.7      0.100   --        0    --
-r21   (trial)  round 3, unbuffer move     stopped   --        --      --        --   --
-r22   (trial)  round 3, rebuffers out     -0.226    -3.2      0.102   --        0    --
-r23   119ec22  patch round 1, sign-off    -0.078    -0.2      0.092   --        0    --
-r24   (trial)  patch round 2, moves       -0.065    -0.1      0.092   --        0    --
-r25   (trial)  patch round 2, no moves    -0.074    -0.2      0.092   --        0    --
-r26   eb9a1cf  patch round 1 to GDS       -0.078    -0.2      0.092   --        0    1,367,830
-r27   9cc2d87  round 2, later clocks      +0.023    0.0       0.092   --        0    1,367,891
-r28   9fc0448  round 2 with diodes, GDS   +0.024    0.0       0.082   --        0    1,368,239
-r29   093598e  clean rebuild, GDS         +0.008    0.0       0.077   --        0    1,367,914
-r30   5ae809c  release 1.5 rebuilt, GDS  +0.008    0.0       0.077   --        0    --
-r30R  ad0bb4d  ECO stage on r30's route  -1.030    -63.2     -0.022  --        0    --
-r30E  ad0bb4d  ECO of release 1.6, GDS   +0.008    0.0       0.082   --        0    --
-====  =======  ========================  ========  ========  ======  ========  ===  ===============
+r13   (trial)  placement, repair           -1.726    -27.3     --      --        --   --
+r14   d2edc3b  placement, repair           -0.196    -2.2      --      --        --   --
+r14   d2edc3b  planned tree, repair        -0.330    -4.2      0.051   --        --   --
+r14   d2edc3b  global route, repair        -0.833    -188.2    0.009   0         --   --
+r14   d2edc3b  detailed route, extracted   -0.877    -143.9    -0.021  0         0    --
+r14   3055eb3  ECO sizing, old wires       -0.042    -0.1      -0.021  --        --   --
+r14   3055eb3  ECO, full route, GDS        -0.508    -9.7      0.085   --        0    1,366,540
+r15A  275277f  ECO round 2, margin 0.15    -0.210    -0.5      0.089   --        0    --
+r15C  275277f  ECO round 2, margin 0.3     -0.109    -0.3      0.092   --        0    --
+r15D  (trial)  ECO round 2, global routes  -0.171    -1.1      0.085   --        0    --
+r15E  275277f  ECO round 3 on r15C         -0.163    -0.2      0.100   --        0    --
+r16   f62b7cd  r15C to GDS, sign-off       -0.109    -0.3      0.092   --        0    1,367,780
+r17   (trial)  round 3, changed nets       stopped   --        --      --        --   --
+r18   (trial)  round 3, changed nets       -0.189    -2.1      0.073   --        0    --
+r19   (trial)  round 3, full route         -0.237    -2.7      0.100   --        0    --
+r21   (trial)  round 3, unbuffer move      stopped   --        --      --        --   --
+r22   (trial)  round 3, rebuffers out      -0.226    -3.2      0.102   --        0    --
+r23   119ec22  patch round 1, sign-off     -0.078    -0.2      0.092   --        0    --
+r24   (trial)  patch round 2, moves        -0.065    -0.1      0.092   --        0    --
+r25   (trial)  patch round 2, no moves     -0.074    -0.2      0.092   --        0    --
+r26   eb9a1cf  patch round 1 to GDS        -0.078    -0.2      0.092   --        0    1,367,830
+r27   9cc2d87  round 2, later clocks       +0.023    0.0       0.092   --        0    1,367,891
+r28   9fc0448  round 2 with diodes, GDS    +0.024    0.0       0.082   --        0    1,368,239
+r29   093598e  clean rebuild, GDS          +0.008    0.0       0.077   --        0    1,367,914
+r30   5ae809c  release 1.5 rebuilt, GDS    +0.008    0.0       0.077   --        0    --
+r30R  ad0bb4d  ECO stage on r30's route    -1.030    -63.2     -0.022  --        0    --
+r30E  ad0bb4d  ECO of release 1.6, GDS     +0.008    0.0       0.082   --        0    --
+====  =======  ==========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
 ``r03_place_after_fixes.rst``, ``r04_synthesis_adders.rst``,
