@@ -489,8 +489,41 @@ test-eco-ungated: eco-sources
 			echo "the shift simulation rejected the ungated enable"; \
 	fi
 
+# scan_en through the memory enable gates, timed in the flow's mode (scan_en free, its
+# budget of 0 ns from the mean clock arrival) with the ECO layout's parasitics, one corner
+# a session. Both sign-off modes hold scan_en constant, so neither times its change.
+ECO_SCAN_ENABLE = openroad -exit -no_init -threads 1 $(ECO_SRC)/scripts/check_scan_enable.tcl
+
+eco-check-scan-enable: eco-sources
+	mkdir -p build/eco/checks
+	@status=0; \
+	for corner in slow fast; do \
+		log=build/eco/checks/scan_enable_$$corner.log; \
+		ANCD_ROUTED_ODB=$(ECO_BUILD)/6_final.odb ANCD_CORNER=$$corner $(ECO_SCAN_ENABLE) >$$log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|check_scan_enable)" $$log; \
+		grep -q "^check_scan_enable: PASS" $$log || { echo "check_scan_enable: no pass at $$corner ($$log)"; status=1; }; \
+	done; \
+	exit $$status
+
+# It must fail on release 1.5's layout, whose enables scan_en does not reach, and on the
+# ECO's layout with scan_en's late budget moved to 6.0 ns
+test-eco-check-scan-enable: eco-sources
+	mkdir -p build/eco/checks
+	if ANCD_ROUTED_ODB=$(BUILD)/6_final.odb ANCD_CORNER=slow $(ECO_SCAN_ENABLE) >build/eco/checks/scan_enable_release.log 2>&1; then \
+		echo "check_scan_enable passed release 1.5's layout"; exit 1; \
+	fi
+	test "$$(grep -c '^FAIL .* no max path from scan_en' build/eco/checks/scan_enable_release.log)" = 12
+	if ANCD_ROUTED_ODB=$(ECO_BUILD)/6_final.odb ANCD_CORNER=slow ANCD_SCAN_EN_MAX=6.0 $(ECO_SCAN_ENABLE) >build/eco/checks/scan_enable_late.log 2>&1; then \
+		echo "check_scan_enable passed a scan_en budget of 6.0 ns"; exit 1; \
+	fi
+	grep -E "^FAIL .* setup +-[0-9]" build/eco/checks/scan_enable_late.log | head -3
+	@echo "check_scan_enable rejected release 1.5's layout (12 enables without a path from scan_en) and a late scan_en"
+
+.PHONY: eco-check-scan-enable test-eco-check-scan-enable
+
 # Sign-off of the ECO and the project's checks on its layout
-ECO_CHECKS = eco-netsim eco-netsim-self-test test-eco-netsim-release test-eco-ungated
+ECO_CHECKS = eco-netsim eco-netsim-self-test test-eco-netsim-release test-eco-ungated \
+	eco-check-scan-enable test-eco-check-scan-enable
 ECO_LAYOUT_CHECKS = check-clock abut-timing check-models abut-models
 
 eco-signoff: eco-sources eco-synth eco-views

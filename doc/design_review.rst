@@ -273,4 +273,8 @@ each of them. Every fix below is in the specification.
      - sign-off's setup and hold in both modes on the ECO's database, run r30E: 39 of 39
        items pass, setup unchanged at 0.008 ns, hold 0.082 ns in the flow's figures
        (release 1.5: 0.077 ns). The memory enable paths lost 0.09 to 0.31 ns of setup
-       and kept at least 1.366 ns; no repair was needed (``runs/r30_eco.rst``)
+       and kept at least 1.366 ns; no repair was needed (``runs/r30_eco.rst``). The
+       new paths from ``scan_en`` through the gates, which both sign-off modes hold
+       constant, are timed in the flow's mode by ``make eco-check-scan-enable``: setup
+       2.019 ns (slow), hold 0.531 ns (fast) on r30E; it fails on release 1.5's layout
+       and with ``scan_en`` 6.0 ns late

@@ -126,7 +126,11 @@ bus and scan ports              shift                  0 to 10 ns    0 to 10 ns
 The budgets assume a clock uncertainty of 0.2 ns for setup and 0.05 ns for hold, 5% OCV
 on cells and nets, an ``sg13g2_buf_4`` driving each input and 15 fF on each output.
 ``rst_n`` is asserted asynchronously and must reach the block within one period; its
-release passes a two-stage synchronizer and has no hold check.
+release passes a two-stage synchronizer and has no hold check. In release 1.6
+``scan_en`` also reaches the 12 memory enables through their gates; with its budget of
+0 ns those paths have at least 2.019 ns of setup (slow corner) and 0.531 ns of hold
+(fast corner) in the ``func`` period (r30E, ``make eco-check-scan-enable``). The
+sign-off modes hold ``scan_en`` constant and do not time them.
 
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -196,10 +196,14 @@ its repeat were run with `NUM_CORES=8`.
 - Release 1.6 is not signed off: `signoff run signoff/ancd_eco.toml` ran only in parts
   on r30E, without DRC, the faults and the record (see Status), and `make signoff` has
   not run through the ECO.
-- Sign-off's modes hold `scan_en` constant (0 in `func`, 1 in `shift`), so no mode times
-  `scan_en` switching through the new gates to MEN, as none times it at the scan cells'
-  SCE pins; the tester must let `scan_en` settle between shift and capture as for the
-  chains.
+- Sign-off's modes hold `scan_en` constant (0 in `func`, 1 in `shift`), so sign-off does
+  not time `scan_en` switching through the new gates to MEN, as it does not at the scan
+  cells' SCE pins. The project's own check stands in for the gates: `make
+  eco-check-scan-enable` times the 12 paths from `scan_en` to MEN in the flow's mode
+  (`scan_en` free, its budget of 0 ns, the `func` period), one corner a session, on
+  r30E: setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast corner);
+  `make test-eco-check-scan-enable` shows it failing on release 1.5's layout (12 enables
+  with no path from `scan_en`) and with `scan_en` 6.0 ns late (setup down to -4.003 ns).
 - The `own_tag` registers' SCD and SCE are tied low by connection changes alone, to the
   nearest existing tie-low net, which in r30E is a BIST input's tie cell beside TAP1
   (`net784`, 433 um of new wire to `own_tag[0]`). A tie cell of their own would have
@@ -239,7 +243,8 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make eco-layout`, `make eco-final`, `make eco-views` | the ECO stage (`eco/eco.tcl`, 8 threads, `ECO_STAGE_CORES`) on `build/flow/6_final.odb`: an enable gate beside each memory enable in use, `own_tag` off its chain by connection changes, only the changed nets routed with every other wire held (`flow/patch_route.py`), extraction, open-driver and antenna checks with up to three antenna passes, timing in both modes, and the chain lengths in `build/eco/flow/7_eco_chains.log`; then the final database, GDS and views of the ECO's layout in `build/eco/flow` by the release's own rules |
 | `make eco-netsim`, `make eco-netsim-self-test` | the patched netlist simulations on the ECO's final netlist with its own chain lengths (every MEN low in each shift cycle, `own_tag` following the strap, 351 registers off the chains), and their failure on a broken netlist |
 | `make test-eco-netsim-release`, `make test-eco-ungated` | the patched shift simulation's failure on release 1.5's final netlist, and on the ECO's layout with TAP2's port-B enable put back on its ungated net |
-| `make eco-signoff` | `signoff run signoff/ancd_eco.toml`, the four ECO checks above, and the clock, abutted-timing and model checks on the ECO's layout |
+| `make eco-check-scan-enable`, `make test-eco-check-scan-enable` | the paths from `scan_en` through the enable gates to the 12 MEN pins, timed in the flow's mode (`scan_en` free) with the ECO layout's parasitics at the slow and fast corners, one a session (patched `scripts/check_scan_enable.tcl`); and its failure on release 1.5's layout and with a late `scan_en` |
+| `make eco-signoff` | `signoff run signoff/ancd_eco.toml`, the six ECO checks above, and the clock, abutted-timing and model checks on the ECO's layout |
 | `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `patch2`, `final` | the flow stages, each saving a database under `build/flow/`; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`); it stops on a driver left open, and where nets break the antenna rule it runs up to three antenna passes (a diode at each gate pin over the ratio, its net routed again the same way) before it stops; `patch2` (8 threads, `PATCH2_CORES`) gives registers at failing setup ends whose outputs have slack a later clock through a cell beside them and puts an antenna diode at each address input of the TAP memories, routing only their nets in the same way (with `ANCD_PATCH_SIZE=1` it also moves buffers to weak far drivers and swaps cells to stronger twins, which is not in the chain); `final` takes the second patch round's database and writes the netlist, DEF, SPEF at each corner and GDS |
 | `NETLIST=file openroad -exit scripts/time_netlist.tcl` | times a synthesized netlist alone (slow corner, no wires) and prints its cell area and the worst arithmetic ends |
 | `make views` | Liberty and SPEF at the slow, typical and fast corners (one corner a session), the SDC of each mode, the LEF abstract, the netlist, the pin table and the GDS, in `build/flow/views/` |
@@ -270,6 +275,6 @@ SG13G2 kit in `$PDK_ROOT`.
 | `flow/` | ORFS synthesis settings, the SDC and the own Tcl stages |
 | `scripts/` | the floorplan check, the clock check, the abutted timing, the model checks and the pin table |
 | `signoff/` | the sign-off configurations (`ancd.toml` for release 1.5, `ancd_eco.toml` for the ECO of release 1.6) and the locked limits |
-| `eco/` | the ECO of release 1.6: its patches of the RTL, the bench and the netlist checks, its stage `eco.tcl`, and its views (`eco/views/`, generated by `make eco-views`) |
+| `eco/` | the ECO of release 1.6: its patches of the RTL, the bench and the netlist checks and its `scan_en` timing check, its stage `eco.tcl`, and its views (`eco/views/`, generated by `make eco-views`) |
 | `views/` | release 1.5's LEF abstract and Liberty models, generated by `make views` (`flow/views.tcl`) |
 | `runs/` | the table of runs and the records of runs that decided something |
