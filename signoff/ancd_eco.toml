@@ -127,7 +127,7 @@ built = "$layout/views/ancd_fast.lib"
 name = "release_layout_shift"
 build = "cp build/flow/6_final.odb build/eco/flow/6_final.odb"
 command = "bash build/eco/src/tests/netlist/run.sh build/eco/flow/6_final.odb build/eco/flow/7_eco_chains.log"
-says = "scan: MEN of"
+says = "memory ports not held low in shift"
 needs = ["build/flow/6_final.odb", "build/eco/flow/6_final.odb", "build/eco/flow/7_eco_chains.log"]
 
 # TAP2's port-B enable put back on its ungated net (the case that equiv and rtl cannot see)
