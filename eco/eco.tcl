@@ -5,8 +5,8 @@
 #    free sites nearest to the pin, with its scan_en input from the nearest net of the
 #    scan_en buffer tree,
 #  - the two bus_if.own_tag registers taken off their chain: the next chain element
-#    takes the net that fed them, and their SCD and SCE go to a tie-low net, so they
-#    load inst_tag in every mode,
+#    takes the net that fed them, and their SCD and SCE go to a tie-low cell of their
+#    own in the free sites nearest to each, so they load inst_tag in every mode,
 #  - only the changed nets routed, with every other wire held (flow/patch_route.py),
 #  - extraction, the open-driver and antenna checks, an antenna pass if needed,
 #  - timing at both corners in func and shift, and the chain lengths for the netlist
@@ -23,6 +23,7 @@ set start [expr {[info exists ::env(ANCD_ECO_START)] ? $::env(ANCD_ECO_START) : 
 set antenna_pass [expr {[info exists ::env(ANCD_ECO_ANTENNA_PASS)] ? $::env(ANCD_ECO_ANTENNA_PASS) : 0}]
 set antenna_passes 3
 set gate_master sg13g2_nor2b_1
+set tie_master sg13g2_tielo
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Read the routed DEF into the stage's database (a session of its own)
@@ -379,13 +380,9 @@ if {$antenna_pass == 0} {
 
     # Take the own_tag registers off their chain
     # The chain element that followed a register (a scan input, or a buffer or delay
-    # cell before one) takes the net that fed the register's SCD.
-    set tie_nets {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
-            lappend tie_nets [[$inst findITerm L_LO] getNet]
-        }
-    }
+    # cell before one) takes the net that fed the register's SCD. The registers' SCD
+    # and SCE are tied low below, once the gates are placed.
+    set own_tag_registers {}
     set taken_off 0
     foreach inst [$block getInsts] {
         if {![string match {bus_if.own_tag\\\[*\\\]*} [$inst getName]] || ![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
@@ -415,14 +412,11 @@ if {$antenna_pass == 0} {
             error "[$inst getName]: expected one chain element after it, found [llength $followers] and [llength [$output getBTerms]] ports"
         }
         set follower [lindex $followers 0]
-        lassign [[$inst findITerm SCE] getAvgXY] ok x y
-        lassign [nearest_net $tie_nets $x $y] tie distance
-        puts [format "%s: chain joined from %s to %s/%s; SCD and SCE tied low by %s (%.1f um)" [$inst getName] \
-            [$scan_in_net getName] [[$follower getInst] getName] [[$follower getMTerm] getName] [$tie getName] [expr {$distance / double($dbu)}]]
+        puts [format "%s: chain joined from %s to %s/%s" [$inst getName] \
+            [$scan_in_net getName] [[$follower getInst] getName] [[$follower getMTerm] getName]]
         move_pin $follower $scan_in_net
-        move_pin [$inst findITerm SCD] $tie
-        move_pin [$inst findITerm SCE] $tie
         dict set changed_nets [$output getName] 1
+        lappend own_tag_registers $inst
         incr taken_off
     }
     if {$taken_off != 2} {
@@ -458,6 +452,35 @@ if {$antenna_pass == 0} {
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
             [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}] [$scan_net getName] [expr {$scan_distance / double($dbu)}]]
         lappend placed $name
+    }
+
+    # Tie each own_tag register's SCD and SCE low by a tie cell of its own beside it
+    # A tie-low net elsewhere in the design would bring a long new wire onto the gates
+    # that it already feeds, such as a memory's BIST input, whose gate area no LEF gives.
+    set width [[[ord::get_db] findMaster $tie_master] getWidth]
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $own_tag_registers] {
+        set name eco_own_tag_tie_$index
+        lassign [[$inst findITerm SCE] getAvgXY] ok px py
+        lassign [nearest_fill_run $rows $px $py $width] x y taken
+        foreach fill $taken {
+            lappend removed_fill [$fill getName]
+            odb::dbInst_destroy $fill
+        }
+        set rows [fill_rows]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $name]
+        $tie setOrient [row_orient $y]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        set low [odb::dbNet_create $block ${name}_lo]
+        [$tie findITerm L_LO] connect $low
+        move_pin [$inst findITerm SCD] $low
+        move_pin [$inst findITerm SCE] $low
+        puts [format "%s (%s) at (%.2f, %.2f) ties %s/SCD and SCE low, %.1f um from SCE" $name $tie_master \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getName] \
+            [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]]
+        lappend placed $name
+        incr index
     }
 } else {
     # An antenna pass changes nothing but the diodes
