@@ -18,7 +18,7 @@ ancd,wire_length_um,4.63041e+06
 ancd_eco,bench_bus_latency_cycles,3
 ancd_eco,bench_sample_busy_cycles,544
 ancd_eco,bench_sample_overruns,0
-ancd_eco,cell_area_um2,1.36802e+06
+ancd_eco,cell_area_um2,1.36804e+06
 ancd_eco,core_area_um2,3.31262e+06
 ancd_eco,die_area_um2,3.47723e+06
 ancd_eco,excepted_endpoints,12294
@@ -27,7 +27,7 @@ ancd_eco,hold_slack_ns,0.08168
 ancd_eco,max_delays_ns,46.781
 ancd_eco,period_ns,6.781
 ancd_eco,power_mw,104.21
-ancd_eco,setup_slack_ns,0.007775
+ancd_eco,setup_slack_ns,0.007774
 ancd_eco,synth_cells,78107
 ancd_eco,timed_endpoints,47140
-ancd_eco,wire_length_um,4.63135e+06
+ancd_eco,wire_length_um,4.63083e+06
