@@ -227,8 +227,8 @@ each of them. Every fix below is in the specification.
        specification states that ``equiv`` and ``rtl`` prove mode ``func`` only.
      - ``tests/netlist``, patched, on the ECO's netlist (``make eco-netsim``), on
        release 1.5's final netlist (``make test-eco-netsim-release``) and on the ECO's
-       layout with TAP2's port-B enable ungated (``make test-eco-ungated``), run r30E
-       (``runs/r30_eco.rst``)
+       layout with TAP2's port-B enable ungated (``make test-eco-ungated``), runs r30E
+       and r31E (``runs/r30_eco.rst``, ``runs/r31_release.rst``)
    * - EC-2
      - The netlist simulations take the chain lengths from the placement log and list
        the registers that are on no chain, so the ECO's database, with two chains one
@@ -270,11 +270,11 @@ each of them. Every fix below is in the specification.
      - serious (a risk)
      - The ECO stage repairs in place, sizing first. A cell added to the clock tree
        needs a ``frozen`` exception with its reason.
-     - sign-off's setup and hold in both modes on the ECO's database, run r30E: 39 of 39
-       items pass, setup unchanged at 0.008 ns, hold 0.082 ns in the flow's figures
+     - sign-off's setup and hold in both modes on the ECO's database, runs r30E and
+       r31E: 39 of 39 items pass, setup unchanged at 0.008 ns, hold 0.082 ns in the flow's figures
        (release 1.5: 0.077 ns). The memory enable paths lost 0.09 to 0.31 ns of setup
        and kept at least 1.366 ns; no repair was needed (``runs/r30_eco.rst``). The
        new paths from ``scan_en`` through the gates, which both sign-off modes hold
        constant, are timed in the flow's mode by ``make eco-check-scan-enable``: setup
-       2.019 ns (slow), hold 0.531 ns (fast) on r30E; it fails on release 1.5's layout
+       2.019 ns (slow), hold 0.531 ns (fast) on r30E and r31E; it fails on release 1.5's layout
        and with ``scan_en`` 6.0 ns late

@@ -19,8 +19,7 @@ Release 1.6 is a functional ECO of that layout. It works as release 1.5 does in 
 that holds ``inst_tag`` (Scan, below). It keeps the outline, the pins and the pin order of
 release 1.5, and its netlist, parasitics, models and abstract are views of its own, built
 from the ECO's database. Use the views of the release whose GDS you place, and do not mix
-the two. Release 1.6 is built (run r30E) but not yet signed off; the README gives its
-status.
+the two. Release 1.6 is run r31E and signs off; the README gives its status.
 
 Pins
 ----
@@ -129,7 +128,7 @@ on cells and nets, an ``sg13g2_buf_4`` driving each input and 15 fF on each outp
 release passes a two-stage synchronizer and has no hold check. In release 1.6
 ``scan_en`` also reaches the 12 memory enables through their gates; with its budget of
 0 ns those paths have at least 2.019 ns of setup (slow corner) and 0.531 ns of hold
-(fast corner) in the ``func`` period (r30E, ``make eco-check-scan-enable``). The
+(fast corner) in the ``func`` period (r31E, ``make eco-check-scan-enable``). The
 sign-off modes hold ``scan_en`` constant and do not time them.
 
 Timing with the models

@@ -577,7 +577,7 @@ read or written, whatever the chains hold. In capture and in ``func`` each gate 
 its enable unchanged. The gate puts ``scan_en`` on the path to each MEN pin. Sign-off's
 modes hold ``scan_en`` constant, so ``make eco-check-scan-enable`` times these 12 paths
 in the flow's own mode (``scan_en`` free, changing 0 ns after the clock, at the ``func``
-period): r30E meets them by at least 2.019 ns of setup at the slow corner and 0.531 ns
+period): r31E meets them by at least 2.019 ns of setup at the slow corner and 0.531 ns
 of hold at the fast corner. An enable that the shift leaves at 1 therefore reads or writes the
 word that the chain data addresses at the first capture or ``func`` edge. In release 1.5
 the enables are not gated, and a shift can read and write any memory word.

@@ -47,7 +47,8 @@ setup and hold at each memory enable pin. It then:
   in the run of fill cells nearest to the pin that is wide enough; REN and WEN keep the
   old net, since a port with MEN low neither reads nor writes;
 - takes each ``own_tag`` register off its chain: the next chain element takes the net
-  that fed the register's SCD, and SCD and SCE go to the nearest tie-low net;
+  that fed the register's SCD, and SCD and SCE go to the nearest tie-low net (since
+  e225ee2, to a tie cell of their own placed beside each; ``runs/r31_release.rst``);
 - fills the rest of the freed sites, checks the placement and stops if any start cell
   moved or changed its master;
 - routes the changed nets with every other wire held (``flow/patch_route.py``, as the
@@ -269,3 +270,9 @@ What this run does not show
   not checked.
 - r29's databases are not on this machine, so r30's equality with r29 rests on the
   stages' figures, ECO round 1's database size and the views.
+
+Since then, r30E went through the whole sign-off (``--record``, then ``--release``:
+``SIGNOFF PASS ancd_eco: 33 passed; not applicable: levels``), ``make abut-models``, the
+stage's repeat at 8 threads (byte for byte) and the stricter antenna deck, and the
+release's layout became r31E, which ties the ``own_tag`` registers by tie cells of their
+own; ``runs/r31_release.rst`` gives those runs.

@@ -79,10 +79,11 @@ start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.6 changes release 1.5's routed layout by an ECO: enable gates and a tie-off added, the chains rewired"
 
-# The change adds 12 enable gates (one for each memory enable in use) and at most a
-# few antenna diodes, moves and removes nothing but fill, and routes only the nets of
-# the gates, of the enables and scan_en branches that they join, of the own_tag
-# registers' chain links and tie-off, and those whose low wires cross a new cell
+# The change adds 12 enable gates (one for each memory enable in use), a tie cell for
+# each of the two own_tag registers and at most a few antenna diodes, moves and removes
+# nothing but fill, and routes only the nets of the gates, of the enables and scan_en
+# branches that they join, of the own_tag registers' chain links and tie-offs, and those
+# whose low wires cross a new cell
 [[goal]]
 figure = "cells_removed"
 max = 0
