@@ -9,16 +9,18 @@ limited rate. It runs at 147.456 MHz (768 cycles per 192 kHz sample) and is hard
 IHP SG13G2 as one flat, abuttable macro with eight SRAMs, so that four instances abut in a
 row on a headset die and one stands alone on an earbud die.
 
-![Routed layout](runs/r29_route.png)
+![Routed layout](runs/r31_eco_route.png)
 
-The picture is the routed design of release 1.5 (run r29): memories TAP0/TAP1 on the
+The picture is the routed design of release 1.6 (run r31E; release 1.5, run r29, looks
+the same at this scale, `runs/r29_route.png`): memories TAP0/TAP1 on the
 north edge, HIST_SPK/SPEC and HIST_FF/COEF in the inner rows, TAP2/TAP3 on the south
 edge, the bus pins on the west and east edges of the centre band, clock and test pins on
 the north edge, and the TopMetal1 supply stripes over the whole height.
 
 ## Status
 
-Release 1.6 is a functional ECO of release 1.5 (`runs/r30_eco.rst`). While
+Release 1.6 is a functional ECO of release 1.5 (`runs/r30_eco.rst`,
+`runs/r31_release.rst`). While
 `scan_en` is 1 every memory's macro enable (MEN, 12 pins) is held at 0, and the two
 registers of `bus_if.own_tag` are off the scan chains, so they hold the `inst_tag` strap
 through a shift and the slot fill never takes a slot of another instance's tag (review
@@ -31,37 +33,51 @@ checkout. `signoff/ancd_eco.toml` judges it, with the locked limits, a `[frozen]
 against release 1.5's final database and its own goals; `signoff/ancd.toml` goes on
 judging release 1.5.
 
-Release 1.6 is built but not signed off: `signoff run signoff/ancd_eco.toml` has not run
-whole on its layout. Its layout is run r30E: `make eco-layout eco-final` (commit ad0bb4d's
-`eco/eco.tcl`) on the final database of r30, which is release 1.5 rebuilt in this
+Release 1.6 signs off. Its layout is run r31E (`runs/r31_release.rst`): `make eco-layout
+eco-final eco-views` on the final database of r30, which is release 1.5 rebuilt in this
 checkout with empty build folders by `make NUM_CORES=8 final` (every stage's figures equal
 r29's, and `make views` there gives LEF and Liberty files equal byte for byte to the
-committed `views/`). The stage put the 12 gates (`sg13g2_nor2b_1`) 15.6 to 48.1 um from
-their pins in place of 19 fill cells, joined chains 3 and 4 round `own_tag` (1,045
-registers each), tied its SCD and SCE to an existing tie-low net, and routed 69 nets
-(39 changed, 30 whose low wires crossed a new gate) with 92,498 held: 0 router
-violations, no open driver, 0 antenna nets. The flow's extracted timing is unchanged in
-setup and better in hold: setup 0.008 ns (as release 1.5), hold 0.082 ns (release 1.5:
-0.077 ns); in mode `shift` hold 0.098 ns. The memory enable paths lost 0.09 to 0.31 ns of
-setup and kept at least 1.366 ns (1.459 ns before); their hold rose to at least 0.208 ns
-(0.153 ns before). The patched netlist simulations pass on r30E's final netlist (`make
-eco-netsim`: all 12 MEN pins low in each of 1,110 shift cycles, `own_tag` following the
-strap, 351 registers off the chains) and fail with TAP2's port-B enable ungated (`make
-test-eco-ungated`: `B_MEN high in 496 of 1110 shift cycles`). `signoff run signoff/ancd_eco.toml`, run in parts on r30E (`--only`, everything but
-`drc`, `coverage`, `mutants`, `faults`, `levels` and `record`), passed every check that
-it ran: `frozen` (12 cells added, none removed, moved or resized, 62 nets rerouted),
-`slack` (39 of 39: setup 0.007775 ns as release 1.5, hold 0.08168 ns against 0.077358
-ns), `electrical`, `antenna`, `equiv` (with `scan_en` at 0 only, so it proves `func`
-alone), `rtl` (7 of 7), `gatesim` (24 of 24, `modes` included), `routing`, `lvs` (12 of 12),
-`power`, `ir`, `rebuilt` (4 of 4, `eco/views/`), `clocks`, `design`, `bench` and the timing set-up
-checks; power 104.2 mW and static drop 0.19% as release 1.5, cell area 1,368,023 um2
-(release 1.5: 1,367,914 um2). `goals` was judged in the second part only, which lacked
-the `frozen` figures, so it reported those five goals as unmeasured; the first part's
-figures lie within them. `make check-clock`, `make abut-timing` and `make check-models` on r30E's layout
-pass with release 1.5's figures (insertion 2.133 ns, skew 0.484 ns, port registers
-0.191 ns; joint setup 3.105 ns, hold 0.272 ns). Not run on r30E: sign-off's `drc`, its
-faults and `--record` (no `ancd_eco` rows in `runs/signoff.csv` yet), `make
-abut-models`, and `make signoff` as one run.
+committed `views/`). `signoff run signoff/ancd_eco.toml --release` on r31E, with r31E's figures in
+`runs/signoff.csv` (8c07a22), gives `SIGNOFF PASS ancd_eco: 33 passed; not applicable:
+levels` (`record` 18 of 18, `faults` 3 of 3, DRC in release mode), after a `--record` run of its own wrote r31E's
+figures to `runs/signoff.csv` (`SIGNOFF PASS ancd_eco: 32 passed; not applicable: levels, record`, with `drc` 3 of 3 under the kit's extra rules, density not checked and the memories as black boxes, and `faults` 3 of 3). `frozen` counts 14 cells added and none
+removed, moved or resized, and 64 nets rerouted (the goals allow 16 and 120); `slack` gives setup
+0.007774 ns (release 1.5: 0.007775 ns) and hold 0.08168 ns (release 1.5: 0.077358 ns);
+`equiv` and `rtl` hold `scan_en` at 0 and so prove mode `func` only (the gates pass
+their enables there); `gatesim` runs the patched bench, `modes` included, on the
+resynthesized and the routed netlists. The stage put the 12 gates (`sg13g2_nor2b_1`)
+15.6 to 48.1 um from their pins and a tie cell (`sg13g2_tielo`) 2.7 and 5.4 um from each
+`own_tag` register, in place of 21 fill cells, joined chains 3 and 4 round `own_tag`
+(1,045 registers each, the other six 1,046), and routed 71 nets (40 changed, 31 whose
+low wires crossed a new cell) with 92,498 held: 0 router violations, no open driver, 0
+antenna nets. The flow's extracted timing: setup 0.008 ns (as release 1.5), hold 0.082
+ns (release 1.5: 0.077 ns), in mode `shift` hold 0.098 ns; the memory enable paths lost
+0.09 to 0.31 ns of setup and kept at least 1.366 ns, and their hold rose to at least
+0.208 ns (0.153 ns before). `make eco-signoff` ran the project's checks on r31E and
+every one passed: `eco-netsim` (all 12 MEN pins low in each of 1,110 shift cycles,
+`own_tag` following the strap, 351 registers off the chains) and its self-test,
+`test-eco-netsim-release` and `test-eco-ungated` (the shift simulation's failure on
+release 1.5's final netlist and on r31E with TAP2's port-B enable ungated),
+`eco-check-scan-enable` (setup at least 2.019 ns slow, hold at least 0.531 ns fast) and
+its failure test, and on r31E's layout `check-clock` (insertion 2.133 ns, skew 0.484 ns,
+port registers 0.191 ns), `abut-timing` (joint setup 3.104 ns, hold 0.272 ns),
+`check-models` (clock to output within 1.3 ps) and `abut-models` (joint setup 3.269 ns
+slow, hold 0.339 ns fast). The sign-off step of that target stopped at once, since
+`--release` and `--record` cannot share a run; each then ran on its own. The stage
+repeats: a second run at 8 threads in a folder of its own gave `7_eco.odb`, its DEF, the
+chain lengths and the lists of cells and nets equal to r31E's byte for byte. In this
+checkout, release 1.5's half of `make signoff` on r30 gave `SIGNOFF PASS ancd: 32 passed;
+not applicable: frozen, levels`, and every own check after it passed.
+
+The first ECO on the same start, r30E, tied the `own_tag` registers' SCD and SCE to an
+existing tie-low net 433 um away (`net784`, TAP1's `A_BM[0]`). It signed off too
+(`SIGNOFF PASS ancd_eco: 33 passed; not applicable: levels` at 8ba8fc7), and its stage
+repeated byte for byte at the same thread count. The stricter antenna deck then found a
+new gate inside TAP1 at 216.0 on r30E's GDS, which was taken for `net784`; r31E gives
+the registers tie cells of their own and leaves `net784` as release 1.5 has it. The same
+gate is on r31E's GDS at the same ratio, so it is not on `net784`: by position and by
+layer it is TAP1's `A_REN` input, on the enable net that the ECO rerouted from Metal5 to
+Metal3 (an open item below). The rest of r31E equals r30E (`runs/r30_eco.rst`).
 
 The stage ran first as a rehearsal (r30R) on r30's detailed-route database, where
 `signoff run signoff/ancd_eco.toml`, judged against that start, passed `frozen` (12
@@ -137,22 +153,24 @@ its repeat were run with `NUM_CORES=8`.
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants`, commit 300c698, and sign-off on r29 |
 | Row of four flushed by the minimum reset (16 cycles) | no valid beat after release | none | `make ci-row` |
 | Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r29: 8 chains of 1,046 registers, 116 bus chains of 3, all pass | `make netsim-final`, r29 |
-| Release 1.6: no memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r30E: all 12 low in each of 1,110 shift cycles; with TAP2's B_MEN ungated, high in 496; release 1.5's final netlist (r30): 12 of 12 not held low | patched `tests/netlist` (`make eco-netsim`, `make test-eco-ungated`), `runs/r30_eco.rst` |
-| Release 1.6: no slot of another tag filled after a shift | none | patched RTL and resynthesized netlist pass `modes`; r30E's netlist passes (gatesim 24 of 24); release 1.5's placed netlist fails from every start | patched bench, sign-off's `gatesim` |
+| Release 1.6: no memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r31E (as r30E): all 12 low in each of 1,110 shift cycles; with TAP2's B_MEN ungated, high in 496; release 1.5's final netlist (r30): 12 of 12 not held low | patched `tests/netlist` (`make eco-netsim`, `make test-eco-ungated`), `runs/r30_eco.rst`, `runs/r31_release.rst` |
+| Release 1.6: no slot of another tag filled after a shift | none | patched RTL and resynthesized netlist pass `modes`; r31E's netlist passes (gatesim 24 of 24, as r30E's); release 1.5's placed netlist fails from every start | patched bench, sign-off's `gatesim` |
+| Release 1.6: `scan_en` through the enable gates to MEN | setup and hold met with `scan_en`'s 0 ns budget, `func` period | r31E: setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast corner), 12 of 12 enables | `make eco-check-scan-enable`, r31E |
+| Release 1.6: bounds of the change | no start cell removed, moved or resized; at most 16 cells added and 120 nets rerouted | r31E: 14 added (12 gates, 2 tie cells), 0 removed, 0 moved, 0 resized, 64 nets rerouted | sign-off `frozen` and `goals` (`signoff/ancd_eco.toml`), r31E |
 | Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r29 |
-| Setup, func, slow corner | WNS 0 | r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r29 |
-| Hold, every mode and corner | WNS 0 | r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r29 |
-| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r29: 2.133 ns, 0.484 ns, 0.191 ns (r28: 2.132, 0.497, 0.194 ns; r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r29 |
+| Setup, func, slow corner | WNS 0 | release 1.6 (r31E): met, 0.007774 ns; r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r29 and r31E |
+| Hold, every mode and corner | WNS 0 | release 1.6 (r31E): met, 0.08168 ns (mode func, fast corner), 0.0986 ns in mode shift; r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r29 and r31E |
+| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r29 and r31E: 2.133 ns, 0.484 ns, 0.191 ns (r28: 2.132, 0.497, 0.194 ns; r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r29 and r31E |
 | Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r29 (0.099 to 0.180 ns) | `make check-clock`, r29 |
 | Flow's last figures against sign-off's | within 25 ps | r29: setup +0.008 ns (sign-off 0.007775 ns); hold at the fast corner 0.077 ns (sign-off 0.077358 ns) | `make final` and sign-off, r29 |
 | Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r29: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, sign-off `goals`, r29 |
 | Region density at synthesis | below 60% | 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r29 |
 | Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14, r16, r26, r28 and r29 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
-| Abutted timing, two instances | setup and hold met across the joint | r29 flat: 3.105 ns setup (slow), 0.272 ns hold (fast); on the models 3.269 ns (slow), 0.339 ns (fast); row of four and single instance met on both (east end hold 0.201 ns slow, 0.059 ns fast). The script's closing line, the whole row's WNS (r29 slow: setup -0.796 ns, hold -1.379 ns; r28: -0.981, -1.388 ns), also times the row's outer ports and the instances' internal paths under the row's own constraints, without the block's exceptions; it is not one of the script's checks, and its paths were not read | `make abut-timing`, `make abut-models`, r29 |
-| Liberty models against the routed netlist | within 3% or 30 ps | r29: setup and hold exact, clock to output within 1.3 ps at every corner | `make check-models`, r29 |
-| Power, static IR drop | IR drop at most 3% per rail | r29: 104.2 mW (sum of sign-off's instance table, typical corner, workload run); 0.19% on VDD (2.31 mV), 0.17% on VSS (2.05 mV) | sign-off `power`, `ir`, r29 |
+| Abutted timing, two instances | setup and hold met across the joint | r31E flat: 3.104 ns setup (slow), 0.272 ns hold (fast); on the models 3.269 ns and 0.339 ns. r29 flat: 3.105 ns setup (slow), 0.272 ns hold (fast); on the models 3.269 ns (slow), 0.339 ns (fast); row of four and single instance met on both (east end hold 0.201 ns slow, 0.059 ns fast). The script's closing line, the whole row's WNS (r29 slow: setup -0.796 ns, hold -1.379 ns; r28: -0.981, -1.388 ns), also times the row's outer ports and the instances' internal paths under the row's own constraints, without the block's exceptions; it is not one of the script's checks, and its paths were not read | `make abut-timing`, `make abut-models`, r29 and r31E |
+| Liberty models against the routed netlist | within 3% or 30 ps | r31E (`eco/views/`): setup and hold exact, clock to output within 1.3 ps; r29: setup and hold exact, clock to output within 1.3 ps at every corner | `make check-models`, r29 and r31E |
+| Power, static IR drop | IR drop at most 3% per rail | r31E: 104.2 mW, 0.19% on VDD (2.31 mV); r29: 104.2 mW (sum of sign-off's instance table, typical corner, workload run); 0.19% on VDD (2.31 mV), 0.17% on VSS (2.05 mV) | sign-off `power`, `ir`, r29 and r31E |
 | Slew, capacitance, fanout | the libraries' limits | r29: none over; closest `band_stats.spec_memory.macro/A_DOUT[42]` 63.95 fF against 64 fF at the slow corner (r16: `A_DOUT[34]` 71.93 fF) | sign-off `electrical`, r29 |
-| DRC, LVS, antennas | clean | r29: DRC passes (in the recording run with the kit's extra rules, density not checked, memories as black boxes; in release mode too), LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 3 gates over 200, at most 200.7, within the 220 that may stand (r28: 3, up to 203.6; r26: 6, up to 256.5) | sign-off, r29; stricter deck on r29's GDS |
+| DRC, LVS, antennas | clean | r31E: DRC 3 of 3 (recording run with the kit's extra rules; release mode), LVS 12 of 12, router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 4 gates over 200: release 1.5's three and a gate inside TAP1 at 216.0 (`A_REN`, an open item), within the 220 that may stand. r29: DRC passes (in the recording run with the kit's extra rules, density not checked, memories as black boxes; in release mode too), LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 3 gates over 200, at most 200.7, within the 220 that may stand (r28: 3, up to 203.6; r26: 6, up to 256.5) | sign-off, r29 and r31E; stricter deck on r29's and r31E's GDS |
 
 ## Open items
 
@@ -193,9 +211,20 @@ its repeat were run with `NUM_CORES=8`.
 - In release 1.5 a scan shift can write the memories, and the `inst_tag` register is on
   a chain (review rows V-1 and V-2); release 1.6 changes both. With either release the
   user resets the row after a shift.
-- Release 1.6 is not signed off: `signoff run signoff/ancd_eco.toml` ran only in parts
-  on r30E, without DRC, the faults and the record (see Status), and `make signoff` has
-  not run through the ECO.
+- `make signoff` has not run as one command through the ECO: on this checkout its
+  release 1.5 half ran whole on r30 (SIGNOFF PASS, every own check passed), and the
+  ECO's half ran on r31E as `make eco-signoff` (its checks) and two `signoff run`
+  commands (`--record`, then `--release`). No run has started from an empty build
+  folder since r30.
+- In release 1.6 the stricter antenna deck finds one gate over 200 that release 1.5
+  does not have: inside TAP1 at (2004.6, 1325.4) um, 216.0 from Metal3, within the 220
+  that may stand. By position and by layer it is TAP1's `A_REN` input on `net23660`,
+  which fed `A_MEN` too and now also feeds that enable's gate; the ECO's route laid its
+  446 um on Metal3, where release 1.5 had it on Metal5. The memories' LEF gives their
+  inputs no gate area, so neither the ECO stage's antenna check nor sign-off counts it.
+  A diode beside the pin (as at the TAP memories' address inputs) or a route that keeps
+  the changed enable nets on their old layers would take it back under 200
+  (`runs/r31_release.rst`).
 - Sign-off's modes hold `scan_en` constant (0 in `func`, 1 in `shift`), so sign-off does
   not time `scan_en` switching through the new gates to MEN, as it does not at the scan
   cells' SCE pins. The project's own check stands in for the gates: `make
@@ -204,10 +233,6 @@ its repeat were run with `NUM_CORES=8`.
   r30E: setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast corner);
   `make test-eco-check-scan-enable` shows it failing on release 1.5's layout (12 enables
   with no path from `scan_en`) and with `scan_en` 6.0 ns late (setup down to -4.003 ns).
-- The `own_tag` registers' SCD and SCE are tied low by connection changes alone, to the
-  nearest existing tie-low net, which in r30E is a BIST input's tie cell beside TAP1
-  (`net784`, 433 um of new wire to `own_tag[0]`). A tie cell of their own would have
-  been one more added cell.
 - The floorplan check is not patched for release 1.6: its keep-out item would count the
   gates, which the ECO places beside the memory pins by design, and the fill. It stays a
   check of release 1.5's placed database, which `frozen` holds the ECO to; the ECO's
@@ -240,7 +265,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make ci NUM_CORES=8` (part `ci-eco`) | also builds the ECO's patched copy and runs `signoff run signoff/ancd_eco.toml --only lock,design,bench,coverage,mutants` on it |
 | `make signoff NUM_CORES=8` | every stage from a clean checkout to GDS and the views, then `signoff run signoff/ancd.toml` and every own check below, then `make eco-signoff`; it fails if any fails (`SIGNOFF_ARGS=--record` records the figures) |
 | `make eco-sources`, `make eco-synth` | the patched copy of `rtl/`, `tb/`, `tests/`, `scripts/` and `design.json` in `build/eco/src` (the patches in `eco/`, applied in name order, the copy updated by content), and the synthesis of its RTL in `build/eco/synth`, the reference of the ECO's `equiv` |
-| `make eco-layout`, `make eco-final`, `make eco-views` | the ECO stage (`eco/eco.tcl`, 8 threads, `ECO_STAGE_CORES`) on `build/flow/6_final.odb`: an enable gate beside each memory enable in use, `own_tag` off its chain by connection changes, only the changed nets routed with every other wire held (`flow/patch_route.py`), extraction, open-driver and antenna checks with up to three antenna passes, timing in both modes, and the chain lengths in `build/eco/flow/7_eco_chains.log`; then the final database, GDS and views of the ECO's layout in `build/eco/flow` by the release's own rules |
+| `make eco-layout`, `make eco-final`, `make eco-views` | the ECO stage (`eco/eco.tcl`, 8 threads, `ECO_STAGE_CORES`) on `build/flow/6_final.odb`: an enable gate beside each memory enable in use, `own_tag` off its chain by connection changes with its SCD and SCE on a tie cell of its own, only the changed nets routed with every other wire held (`flow/patch_route.py`), extraction, open-driver and antenna checks with up to three antenna passes, timing in both modes, and the chain lengths in `build/eco/flow/7_eco_chains.log`; then the final database, GDS and views of the ECO's layout in `build/eco/flow` by the release's own rules |
 | `make eco-netsim`, `make eco-netsim-self-test` | the patched netlist simulations on the ECO's final netlist with its own chain lengths (every MEN low in each shift cycle, `own_tag` following the strap, 351 registers off the chains), and their failure on a broken netlist |
 | `make test-eco-netsim-release`, `make test-eco-ungated` | the patched shift simulation's failure on release 1.5's final netlist, and on the ECO's layout with TAP2's port-B enable put back on its ungated net |
 | `make eco-check-scan-enable`, `make test-eco-check-scan-enable` | the paths from `scan_en` through the enable gates to the 12 MEN pins, timed in the flow's mode (`scan_en` free) with the ECO layout's parasitics at the slow and fast corners, one a session (patched `scripts/check_scan_enable.tcl`); and its failure on release 1.5's layout and with a late `scan_en` |
