@@ -230,7 +230,8 @@ its repeat were run with `NUM_CORES=8`.
   cells' SCE pins. The project's own check stands in for the gates: `make
   eco-check-scan-enable` times the 12 paths from `scan_en` to MEN in the flow's mode
   (`scan_en` free, its budget of 0 ns, the `func` period), one corner a session, on
-  r30E: setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast corner);
+  r31E (as on r30E): setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast
+  corner);
   `make test-eco-check-scan-enable` shows it failing on release 1.5's layout (12 enables
   with no path from `scan_en`) and with `scan_en` 6.0 ns late (setup down to -4.003 ns).
 - The floorplan check is not patched for release 1.6: its keep-out item would count the
