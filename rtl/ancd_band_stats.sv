@@ -218,6 +218,7 @@ module ancd_band_stats (
 
     ancd_sram_1p_256x64 spec_memory (
         .clk(clk),
+        .scan_en(scan_en),
         .en(mem_en),
         .we(mem_we),
         .addr(mem_addr),

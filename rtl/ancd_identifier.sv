@@ -548,6 +548,7 @@ module ancd_identifier (
 
     ancd_sram_1p_256x64 hist_spk (
         .clk(clk),
+        .scan_en(scan_en),
         .en(hist_en),
         .we(hist_we),
         .addr(hist_addr),
@@ -558,6 +559,7 @@ module ancd_identifier (
 
     ancd_sram_1p_256x64 hist_ff (
         .clk(clk),
+        .scan_en(scan_en),
         .en(hist_en),
         .we(hist_we),
         .addr(hist_addr),

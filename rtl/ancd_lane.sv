@@ -74,6 +74,7 @@ module ancd_lane #(
     // Port A reads taps, port B writes them back
     ancd_sram_2p_256x32 memory (
         .clk(clk),
+        .scan_en(scan_en),
         .rd_en(rd_en),
         .rd_addr(rd_addr),
         .rd_data(rd_data),

@@ -131,6 +131,7 @@ module ancd_scheduler (
 
     ancd_sram_1p_64x64 coef_memory (
         .clk(clk),
+        .scan_en(scan_en),
         .en(mem_en),
         .we(mem_we),
         .addr(mem_addr),

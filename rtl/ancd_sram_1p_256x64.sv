@@ -2,6 +2,7 @@
 
 module ancd_sram_1p_256x64 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        en,
     input  logic        we,
     input  logic [7:0]  addr,
@@ -12,9 +13,10 @@ module ancd_sram_1p_256x64 (
 
     logic [63:0] dout;
 
+    // Disable the macro while scan_en shifts chain data into its enables
     RM_IHPSG13_1P_256x64_c2_bm_bist macro (
         .A_CLK(clk),
-        .A_MEN(en),
+        .A_MEN(en & ~scan_en),
         .A_WEN(en & we),
         .A_REN(en & ~we),
         .A_ADDR(addr),

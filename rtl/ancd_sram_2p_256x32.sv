@@ -2,6 +2,7 @@
 
 module ancd_sram_2p_256x32 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rd_en,
     input  logic [7:0]  rd_addr,
     output logic [31:0] rd_data,
@@ -12,10 +13,11 @@ module ancd_sram_2p_256x32 (
 
     logic [31:0] dout;
 
-    // Port A reads, port B writes
+    // Port A reads, port B writes, both disabled while scan_en shifts chain data into
+    // their enables
     RM_IHPSG13_2P_256x32_c2_bm_bist macro (
         .A_CLK(clk),
-        .A_MEN(rd_en),
+        .A_MEN(rd_en & ~scan_en),
         .A_WEN(1'b0),
         .A_REN(rd_en),
         .A_ADDR(rd_addr),
@@ -32,7 +34,7 @@ module ancd_sram_2p_256x32 (
         .A_BIST_DIN(32'd0),
         .A_BIST_BM(32'd0),
         .B_CLK(clk),
-        .B_MEN(wr_en),
+        .B_MEN(wr_en & ~scan_en),
         .B_WEN(wr_en),
         .B_REN(1'b0),
         .B_ADDR(wr_addr),

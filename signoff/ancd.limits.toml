@@ -124,3 +124,8 @@ max = 3
 [[goal]]
 figure = "die_area_um2"
 max = 3477300
+
+# power budget: sign-off's figure on the workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 80

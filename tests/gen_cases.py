@@ -39,6 +39,10 @@ CMD_RESET = 3
 CMD_RANDOM_DELAY = 4
 CMD_FILLER = 5
 
+# Shift cycles with ones on scan_in, more than the 1,046 registers of each chain, so that
+# every register on a chain reads 1 when scan_en falls
+SHIFT_CYCLES = 1200
+
 # Expectation flags
 EXACT = 0
 OPTIONAL = 1
@@ -770,14 +774,16 @@ def modes():
     for address in (SETTLE, RATE, MU, CONTROL, TAP):
         case.read(address, at=case.cursor + 12, wait=False, consumed=False)
 
-    # shift with own empty slots offered, none of which may be filled
-    case.command(CMD_MODE, 3 | 4, at=case.cursor + 20)
+    # shift ones with own empty slots offered, none of which may be filled
+    case.command(CMD_MODE, 3 | 4 | 8, at=case.cursor + 20)
     case.command(CMD_SLOTS, 1, at=case.cursor + 10)
 
-    # Send only full slots from before the shift ends until the reset acts, because
-    # the fill of the first cycle after a shift works on chain data and may take an
-    # empty slot of any owner.
-    case.command(CMD_SLOTS, 2, at=case.cursor + 120)
+    # Send only empty slots of tag 3 from before the shift ends until the reset acts.
+    # The ones leave the fill enable, the queue head and a strap register on a chain at
+    # 1, so a netlist with its strap register on a chain fills one of them at the first
+    # edge after the shift. No own slot is sent, since the fill may take it.
+    assert DUT_TAG != 3
+    case.command(CMD_SLOTS, 2, at=case.cursor + SHIFT_CYCLES)
     case.command(CMD_MODE, 0, at=case.cursor + 10)
     length = 16
     start = case.command(CMD_RESET, length, at=case.cursor + 4)
