@@ -146,7 +146,6 @@ PATCH2_CORES ?= 8
 $(BUILD)/5_6_patch2.odb: $(BUILD)/5_5_patch.odb flow/patch.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
 	ANCD_PATCH_ROUND=2 NUM_CORES=$(PATCH2_CORES) openroad -exit -no_init -threads $(PATCH2_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_6_patch2.log
 
-# The ECO's own make (ECO_MAKE) reads its stage's database instead
 FINAL_INPUT ?= $(BUILD)/5_6_patch2.odb
 
 $(BUILD)/6_final.odb: $(FINAL_INPUT) flow/final.tcl flow/common.tcl flow/ancd.sdc
@@ -301,17 +300,90 @@ abut-timing: $(BUILD)/6_final.odb
 	ANCD_CORNER=slow sta -exit scripts/abut_timing.tcl 2>&1 | tee $(BUILD)/abut_slow.log
 	ANCD_CORNER=fast sta -exit scripts/abut_timing.tcl 2>&1 | tee $(BUILD)/abut_fast.log
 
-# Scan shift, bus latency and four-state reset simulations of the netlist
+# Scan shift, bus latency and four-state reset simulations of the netlist, with the
+# chain lengths that the placement stage stitched
 NETSIM_ODB ?= $(BUILD)/3_place.odb
+NETSIM_CHAINS = $(BUILD)/3_place.log
+NETSIM = NETSIM_BUILD=$(BUILD)/netsim/$(basename $(notdir $(NETSIM_ODB))) bash tests/netlist/run.sh
 
 netsim: $(NETSIM_ODB)
-	bash tests/netlist/run.sh $(NETSIM_ODB)
+	$(NETSIM) $(NETSIM_ODB) $(NETSIM_CHAINS)
 
-# The netlist simulations must fail on a netlist with broken chains and bus stages
+# The netlist simulations must fail on a netlist with broken chains and bus stages, an
+# ungated memory enable and bus_if.own_tag[0] on a chain
 netsim-self-test: $(NETSIM_ODB)
-	bash tests/netlist/run.sh --self-test $(NETSIM_ODB)
+	$(NETSIM) --self-test $(NETSIM_ODB) $(NETSIM_CHAINS)
 
-# The abutted timing must fail with the joint's capacitances scaled up a hundredfold
+# The shift simulation must fail on the netlist with bus_if.own_tag[0] back on chain 0
+# as its scan twin, with that chain's length counted one longer so that only the strap fails
+STRAP_BAD = $(BUILD)/bad_strap/$(basename $(notdir $(NETSIM_ODB)))
+
+test-netsim-strap: $(NETSIM_ODB)
+	mkdir -p $(STRAP_BAD)
+	ANCD_ODB=$(NETSIM_ODB) ANCD_BAD_ODB=$(STRAP_BAD)/strap_on_chain.odb ANCD_CHAIN_LOG=$(NETSIM_CHAINS) \
+		ANCD_BAD_CHAIN_LOG=$(STRAP_BAD)/chains.log openroad -exit -no_init tests/cases/strap_on_chain.tcl >$(STRAP_BAD)/build.log 2>&1 || \
+		{ tail -5 $(STRAP_BAD)/build.log; echo "no database with the strap register on a chain"; exit 1; }
+	grep "^strap_on_chain: " $(STRAP_BAD)/build.log
+	if NETSIM_BUILD=$(STRAP_BAD)/netsim bash tests/netlist/run.sh $(STRAP_BAD)/strap_on_chain.odb $(STRAP_BAD)/chains.log >$(STRAP_BAD)/netsim.log 2>&1; then \
+		echo "the netlist simulations passed bus_if.own_tag[0] on a chain"; exit 1; \
+	else \
+		grep -E "^netsim: " $(STRAP_BAD)/netsim.log; \
+		grep -E "^chains: bus_if\.own_tag\[0\]\S* is on chain 0" $(STRAP_BAD)/netsim.log && \
+		grep -E "^scan: bus_if\.own_tag\[0\] differs from inst_tag\[0\]" $(STRAP_BAD)/netsim.log && \
+			echo "the shift simulation rejected bus_if.own_tag[0] on a chain"; \
+	fi
+
+# The shift simulation must fail with TAP2's port-B enable put back on its ungated net
+UNGATED_BAD = $(BUILD)/bad_ungated/$(basename $(notdir $(NETSIM_ODB)))
+
+test-netsim-ungated: $(NETSIM_ODB)
+	mkdir -p $(UNGATED_BAD)
+	ANCD_ODB=$(NETSIM_ODB) ANCD_BAD_ODB=$(UNGATED_BAD)/ungated_memory.odb \
+		openroad -exit -no_init tests/cases/ungated_memory.tcl >$(UNGATED_BAD)/build.log 2>&1 || \
+		{ tail -5 $(UNGATED_BAD)/build.log; echo "no database with an ungated enable"; exit 1; }
+	if NETSIM_BUILD=$(UNGATED_BAD)/netsim bash tests/netlist/run.sh $(UNGATED_BAD)/ungated_memory.odb $(NETSIM_CHAINS) >$(UNGATED_BAD)/netsim.log 2>&1; then \
+		echo "the shift simulation passed an ungated enable"; exit 1; \
+	else \
+		grep -E "^scan: MEN of identifier\.lanes\[2\]\.lane\.memory\.macro/B_MEN high in [1-9]" $(UNGATED_BAD)/netsim.log && \
+			echo "the shift simulation rejected the ungated enable"; \
+	fi
+
+.PHONY: test-netsim-strap test-netsim-ungated
+
+# scan_en through the memory enable gates, timed in the flow's mode (scan_en free, its
+# budget of 0 ns from the mean clock arrival) with the routed parasitics, one corner a
+# session. Both sign-off modes hold scan_en constant, so neither times its change.
+SCAN_ENABLE = openroad -exit -no_init -threads 1 scripts/check_scan_enable.tcl
+
+check-scan-enable: $(BUILD)/6_final.odb
+	@status=0; \
+	for corner in slow fast; do \
+		log=$(BUILD)/check_scan_enable_$$corner.log; \
+		ANCD_BUILD=$(BUILD) ANCD_CORNER=$$corner $(SCAN_ENABLE) >$$log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|check_scan_enable)" $$log; \
+		grep -q "^check_scan_enable: PASS" $$log || { echo "check_scan_enable: no pass at $$corner ($$log)"; status=1; }; \
+	done; \
+	exit $$status
+
+# It must fail with TAP2's port-B enable ungated, which scan_en no longer reaches, and
+# with scan_en's late budget moved to 6.0 ns
+test-check-scan-enable: $(BUILD)/6_final.odb
+	ANCD_ODB=$(BUILD)/6_final.odb ANCD_BAD_ODB=$(BUILD)/bad_ungated_memory.odb \
+		openroad -exit -no_init tests/cases/ungated_memory.tcl >$(BUILD)/check_scan_enable_ungated_build.log 2>&1 || \
+		{ tail -5 $(BUILD)/check_scan_enable_ungated_build.log; echo "no database with an ungated enable"; exit 1; }
+	if ANCD_ROUTED_ODB=$(BUILD)/bad_ungated_memory.odb ANCD_CORNER=slow $(SCAN_ENABLE) >$(BUILD)/check_scan_enable_ungated.log 2>&1; then \
+		echo "check_scan_enable passed an ungated enable"; exit 1; \
+	fi
+	grep -E "^FAIL identifier\.lanes\[2\]\.lane\.memory\.macro/B_MEN.* no max path from scan_en" $(BUILD)/check_scan_enable_ungated.log
+	if ANCD_BUILD=$(BUILD) ANCD_CORNER=slow ANCD_SCAN_EN_MAX=6.0 $(SCAN_ENABLE) >$(BUILD)/check_scan_enable_late.log 2>&1; then \
+		echo "check_scan_enable passed a scan_en budget of 6.0 ns"; exit 1; \
+	fi
+	grep -E "^FAIL .* setup +-[0-9]" $(BUILD)/check_scan_enable_late.log | head -3
+	@echo "check_scan_enable rejected the ungated enable and a late scan_en"
+
+.PHONY: check-scan-enable test-check-scan-enable
+
+# The abutted timing must fail at the joint and in the row with the capacitances scaled up a hundredfold
 test-abut-timing: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/bad_abut
 	ln -sf $(abspath $(BUILD))/6_final.v $(BUILD)/bad_abut/6_final.v
@@ -319,7 +391,8 @@ test-abut-timing: $(BUILD)/6_final.odb
 	if ANCD_BUILD=$(BUILD)/bad_abut ANCD_CORNER=slow sta -exit scripts/abut_timing.tcl >$(BUILD)/abut_bad.log 2>&1; then \
 		echo "abut_timing passed scaled parasitics"; exit 1; \
 	else \
-		grep "FAIL setup across the joint" $(BUILD)/abut_bad.log && echo "abut_timing rejected the scaled parasitics"; \
+		grep "FAIL setup across the joint" $(BUILD)/abut_bad.log && grep "FAIL setup across the row" $(BUILD)/abut_bad.log && \
+			echo "abut_timing rejected the scaled parasitics"; \
 	fi
 
 # Constraints and taps before routing
@@ -327,7 +400,7 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/ancd.toml --early $(BUILD)/3_place.odb
 
 # Flow part of CI
-ci-flow: place check-floorplan test-check-floorplan early netsim netsim-self-test
+ci-flow: place check-floorplan test-check-floorplan early netsim netsim-self-test test-netsim-strap
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -340,16 +413,12 @@ ci-model:
 ci-signoff:
 	signoff run signoff/ancd.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
-# The ECO's patched sources under the sign-off tool
-ci-eco: eco-sources
-	signoff run signoff/ancd_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci-eco
-
 # Row of four instances flushed by the minimum reset
 ci-row:
 	bash tests/row/run.sh
 
 # Everything that CI runs; the flow runs beside the simulations
-CI_PARTS = ci-model ci-signoff ci-eco ci-row ci-flow
+CI_PARTS = ci-model ci-signoff ci-row ci-flow
 
 ci:
 	@mkdir -p build/ci; \
@@ -366,18 +435,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
-.PHONY: ci ci-model ci-signoff ci-eco ci-row
+.PHONY: ci ci-model ci-signoff ci-row
 
-# Every stage to GDS and the views, then sign-off and the project's own checks, for
-# release 1.5 and then for the ECO of release 1.6 (eco-signoff).
+# Every stage to GDS and the views, then sign-off and the project's own checks.
 # Each check runs even after another has failed, and the target fails if any did.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = check-floorplan test-check-floorplan check-clock test-check-clock \
-	netsim-final abut-timing test-abut-timing check-models test-check-models \
-	abut-models test-abut-models test-pin-order
+	netsim-final netsim-final-self-test test-netsim-strap-final test-netsim-ungated-final \
+	check-scan-enable test-check-scan-enable abut-timing test-abut-timing \
+	check-models test-check-models abut-models test-abut-models test-pin-order
+
+FINAL_NETSIM = $(MAKE) --no-print-directory NETSIM_ODB=$(BUILD)/6_final.odb
 
 netsim-final: $(BUILD)/6_final.odb
-	bash tests/netlist/run.sh $(BUILD)/6_final.odb $(BUILD)/3_place.log
+	$(FINAL_NETSIM) netsim
+
+netsim-final-self-test: $(BUILD)/6_final.odb
+	$(FINAL_NETSIM) netsim-self-test
+
+test-netsim-strap-final: $(BUILD)/6_final.odb
+	$(FINAL_NETSIM) test-netsim-strap
+
+test-netsim-ungated-final: $(BUILD)/6_final.odb
+	$(FINAL_NETSIM) test-netsim-ungated
 
 signoff: final views
 	@status=0; \
@@ -386,158 +466,7 @@ signoff: final views
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
-	echo "signoff: release 1.6, the ECO"; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	[ $$status = 0 ] && echo "signoff: every check passed" || echo "signoff: some checks FAILED"; \
 	exit $$status
 
-.PHONY: netsim-final
-
-# Release 1.6: the functional ECO on release 1.5's final database
-# rtl/, tb/, tests/, scripts/ and flow/ stay as release 1.5 has them. The ECO's source
-# changes are patches in eco/, applied in name order to a copy in $(ECO_SRC); its layout
-# stages read $(BUILD)/6_final.odb and write to $(ECO_BUILD).
-ECO_SRC = build/eco/src
-ECO_SYNTH = build/eco/synth
-ECO_BUILD = build/eco/flow
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED = $(shell git ls-files rtl tb tests scripts) design.json
-
-eco-sources: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(ECO_PATCHES) $(ECO_COPIED)
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	cp -r rtl tb tests scripts design.json $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-		echo "eco: applying $$patch"; \
-		patch -d $(ECO_SRC).new -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
-	touch $@
-
-# The patched RTL's checksum changes only with its content, so that a new patch of the
-# bench or the checks does not synthesize again
-build/eco/rtl.sha1: $(ECO_SRC)/design.json
-	cat $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/files.f | sha1sum > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-# Synthesis of the patched RTL, the reference of the ECO's equivalence check
-eco-synth: $(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb
-
-$(ECO_SYNTH)/orfs/results/ihp-sg13g2/ancd/base/1_synth.odb: build/eco/rtl.sha1 flow/config.mk flow/synth.tcl flow/ancd.sdc
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_SYNTH)/orfs \
-		NUM_CORES=$(LAYOUT_CORES) ANCD_FILE_LIST=$(CURDIR)/$(ECO_SRC)/rtl/files.f synth
-
-.PHONY: eco-sources eco-synth
-
-# The ECO stage on release 1.5's final database (eco/eco.tcl)
-ECO_START ?= $(BUILD)/6_final.odb
-ECO_STAGE_CORES ?= 8
-
-eco-layout: $(ECO_BUILD)/7_eco.odb
-
-$(ECO_BUILD)/7_eco.odb: $(ECO_START) eco/eco.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
-	mkdir -p $(ECO_BUILD)
-	ANCD_BUILD=$(ECO_BUILD) ANCD_ECO_START=$(ECO_START) NUM_CORES=$(ECO_STAGE_CORES) \
-		openroad -exit -no_init -threads $(ECO_STAGE_CORES) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/7_eco.log
-
-# Final database, GDS and views of the ECO's layout, by the release's own rules
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_INPUT=$(ECO_BUILD)/7_eco.odb ECO_START=$(ECO_START)
-
-eco-final: $(ECO_START)
-	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
-
-eco-views: eco-final
-	$(ECO_MAKE) views
-
-.PHONY: eco-layout eco-final eco-views
-
-# Netlist simulations of the ECO's layout: the patched checks with the ECO's own chain lengths
-ECO_NETSIM = bash $(ECO_SRC)/tests/netlist/run.sh
-
-eco-netsim: eco-sources
-	$(ECO_NETSIM) $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/7_eco_chains.log
-
-eco-netsim-self-test: eco-sources
-	$(ECO_NETSIM) --self-test $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/7_eco_chains.log
-
-# The patched shift simulation must fail on release 1.5's final netlist, whose enables
-# toggle during the shift and whose own_tag registers shift chain data
-test-eco-netsim-release: eco-sources
-	mkdir -p build/eco/netsim
-	if NETSIM_BUILD=build/eco/netsim/release $(ECO_NETSIM) $(BUILD)/6_final.odb $(BUILD)/3_place.log >build/eco/netsim/release.log 2>&1; then \
-		echo "the patched shift simulation passed release 1.5's netlist"; exit 1; \
-	else \
-		grep -E "^scan: MEN of .* high in [1-9]" build/eco/netsim/release.log && \
-		grep -E "^scan: bus_if\.own_tag\[[01]\] differs" build/eco/netsim/release.log && \
-			echo "the patched shift simulation rejected release 1.5's netlist"; \
-	fi
-
-# The ECO's layout with TAP2's port-B enable put back on its ungated net must fail the
-# shift simulation
-test-eco-ungated: eco-sources
-	mkdir -p build/eco/netsim
-	ANCD_ECO_ODB=$(ECO_BUILD)/6_final.odb ANCD_BAD_ODB=$(ECO_BUILD)/bad_ungated_memory.odb \
-		openroad -exit -no_init $(ECO_SRC)/tests/cases/ungated_memory.tcl >build/eco/netsim/ungated_build.log 2>&1 || \
-		{ tail -5 build/eco/netsim/ungated_build.log; echo "no database with an ungated enable"; exit 1; }
-	if NETSIM_BUILD=build/eco/netsim/ungated $(ECO_NETSIM) $(ECO_BUILD)/bad_ungated_memory.odb $(ECO_BUILD)/7_eco_chains.log >build/eco/netsim/ungated.log 2>&1; then \
-		echo "the shift simulation passed an ungated enable"; exit 1; \
-	else \
-		grep -E "^scan: MEN of identifier\.lanes\[2\]\.lane\.memory\.macro/B_MEN high in [1-9]" build/eco/netsim/ungated.log && \
-			echo "the shift simulation rejected the ungated enable"; \
-	fi
-
-# scan_en through the memory enable gates, timed in the flow's mode (scan_en free, its
-# budget of 0 ns from the mean clock arrival) with the ECO layout's parasitics, one corner
-# a session. Both sign-off modes hold scan_en constant, so neither times its change.
-ECO_SCAN_ENABLE = openroad -exit -no_init -threads 1 $(ECO_SRC)/scripts/check_scan_enable.tcl
-
-eco-check-scan-enable: eco-sources
-	mkdir -p build/eco/checks
-	@status=0; \
-	for corner in slow fast; do \
-		log=build/eco/checks/scan_enable_$$corner.log; \
-		ANCD_ROUTED_ODB=$(ECO_BUILD)/6_final.odb ANCD_CORNER=$$corner $(ECO_SCAN_ENABLE) >$$log 2>&1 || status=1; \
-		grep -E "^(PASS|FAIL|check_scan_enable)" $$log; \
-		grep -q "^check_scan_enable: PASS" $$log || { echo "check_scan_enable: no pass at $$corner ($$log)"; status=1; }; \
-	done; \
-	exit $$status
-
-# It must fail on release 1.5's layout, whose enables scan_en does not reach, and on the
-# ECO's layout with scan_en's late budget moved to 6.0 ns
-test-eco-check-scan-enable: eco-sources
-	mkdir -p build/eco/checks
-	if ANCD_ROUTED_ODB=$(BUILD)/6_final.odb ANCD_CORNER=slow $(ECO_SCAN_ENABLE) >build/eco/checks/scan_enable_release.log 2>&1; then \
-		echo "check_scan_enable passed release 1.5's layout"; exit 1; \
-	fi
-	test "$$(grep -c '^FAIL .* no max path from scan_en' build/eco/checks/scan_enable_release.log)" = 12
-	if ANCD_ROUTED_ODB=$(ECO_BUILD)/6_final.odb ANCD_CORNER=slow ANCD_SCAN_EN_MAX=6.0 $(ECO_SCAN_ENABLE) >build/eco/checks/scan_enable_late.log 2>&1; then \
-		echo "check_scan_enable passed a scan_en budget of 6.0 ns"; exit 1; \
-	fi
-	grep -E "^FAIL .* setup +-[0-9]" build/eco/checks/scan_enable_late.log | head -3
-	@echo "check_scan_enable rejected release 1.5's layout (12 enables without a path from scan_en) and a late scan_en"
-
-.PHONY: eco-check-scan-enable test-eco-check-scan-enable
-
-# Sign-off of the ECO and the project's checks on its layout
-ECO_CHECKS = eco-netsim eco-netsim-self-test test-eco-netsim-release test-eco-ungated \
-	eco-check-scan-enable test-eco-check-scan-enable
-ECO_LAYOUT_CHECKS = check-clock abut-timing check-models abut-models
-
-eco-signoff: eco-sources eco-synth eco-views
-	@status=0; \
-	signoff run signoff/ancd_eco.toml -D layout=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(ECO_CHECKS); do \
-		echo "eco-signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check || { echo "eco-signoff: $$check FAILED"; status=1; }; \
-	done; \
-	for check in $(ECO_LAYOUT_CHECKS); do \
-		echo "eco-signoff: $$check on the ECO's layout"; \
-		$(ECO_MAKE) $$check || { echo "eco-signoff: $$check FAILED"; status=1; }; \
-	done; \
-	[ $$status = 0 ] && echo "eco-signoff: every check passed" || echo "eco-signoff: some checks FAILED"; \
-	exit $$status
-
-.PHONY: eco-netsim eco-netsim-self-test test-eco-netsim-release test-eco-ungated eco-signoff
+.PHONY: netsim-final netsim-final-self-test test-netsim-strap-final test-netsim-ungated-final

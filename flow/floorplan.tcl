@@ -272,11 +272,25 @@ if {[llength $first_stage] != 1} {
 }
 puts "Reset synchronizer first stage: [$first_stage getName]"
 
-# Replace every register but the bus stages and the synchronizer's first stage
-# with its scan twin. The bus stages shift as chains of their own, from the
-# west pins to the east pins. Scan replacement must come before the grid,
-# since it crashes once the grid is built.
-set unscanned [concat $bus_stages $first_stage]
+# Find the two registers of bus_if.own_tag, the loads of the inst_tag pins
+set strap_registers {}
+foreach bit {0 1} {
+    lappend strap_registers {*}[fanout_registers [[$block findBTerm "inst_tag\[$bit\]"] getNet]]
+}
+set strap_registers [unique_by_name $strap_registers]
+if {[llength $strap_registers] != 2 ||
+    [llength [lsearch -all -inline -glob [lmap inst $strap_registers {$inst getName}] {bus_if.own_tag*}]] != 2} {
+    error "inst_tag loads [lmap inst $strap_registers {$inst getName}], expected the two bus_if.own_tag registers"
+}
+puts "Instance strap registers: [lmap inst $strap_registers {$inst getName}]"
+
+# Replace every register but the bus stages, the synchronizer's first stage and
+# the strap registers with its scan twin. The bus stages shift as chains of
+# their own, from the west pins to the east pins. The strap registers stay
+# plain, because a shift through them would change the tag and let the bus
+# interface fill a slot of another instance at the first edge after the shift.
+# Scan replacement must come before the grid, since it crashes once the grid is built.
+set unscanned [concat $bus_stages $first_stage $strap_registers]
 foreach inst $unscanned {
     $inst setDoNotTouch 1
 }
@@ -296,7 +310,7 @@ foreach inst [$block getInsts] {
 }
 puts "Registers: $scan scan, $plain plain"
 if {$plain != [llength $unscanned]} {
-    error "$plain plain registers remain, expected only the bus stages and the first synchronizer stage"
+    error "$plain plain registers remain, expected only the bus stages, the first synchronizer stage and the strap registers"
 }
 
 write_stage 2_1_floorplan

@@ -358,7 +358,7 @@ dict for {name count} $scan_registers {
 }
 result [expr {[llength $chain_faults] == 0 && $unchained == 0}] "scan chains" \
     "lengths $lengths, $unchained scan registers off a chain or on several [join $chain_faults {; }]"
-result [expr {$plain_registers == 349}] "unscanned registers" "$plain_registers (the 348 bus stages and the first synchronizer stage)"
+result [expr {$plain_registers == 351}] "unscanned registers" "$plain_registers (the 348 bus stages, the first synchronizer stage and the two bus_if.own_tag registers)"
 
 if {$failures > 0} {
     puts "Floorplan check FAILED: $failures item(s)"

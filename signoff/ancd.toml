@@ -56,6 +56,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, so scan_in is unread and scan_out tied low in the RTL"
 
+# equiv and rtl hold scan_en at 0, so they prove mode func only. With scan_en at 0 each
+# memory enable gate passes its enable, and the gates are proved by the netlist shift
+# simulation (make netsim-final).
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -135,3 +139,26 @@ build = "openroad -exit -no_init tests/cases/pin_moved.tcl && mv build/flow/bad_
 command = "openroad -exit -no_init -python scripts/pin_order.py"
 says = "faces res_out[5]"
 needs = ["build/flow/6_final.odb"]
+
+# bus_if.own_tag[0] put back on chain 0 as its scan twin: the shift simulation sees the
+# tag change, and the locked bench's run modes sees a slot of tag 3 filled after the shift
+[[fault]]
+name = "strap_on_chain"
+build = "ANCD_ODB=build/flow/6_final.odb ANCD_BAD_ODB=build/flow/strap.odb ANCD_CHAIN_LOG=build/flow/3_place.log ANCD_BAD_CHAIN_LOG=build/flow/strap_chains.log openroad -exit -no_init tests/cases/strap_on_chain.tcl && mv build/flow/strap.odb build/flow/6_final.odb"
+command = "bash tests/netlist/run.sh build/flow/6_final.odb build/flow/strap_chains.log"
+says = "scan: bus_if.own_tag[0] differs from inst_tag[0]"
+needs = ["build/flow/6_final.odb", "build/flow/3_place.log"]
+
+[[fault]]
+name = "strap_on_chain_slot_fill"
+build = "ANCD_ODB=build/flow/6_final.odb ANCD_BAD_ODB=build/flow/strap.odb ANCD_CHAIN_LOG=build/flow/3_place.log ANCD_BAD_CHAIN_LOG=build/flow/strap_chains.log openroad -exit -no_init tests/cases/strap_on_chain.tcl && mv build/flow/strap.odb build/flow/6_final.odb"
+fails = "gatesim:final/test=modes"
+needs = ["build/flow/6_final.odb", "build/flow/3_place.log"]
+
+# TAP2's port-B enable put back on its ungated net, the case that equiv and rtl cannot see
+[[fault]]
+name = "ungated_tap2_write"
+build = "ANCD_ODB=build/flow/6_final.odb ANCD_BAD_ODB=build/flow/ungated.odb openroad -exit -no_init tests/cases/ungated_memory.tcl && mv build/flow/ungated.odb build/flow/6_final.odb"
+command = "bash tests/netlist/run.sh build/flow/6_final.odb build/flow/3_place.log"
+says = "scan: MEN of identifier.lanes[2].lane.memory.macro/B_MEN high"
+needs = ["build/flow/6_final.odb", "build/flow/3_place.log"]

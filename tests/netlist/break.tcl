@@ -48,5 +48,19 @@ set east [driving_register [[$block findBTerm "res_out\[20\]"] getNet]]
 [$east findITerm D] disconnect
 puts "break: [$east getName] has no data input"
 
+# Feed TAP2's port-B MEN from its write enable, the ungated enable net
+set memory [$block findInst {identifier.lanes\[2\].lane.memory.macro}]
+set enable [$memory findITerm B_MEN]
+set ungated [[$memory findITerm B_WEN] getNet]
+$enable disconnect
+$enable connect $ungated
+puts "break: [$memory getName]/B_MEN now on [$ungated getName], the net of B_WEN"
+
+# Put bus_if.own_tag[0] back on a chain, as its scan twin in front of a third register
+source [file join [file dirname [info script]] strap.tcl]
+set successor [lindex $registers 3000]
+set strap [put_strap_on_chain $block {bus_if.own_tag\[0\]$_DFF_P_} $successor]
+puts "break: [$strap getName] now shifts with scan_en in front of [$successor getName]"
+
 write_db $::env(NETSIM_BROKEN)
 puts "break: wrote $::env(NETSIM_BROKEN)"

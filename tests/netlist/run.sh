@@ -2,10 +2,8 @@
 # Netlist simulations of ancd
 set -euo pipefail
 
-cd "$(dirname "$0")/../.."
-
 usage() {
-    echo "usage: tests/netlist/run.sh [--self-test] DATABASE [PLACEMENT_LOG]" >&2
+    echo "usage: $0 [--self-test] DATABASE CHAIN_LENGTHS" >&2
     exit 2
 }
 
@@ -14,12 +12,17 @@ if [ "${1:-}" = "--self-test" ]; then
     self_test=1
     shift
 fi
-[ $# -ge 1 ] && [ $# -le 2 ] || usage
+[ $# = 2 ] || usage
 database=$1
-placement_log=${2:-}
+chain_lengths=$2
 
-here=tests/netlist
-top_build=build/netsim
+# Run from the repository root, with the benches beside this script
+if [ ! -f Makefile ] || [ ! -d tests/netlist ]; then
+    echo "netsim: run $0 from the repository root" >&2
+    exit 2
+fi
+here=$(dirname "$0")
+top_build=${NETSIM_BUILD:-build/netsim}
 timeout_seconds=${NETSIM_TIMEOUT:-600}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 sram_dir=${PDK_ROOT:-/missing-pdk-root}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -31,16 +34,6 @@ srams=(
     "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 checks=(chains scan latency reset)
-
-# Take the placement log beside the database unless one is given
-if [ -z "$placement_log" ]; then
-    for candidate in "$(dirname "$database")/3_place.log" "$(dirname "$database")/place.log"; do
-        if [ -f "$candidate" ]; then
-            placement_log=$candidate
-            break
-        fi
-    done
-fi
 
 # Record the verdict of one check
 verdict() {
@@ -92,23 +85,23 @@ run_checks() {
             missing=1
         fi
     done
-    for file in "$database" "$placement_log" "$platform/verilog/sg13g2_stdcell.v" "${srams[@]}"; do
+    for file in "$database" "$chain_lengths" "$platform/verilog/sg13g2_stdcell.v" "${srams[@]}"; do
         if [ ! -f "$file" ]; then
-            echo "netsim: missing file ${file:-(placement log beside the database)}"
+            echo "netsim: missing file $file"
             missing=1
         fi
     done
     [ $missing = 0 ] || return 0
 
-    # Read the chain lengths that the placement stitched
+    # Read the chain lengths
     local lengths
-    lengths=$(grep -E '^Scan chain [0-9]+: [0-9]+ registers$' "$placement_log" | tail -n 8 |
+    lengths=$(grep -E '^Scan chain [0-9]+: [0-9]+ registers$' "$chain_lengths" | tail -n 8 |
         awk '{ sub(":", "", $3); if ($3 != NR - 1) exit 1; print $4 }' | xargs) || true
     if [ "$(echo "$lengths" | wc -w)" != 8 ]; then
-        echo "netsim: no lengths of chains 0 to 7 in $placement_log"
+        echo "netsim: no lengths of chains 0 to 7 in $chain_lengths"
         return 0
     fi
-    echo "netsim: chain lengths from $placement_log: $lengths"
+    echo "netsim: chain lengths from $chain_lengths: $lengths"
 
     # Write the netlist and trace the chains
     echo "netsim: writing the netlist of $database"
@@ -197,7 +190,10 @@ summarize
 # Every check must fail, and for the fault that it is meant to find
 expected=(
     "chains:^chains: chain [0-7] (has|ends|reaches|forks)"
+    "chains:^chains: bus_if\.own_tag\[0\]\S* (is on chain|has its scan enable on)"
     "scan:^scan: chain [0-7] failed"
+    "scan:^scan: MEN of identifier\.lanes\[2\]\.lane\.memory\.macro/B_MEN high in [1-9]"
+    "scan:^scan: bus_if\.own_tag\[0\] differs from inst_tag\[0\]"
     "scan:^scan: bus chain to smp_out\[10\] failed"
     "latency:^latency: smp_out\[10\] wrong"
     "latency:^latency: res_out\[20\] wrong"

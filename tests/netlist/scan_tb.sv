@@ -9,6 +9,7 @@ module scan_tb;
     localparam int BUS_STAGES = 3;
     localparam int TAIL = 64;
     localparam int MAX_CYCLES = 8192;
+    localparam int ENABLES = 12;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b1;
@@ -48,6 +49,42 @@ module scan_tb;
     int reported;
     int seed;
     int given;
+    logic [1:0] strap [MAX_CYCLES];
+    int tag_errors [2];
+    int enable_high [ENABLES];
+    int enable_unknown [ENABLES];
+    wire [ENABLES-1:0] enable;
+    wire [1:0] own_tag;
+    string enable_name [ENABLES] = '{
+        "identifier.lanes[0].lane.memory.macro/A_MEN",
+        "identifier.lanes[0].lane.memory.macro/B_MEN",
+        "identifier.lanes[1].lane.memory.macro/A_MEN",
+        "identifier.lanes[1].lane.memory.macro/B_MEN",
+        "identifier.lanes[2].lane.memory.macro/A_MEN",
+        "identifier.lanes[2].lane.memory.macro/B_MEN",
+        "identifier.lanes[3].lane.memory.macro/A_MEN",
+        "identifier.lanes[3].lane.memory.macro/B_MEN",
+        "identifier.hist_spk.macro/A_MEN",
+        "identifier.hist_ff.macro/A_MEN",
+        "band_stats.spec_memory.macro/A_MEN",
+        "scheduler.coef_memory.macro/A_MEN"
+    };
+
+    // Reach the memory enables and the strap registers by their netlist names
+    assign enable[0] = dut.\identifier.lanes[0].lane.memory.macro .A_MEN;
+    assign enable[1] = dut.\identifier.lanes[0].lane.memory.macro .B_MEN;
+    assign enable[2] = dut.\identifier.lanes[1].lane.memory.macro .A_MEN;
+    assign enable[3] = dut.\identifier.lanes[1].lane.memory.macro .B_MEN;
+    assign enable[4] = dut.\identifier.lanes[2].lane.memory.macro .A_MEN;
+    assign enable[5] = dut.\identifier.lanes[2].lane.memory.macro .B_MEN;
+    assign enable[6] = dut.\identifier.lanes[3].lane.memory.macro .A_MEN;
+    assign enable[7] = dut.\identifier.lanes[3].lane.memory.macro .B_MEN;
+    assign enable[8] = dut.\identifier.hist_spk.macro .A_MEN;
+    assign enable[9] = dut.\identifier.hist_ff.macro .A_MEN;
+    assign enable[10] = dut.\band_stats.spec_memory.macro .A_MEN;
+    assign enable[11] = dut.\scheduler.coef_memory.macro .A_MEN;
+    assign own_tag[0] = dut.\bus_if.own_tag[0]$_DFF_P_ .Q;
+    assign own_tag[1] = dut.\bus_if.own_tag[1]$_DFF_P_ .Q;
 
     function automatic string bus_name(input int bit_index);
         if (bit_index < 78)
@@ -86,6 +123,15 @@ module scan_tb;
         end
         for (int b = 0; b < BUS_BITS; b++)
             bus_errors[b] = 0;
+        for (int e = 0; e < ENABLES; e++) begin
+            enable_high[e] = 0;
+            enable_unknown[e] = 0;
+        end
+        tag_errors = '{0, 0};
+
+        // Change the strap halfway, so that each own_tag bit must follow it both ways
+        for (int m = 0; m < cycles; m++)
+            strap[m] = m < cycles / 2 ? 2'd1 : 2'd2;
 
         // Shift at 25 MHz, checking the outputs of each edge before the next input
         $display("scan: shifting %0d cycles in mode shift", cycles);
@@ -101,10 +147,25 @@ module scan_tb;
                 for (int b = 0; b < BUS_BITS; b++)
                     if (bus_out[b] !== bus[m - BUS_STAGES][b])
                         bus_errors[b]++;
+            if (m >= 1)
+                for (int t = 0; t < 2; t++)
+                    if (own_tag[t] !== strap[m - 1][t])
+                        tag_errors[t]++;
 
             scan_in = pattern[m];
             {res_in, smp_in} = bus[m];
-            #10 clk = 1'b1;
+            inst_tag = strap[m];
+            #10;
+
+            // Sample the enables that the memories take at this edge
+            for (int e = 0; e < ENABLES; e++) begin
+                if (enable[e] === 1'b1)
+                    enable_high[e]++;
+                else if (enable[e] !== 1'b0)
+                    enable_unknown[e]++;
+            end
+
+            clk = 1'b1;
             #20 clk = 1'b0;
             #10;
             if (m % 256 == 255)
@@ -143,6 +204,33 @@ module scan_tb;
         else
             $display("scan: %0d of %0d bus chains failed", reported, BUS_BITS);
         failures += reported;
+
+        // Report the memory enables
+        reported = 0;
+        for (int e = 0; e < ENABLES; e++) begin
+            if (enable_high[e] + enable_unknown[e] != 0) begin
+                $display("scan: MEN of %s high in %0d of %0d shift cycles, unknown in %0d",
+                         enable_name[e], enable_high[e], cycles, enable_unknown[e]);
+                reported++;
+            end
+        end
+        if (reported == 0)
+            $display("scan: MEN of all %0d memory ports low in each of the %0d shift cycles", ENABLES, cycles);
+        else
+            $display("scan: MEN of %0d of %0d memory ports not held low in shift", reported, ENABLES);
+        failures += reported;
+
+        // Report the strap registers
+        for (int t = 0; t < 2; t++) begin
+            if (tag_errors[t] != 0) begin
+                $display("scan: bus_if.own_tag[%0d] differs from inst_tag[%0d] in %0d of %0d shift cycles",
+                         t, t, tag_errors[t], cycles - 1);
+                failures++;
+            end
+        end
+        if (tag_errors[0] + tag_errors[1] == 0)
+            $display("scan: bus_if.own_tag followed inst_tag in each of the %0d shift cycles after the first, through a change from 1 to 2",
+                     cycles - 1);
 
         $display("scan: %s", failures == 0 ? "PASS" : "FAIL");
         $finish;

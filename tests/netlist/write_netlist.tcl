@@ -5,6 +5,7 @@ set netlist $::env(NETSIM_NETLIST)
 set expected $::env(NETSIM_CHAIN_LENGTHS)
 set chains 8
 set bus_stages 348
+set strap_registers {bus_if.own_tag[0]$_DFF_P_ bus_if.own_tag[1]$_DFF_P_}
 
 read_db $database
 set block [ord::get_db_block]
@@ -92,7 +93,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set fault "ends at \"[join $ports]\" after $length registers"
     }
     if {$fault eq "" && $length != $want} {
-        set fault "has $length registers, the placement stitched $want"
+        set fault "has $length registers, the chain lengths give $want"
     }
     if {$fault eq ""} {
         puts "chains: chain $chain has $length registers from scan_in\[$chain\] to scan_out\[$chain\]"
@@ -102,28 +103,58 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 }
 
-# Every register except the bus stages and the first synchronizer stage is on a chain
+# Every register is on a chain except the bus stages, the first synchronizer stage
+# and the two strap registers of bus_if.own_tag, which must be plain registers
 set scan_registers 0
 set other_registers 0
 set missing {}
+set straps [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
+    if {$name in $strap_registers} {
+        dict set straps $name $inst
+    }
     if {[string match sg13g2_sdf* $master]} {
         incr scan_registers
-        if {![dict exists $on_chain [$inst getName]]} {
+        if {$name ni $strap_registers && ![dict exists $on_chain [$inst getName]]} {
             lappend missing [$inst getName]
         }
     } elseif {[string match sg13g2_df* $master]} {
         incr other_registers
     }
 }
-puts "chains: $scan_registers scan registers, $other_registers other registers"
+puts "chains: $scan_registers scan registers, $other_registers plain registers"
 if {[llength $missing] > 0} {
     puts "chains: [llength $missing] scan registers on no chain, first [lindex $missing 0]"
     incr failures
 }
-if {$other_registers != $bus_stages + 1} {
-    puts "chains: expected [expr {$bus_stages + 1}] registers off the chains (bus stages and synchronizer)"
+
+# Check that the strap registers are plain registers off the chains
+foreach name $strap_registers {
+    if {![dict exists $straps $name]} {
+        puts "chains: no register $name"
+        incr failures
+        continue
+    }
+    set inst [dict get $straps $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $on_chain [$inst getName]]} {
+        puts "chains: $name is on chain [dict get $on_chain [$inst getName]]"
+        incr failures
+    } elseif {[string match sg13g2_sdf* $master]} {
+        set enable [[$inst findITerm SCE] getNet]
+        puts "chains: $name is a scan register ($master) with its scan enable on [expr {$enable eq "NULL" ? "no net" : [$enable getName]}]"
+        incr failures
+    } else {
+        puts "chains: $name is a plain register ($master) off the chains"
+    }
+}
+set want [expr {$bus_stages + 1 + [llength $strap_registers]}]
+if {$other_registers == $want} {
+    puts "chains: $other_registers plain registers off the chains (bus stages, first synchronizer stage, bus_if.own_tag)"
+} else {
+    puts "chains: $other_registers plain registers, expected $want off the chains (bus stages, first synchronizer stage, bus_if.own_tag)"
     incr failures
 }
 
