@@ -12,6 +12,10 @@ requirements, the plan, the specification, this table, the memory wrappers, the 
 interface, the sign-off configuration and the scan stitching. The plan was changed for
 each of them. Every fix below is in the specification.
 
+Rows V-1, V-2 and EC-1 to EC-5 record release 1.6, commit 3d771cc. Its patches, stage and
+sign-off configuration have since been folded into the sources, so where a row names a
+check or target of that commit, it also gives the name that the check has now.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 37 9 33 14
@@ -195,7 +199,8 @@ each of them. Every fix below is in the specification.
        releases a shift is followed by a reset of at least 16 cycles, whose sweep writes
        0 to every memory word.
      - ``tests/netlist`` (every MEN pin 0 in every shift cycle, which must fail on
-       release 1.5's final netlist), ``modes``
+       release 1.5's final netlist, ``make test-eco-netsim-release`` at commit 3d771cc,
+       now ``make test-netsim-ungated`` with one enable ungated), ``modes``
    * - V-2
      - The register that holds ``inst_tag`` is on a chain, so in the first cycle after
        ``scan_en`` falls the slot fill can take an empty slot of another instance in
@@ -206,7 +211,9 @@ each of them. Every fix below is in the specification.
        reset after a shift stays required. In release 1.5 the beats that pass from the
        end of a shift until the reset are undefined.
      - ``modes`` (release 1.6: no slot of another owner filled after a shift, on the RTL
-       and both netlists), ``tests/netlist`` (chain lengths from the ECO stage)
+       and both netlists), ``tests/netlist`` (chain lengths from the ECO stage at commit
+       3d771cc, now from the placement log, and ``make test-netsim-strap`` with
+       ``bus_if.own_tag[0]`` back on a chain)
    * - V-3
      - Mutant 97 holds the test ``log_phase == LOG_IDLE`` in the load of ``log_ok`` at 1
        and changes no output. Band finishes are at least about 588 evaluator cycles
@@ -225,10 +232,12 @@ each of them. Every fix below is in the specification.
      - The netlist shift simulation requires every one of the 12 MEN pins to be 0 in
        every shift cycle, and must fail on release 1.5's final netlist. The
        specification states that ``equiv`` and ``rtl`` prove mode ``func`` only.
-     - ``tests/netlist``, patched, on the ECO's netlist (``make eco-netsim``), on
-       release 1.5's final netlist (``make test-eco-netsim-release``) and on the ECO's
-       layout with TAP2's port-B enable ungated (``make test-eco-ungated``), runs r30E
-       and r31E (``runs/r30_eco.rst``, ``runs/r31_release.rst``)
+     - ``tests/netlist``, patched, on the ECO's netlist (``make eco-netsim`` at commit
+       3d771cc, now ``make netsim-final``), on release 1.5's final netlist (``make
+       test-eco-netsim-release``, which the main branch no longer has) and on the ECO's
+       layout with TAP2's port-B enable ungated (``make test-eco-ungated``, now ``make
+       test-netsim-ungated``), runs r30E and r31E (``runs/r30_eco.rst``,
+       ``runs/r31_release.rst``)
    * - EC-2
      - The netlist simulations take the chain lengths from the placement log and list
        the registers that are on no chain, so the ECO's database, with two chains one
@@ -239,7 +248,9 @@ each of them. Every fix below is in the specification.
        them ``bus_if.own_tag``, whose scan enable must be tied low. The floorplan check
        stays a check of release 1.5's placed database, which the ECO does not change
        (``frozen``, placement).
-     - ``tests/netlist``, patched, on the ECO's database
+     - ``tests/netlist``, patched in ``build/eco/src`` at commit 3d771cc, on the ECO's
+       database (now ``tests/netlist`` itself, whose chain trace counts the 351
+       registers off the chains)
    * - EC-3
      - The plan changed ``rtl/`` and the scripts in place, so a clean ``make signoff``
        would synthesize the new RTL through a flow that never closed it, and release
@@ -252,8 +263,11 @@ each of them. Every fix below is in the specification.
        applies to a copy in ``build/eco/src``, and ``signoff/ancd_eco.toml`` has the same
        locked limits, a ``[frozen]`` table against release 1.5's final database and its
        own goals and views. Every layout stage is pinned to its thread count.
-     - ``make signoff`` from a clean checkout, which rebuilds release 1.5 and then the
-       ECO, and the ``frozen`` check of ``signoff/ancd_eco.toml``
+     - ``make signoff`` from a clean checkout at commit 3d771cc, which rebuilds release
+       1.5 and then the ECO, and the ``frozen`` check of ``signoff/ancd_eco.toml``.
+       The main branch has the ECO folded into its sources and ``signoff/ancd.toml``
+       alone, so each of releases 1.5 and 1.6 is rebuilt from its own commit, 5ae809c or
+       3d771cc
    * - EC-4
      - A shift leaves ``identifier.tap_wr_en`` at 1 with chain-data address and data,
        so the first capture or ``func`` edge writes a word before the reset acts. A
@@ -275,6 +289,9 @@ each of them. Every fix below is in the specification.
        (release 1.5: 0.077 ns). The memory enable paths lost 0.09 to 0.31 ns of setup
        and kept at least 1.366 ns; no repair was needed (``runs/r30_eco.rst``). The
        new paths from ``scan_en`` through the gates, which both sign-off modes hold
-       constant, are timed in the flow's mode by ``make eco-check-scan-enable``: setup
-       2.019 ns (slow), hold 0.531 ns (fast) on r30E and r31E; it fails on release 1.5's layout
-       and with ``scan_en`` 6.0 ns late
+       constant, are timed in the flow's mode by ``make eco-check-scan-enable`` at
+       commit 3d771cc (now ``make check-scan-enable``), setup 2.019 ns (slow) and hold
+       0.531 ns (fast) on r30E and r31E. Its failure test (``make
+       test-eco-check-scan-enable``, now ``make test-check-scan-enable``) failed it on
+       release 1.5's layout and with ``scan_en`` 6.0 ns late. The test now uses TAP2's
+       port-B enable ungated in place of release 1.5's layout

@@ -9,17 +9,30 @@ one instance land on the west pins of the next. Clock, reset, instance strap and
 pins are on the north edge, and the supply pins are TopMetal1 stripes across the whole
 height.
 
-The measured figures on this page come from run r29, the layout of release 1.5, built
-from a clean checkout (see ``runs/r29_clean_rebuild.rst`` and the README), unless a line
-names another run. Release 1.5 passes sign-off on that layout; the README lists what is
-still open.
+The block has these releases:
 
-Release 1.6 is a functional ECO of that layout. It works as release 1.5 does in mode
-``func`` and differs only in what a scan shift does to the memories and to the register
-that holds ``inst_tag`` (Scan, below). It keeps the outline, the pins and the pin order of
-release 1.5, and its netlist, parasitics, models and abstract are views of its own, built
-from the ECO's database. Use the views of the release whose GDS you place, and do not mix
-the two. Release 1.6 is run r31E and signs off; the README gives its status.
+=======  ============  ==========  ============================================================
+Release  Commit        Layout run  State
+=======  ============  ==========  ============================================================
+1.5      5ae809c       r29         signed off, views in ``views/`` at that commit
+1.6      3d771cc       r31E        signed off, a functional ECO of r29, views in ``eco/views/``
+                                   at that commit
+2.0      main branch   none yet    in progress, to add clock gating of the register banks
+=======  ============  ==========  ============================================================
+
+Release 1.6 keeps the outline, the pins and the pin order of release 1.5, and works as
+release 1.5 does in mode ``func``. It differs only in what a scan shift does to the
+memories and to the register that holds ``inst_tag`` (Scan, below). Release 2.0 keeps
+that behaviour, since its sources hold release 1.6's changes. Each release has a netlist,
+parasitics, models and an abstract of its own. Use the views of the release whose GDS you
+place, and do not mix them.
+
+Releases 1.5 and 1.6 were signed off under the limits and testbench committed with them,
+which set no power budget. The locked limits of release 2.0 add one (Power, below), which
+release 1.6 does not meet. The layout of release 2.0 has not been built yet, so no figure
+on this page is of it. The measured figures come from run r29, built from a clean
+checkout (``runs/r29_clean_rebuild.rst``), unless a line names r31E
+(``runs/r31_release.rst``).
 
 Pins
 ----
@@ -94,7 +107,9 @@ fast    0.021        0.681             0.878              0.794               r2
 ======  ===========  ================  =================  ==================  =============
 
 The mean arrival is taken over every register, the memories aside, from the clock pin with
-no driver in front of it. Each model also records it in its ``comment`` attribute.
+no driver in front of it. Each model also records it in its ``comment`` attribute. The
+models of release 1.6 (r31E) record the same mean arrivals, and their clock tree arcs lie
+within 1 ps of r29's.
 
 Deliver the clock to every instance of a row at the same time. In a row the joint paths
 run from the east port registers of one instance to the west port registers of the next.
@@ -124,12 +139,15 @@ bus and scan ports              shift                  0 to 10 ns    0 to 10 ns
 
 The budgets assume a clock uncertainty of 0.2 ns for setup and 0.05 ns for hold, 5% OCV
 on cells and nets, an ``sg13g2_buf_4`` driving each input and 15 fF on each output.
-``rst_n`` is asserted asynchronously and must reach the block within one period; its
-release passes a two-stage synchronizer and has no hold check. In release 1.6
-``scan_en`` also reaches the 12 memory enables through their gates; with its budget of
-0 ns those paths have at least 2.019 ns of setup (slow corner) and 0.531 ns of hold
-(fast corner) in the ``func`` period (r31E, ``make eco-check-scan-enable``). The
-sign-off modes hold ``scan_en`` constant and do not time them.
+``rst_n`` is asserted asynchronously and must reach the block within one period. Its
+release passes a two-stage synchronizer and has no hold check.
+
+From release 1.6 on, ``scan_en`` also reaches the 12 memory enables through the gates that
+hold them at 0 in shift. With its budget of 0 ns, those paths on r31E had at least 2.019
+ns of setup (slow corner) and 0.531 ns of hold (fast corner) in the ``func`` period. That
+check was ``make eco-check-scan-enable`` at commit 3d771cc, and it is now ``make
+check-scan-enable``. The sign-off modes hold ``scan_en`` constant and do not time these
+paths.
 
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -154,10 +172,10 @@ flat, netlists with sign-off SPEF  3.105 ns         0.701 ns         5.126 ns   
 
 On r08, pin by pin, the models read hold 0.10 ns (slow) and 0.05 ns (fast) more
 optimistic than flat timing in the median, and up to 1.35 ns at pins whose nets run far
-inside the block (``smp_out[73]``, ``res_out[4]``); on r29 the joint's worst hold is
-0.169 ns (slow) and 0.067 ns (fast) more optimistic on the models. Time the joints of a row flat, with each
-instance's netlist and SPEF, as ``scripts/abut_timing.tcl`` does, rather than trust the
-models' hold slack there.
+inside the block (``smp_out[73]``, ``res_out[4]``). On r29 the joint's worst hold is
+0.169 ns (slow) and 0.067 ns (fast) more optimistic on the models. Time the joints of a
+row flat, with each instance's netlist and SPEF, as ``scripts/abut_timing.tcl`` does,
+rather than trust the models' hold slack there.
 
 Reset
 -----
@@ -182,23 +200,23 @@ Port                      Use
 ========================  ===========================================================
 ``test_mode``             1 for capture and shift. It bypasses the reset synchronizer,
                           so ``rst_n`` drives the resets directly and must stay high.
-``scan_en``               1 to shift, at 25 MHz. The slot fill is off while it is 1,
-                          and in release 1.6 every memory is disabled.
+``scan_en``               1 to shift, at 25 MHz. The slot fill is off and every memory
+                          is disabled while it is 1 (release 1.5 leaves the memories
+                          enabled).
 ``scan_in[c]``            input of internal chain c
 ``scan_out[c]``           output of internal chain c
 ========================  ===========================================================
 
-Every register except the 348 bus stages and the first stage of the reset synchronizer is
-on one of the eight internal chains, which the flow stitches by location, so their
-lengths change with each layout. In release 1.5 (r29) each of the eight chains holds
-1,046 registers. Release 1.6 also leaves the two registers that hold ``inst_tag``
-(``bus_if.own_tag``) off the chains, so chains 3 and 4, which held them, are one register
-shorter: 1,045 registers, the other six 1,046. The bus stages
-form chains of their own, three registers from each west bus pin to its east twin, 116
-chains in all. In a row of four they join into 116 chains of 12 registers from the west
-end to the east end.
+Every register except the 348 bus stages, the first stage of the reset synchronizer and
+the two registers that hold ``inst_tag`` (``bus_if.own_tag``) is on one of the eight
+internal chains. The flow stitches the chains by location, so their lengths change with
+each layout. In release 1.6 (r31E) chains 3 and 4 hold 1,045 registers and the other six
+1,046. Release 1.5 puts the ``own_tag`` registers on chains too, and in r29 each of the
+eight chains holds 1,046 registers. The bus stages form chains of their own, three registers from each west bus
+pin to its east twin, 116 chains in all. In a row of four they join into 116 chains of 12
+registers from the west end to the east end.
 
-With release 1.6 you can rely on the following while ``scan_en`` is 1:
+While ``scan_en`` is 1 you can rely on the following:
 
 * No memory word is read or written, because the enable of every memory port in use is
   held at 0 (the 12 pins are listed in the specification, under Scan and test).
@@ -212,14 +230,55 @@ until the reset. Until the reset the instance can fill its own empty slots with 
 data, but never a slot of another owner. Treat the result beats in its own slots between
 the end of a shift and the reset as undefined (specification, State after a shift).
 
-Release 1.5 does not gate the memory enables, so a shift can read and write any memory
-word. Its ``inst_tag`` register is on a chain, so in the first cycle after a shift the
-instance can fill an empty slot of any owner. With release 1.5, treat every result beat
-that passes the instance between the end of a shift and the reset as undefined.
+Release 1.5 differs in two ways. It does not gate the memory enables, so a shift can read
+and write any memory word. Its ``inst_tag`` register is on a chain, so in the first cycle
+after a shift the instance can fill an empty slot of any owner. With release 1.5, treat
+every result beat that passes the instance between the end of a shift and the reset as
+undefined.
 
-With either release, before you use an instance again after a shift, set ``scan_en`` and
+With every release, before you use an instance again after a shift, set ``scan_en`` and
 ``test_mode`` to 0 and apply the 16-cycle reset above, then write the configuration
 again.
+
+Memory test
+~~~~~~~~~~~
+
+The eight memories have no test access of their own. The wrappers tie DLY high and every
+BIST input of the macros off, so no block pin reaches the macros' BIST ports. The scan
+chains hold the registers that drive each memory's address, data and enables and the
+read registers at its output pins, but they do not reach the array, and in shift every
+macro enable is held at 0. No scan pattern for the memories is supplied. The arrays are
+exercised by normal operation only.
+
+In mode ``func`` the configuration space reaches three of the memories (``interface.rst``,
+Configuration space):
+
+=================  ========================  ========================  ===============
+Memory             Written by                Read back through         Bits returned
+=================  ========================  ========================  ===============
+COEF               ``COEF_PAIR``, any data   ``COEF_A``, ``COEF_B``    [23:0], [55:32]
+TAP0 to TAP3       the adaptation only       ``TAP``, identifier idle  [23:0]
+SPEC               the band statistics only  ``SPEC_LO``, ``SPEC_HI``  [47:0]
+HIST_SPK, HIST_FF  the identifier only       none                      none
+=================  ========================  ========================  ===============
+
+Every word of COEF, the tap memories and SPEC can be read, and the other bits of their
+words are always written 0 and never read. The reset sweep writes 0 to every word of
+every memory, and a release command writes 0 to every tap.
+
+COEF is the only memory into which you can write a pattern of your choosing and read it
+back. A COEF write sets ``load pending`` and holds the morph factor until a commit
+(``interface.rst``, Where requests meet), so reset the instance after such a test. The
+tap and SPEC words can be read back only after the block has written them, as 0 after
+the sweep or as the results of sample and band traffic, which you can compare with the
+reference model. The histories cannot be read at all, and they show only through the
+residuals and taps that they produce.
+
+If your test plan needs the arrays tested, you must test them by these functional means
+at chip level, or accept them as untested. No test of the arrays is part of the block's
+verification or sign-off. The testbench's ``config`` run writes and reads back every
+coefficient in RTL simulation, which checks the logic round COEF against the macro's
+simulation model, not a manufactured array.
 
 Power
 -----
@@ -228,7 +287,7 @@ The supply pins are the TopMetal1 stripes of the pin table, running north to sou
 the whole height. Inside, they feed Metal5 straps over each macro row and the Metal1
 follow-pins. Your grid must reach every stripe. Connect it from TopMetal2, which the
 block leaves free, with TopVia2 where your straps cross the stripes. Note that in r08 the
-stripes do not keep their pitch across a joint: the last VSS stripe of one instance is
+stripes do not keep their pitch across a joint. The last VSS stripe of one instance is
 90.72 um from the first of the next, and the VDD stripes are 166.32 um apart there.
 
 On the workload run of r29 the block drew 104.2 mW at 1.20 V (about 87 mA) in sign-off's
@@ -237,6 +296,11 @@ drop, with every stripe held at the supply along its length, was 0.19% on VDD (2
 and 0.17% on VSS (2.05 mV). The block and the chip share the 3% allowed on each rail,
 because their drops add, which leaves your grid 2.81% on VDD and 2.83% on VSS up to the
 stripes.
+
+Release 1.6 draws the same 104.2 mW, with a static drop of 0.19% (2.31 mV, r31E). The
+locked limits of release 2.0 allow at most 80 mW on the same run, which release 2.0 is to
+reach by gating the clocks of its register banks. Until a layout of release 2.0 has been
+measured, plan your supply for release 1.6's figure.
 
 Layers and abstract
 -------------------
@@ -249,12 +313,20 @@ its net reaches, and ``ANTENNADIFFAREA``, the diffusion of the driver of an outp
 antenna diodes on an input. The metal area of the block's own wires on a pin net is not
 given.
 
+The LEF of releases 1.5 and 1.6 marks ``clk`` ``USE SIGNAL``, like every other signal pin.
+If you place either release, declare ``clk`` as the clock in your router and timer
+set-up, because a tool that takes pin use from the LEF would treat it as data. The
+Liberty models mark ``clk`` as a clock pin in every release. From release 2.0 the LEF
+marks ``clk`` ``USE CLOCK``.
+
 Hand-off files
 --------------
 
-``make views`` writes them into ``build/flow/views``. ``make eco-views`` builds those of
-release 1.6 the same way from the ECO's database, into ``build/eco/flow/views``; its LEF
-and Liberty files are committed in ``eco/views/``.
+``make views`` writes them into ``build/flow/views`` from the layout in the checkout. The
+committed ``views/`` holds the LEF and Liberty files of release 1.6 (r31E) until release
+2.0's replace them. Release 1.5's are in ``views/`` at commit 5ae809c. At commit 3d771cc
+release 1.6's were in ``eco/views/``, built by ``make eco-views`` from the ECO's
+database.
 
 =========================  ==============================================================
 File                       Content
@@ -289,14 +361,15 @@ These checks were run on the views of release 1.5, from r29 (``make check-models
   arcs and the mean arrival. Every arc agreed within 3% or 30 ps. The worst differences
   were 0.0 ps on setup and hold and -1.3 ps (slow) and -1.0 ps (typical and fast) on
   clock to output (on r08, with a buffer on each output, -25.2 to -26.7 ps). The check
-  failed, as it must, on a model written from parasitics scaled by 1.5 (250 pins at the slow corner on r29).
+  failed, as it must, on a model written from parasitics scaled by 1.5 (250 pins at the
+  slow corner on r29).
 * ``scripts/abut_models.tcl`` timed two instances, the row of four and the single
   instance on the models at slow and fast. Every joint met setup and hold (table above).
   At the ends facing your logic, with your registers clocked at the mean arrival, setup
-  at the east end had 0.992 ns at slow (``res_out[21]``; -0.362 ns on r08), and hold at
-  the west end 0.618 ns (slow) and 0.221 ns (fast); at the east end hold had 0.201 ns
-  (slow) and 0.059 ns (fast). The check failed, as it must, on a model without the arcs
-  of ``res_in[5]``.
+  at the east end had 0.992 ns at slow (``res_out[21]``, against -0.362 ns on r08), and
+  hold at the west end 0.618 ns (slow) and 0.221 ns (fast). At the east end hold had
+  0.201 ns (slow) and 0.059 ns (fast). The check failed, as it must, on a model without
+  the arcs of ``res_in[5]``.
 * On r08 only: ``ancd_func.sdc`` with the netlist and the slow SPEF gave sign-off's
   slack (setup -1.600 ns, hold -1.222 ns), and the LEF was read back by OpenROAD and the
   models by OpenSTA and Yosys.
@@ -309,8 +382,15 @@ which have no view of it. A stricter copy of the kit's antenna deck, in which a
 diffusion (a driver's or a diode's) protects a gate only at and above the layer through
 which it joins it, was run on the block's GDS of r29: 3 gates exceed the ratio of 200, all
 standard-cell inputs within 220 (200.5 to 200.7), none behind a memory pin (see the
-README). The block puts an antenna diode at each address
-input of its TAP memories; a chip-level antenna check sees the block's own pin nets only
-through the ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` of the LEF.
+README). The block puts an antenna diode at each address input of its TAP memories. A
+chip-level antenna check sees the block's own pin nets only through the
+``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` of the LEF.
 
-These checks have not yet been run on views of release 1.6.
+On release 1.6 (r31E), ``make eco-signoff`` at commit 3d771cc ran the same two checks on
+the ECO's layout and views, and both passed. The setup and hold arcs agreed exactly, and
+clock to output within 1.3 ps at every corner. Two instances met setup by 3.269 ns (slow)
+and hold by 0.339 ns (fast), as on r29. On the main branch these checks are ``make
+check-models`` and ``make abut-models`` within ``make signoff``. The stricter antenna deck
+on r31E's GDS finds one gate more than on r29, inside TAP1 at 216.0, which lies within
+the 220 that may stand (``runs/r31_release.rst``). None of the chip-level checks listed
+above as not run has been run with release 1.6's views either.

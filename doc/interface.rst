@@ -14,8 +14,8 @@ Port               Dir    Side   Function
 ``clk``            in     north  Clock, 147.456 MHz in mode ``func``, 25 MHz in mode ``shift``
 ``rst_n``          in     north  Reset, active low, asynchronous assertion, at least 16 cycles
 ``inst_tag[1:0]``  in     north  Strap, the tag that this instance consumes and fills
-``scan_en``        in     north  Scan shift enable. While it is 1 the slot fill is off, and in
-                                 release 1.6 every memory is disabled.
+``scan_en``        in     north  Scan shift enable. While it is 1 the slot fill is off and
+                                 every memory is disabled.
 ``test_mode``      in     north  Test mode, bypasses the reset synchronizer
 ``scan_in[7:0]``   in     north  Scan chain inputs
 ``scan_out[7:0]``  out    north  Scan chain outputs, low until the flow stitches the chains
@@ -95,11 +95,11 @@ of its 16-entry result queue, keeping the tag, and passes every other beat uncha
 Slots are never filled while the synchronized reset is asserted, during the memory sweep,
 or while ``scan_en`` is 1.
 
-In release 1.6 the register that holds ``inst_tag`` is on no scan chain, so an instance
-fills only slots of its own tag, also in the cycles after a shift. In release 1.5 that
-register is on a chain, and in the first cycle after ``scan_en`` falls the instance can
-fill an empty slot of any owner. The result beats that follow a shift are described in
-the specification, under State after a shift.
+The register that holds ``inst_tag`` is on no scan chain, so an instance fills only slots
+of its own tag, also in the cycles after a shift. The result beats that follow a shift
+are described in the specification, under State after a shift. Release 1.5 differs here.
+Its ``inst_tag`` register is on a chain, so in the first cycle after ``scan_en`` falls the
+instance can fill an empty slot of any owner.
 
 ====  ===================  ================================================================
 Kind  Name                 Payload

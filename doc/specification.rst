@@ -253,10 +253,10 @@ Memories
 
 The eight memories are macros of the IHP SG13G2 PDK, each behind its wrapper
 (``ancd_sram_2p_256x32``, ``ancd_sram_1p_256x64`` or ``ancd_sram_1p_64x64``). The wrappers
-tie DLY high and every BIST input off. In release 1.6 they also hold every macro
-enable in use at 0 while ``scan_en`` is 1 (Scan and test). A tap memory reads on port A
-and writes on port B, so the update pass can read one tap and write back another in the
-same cycle.
+tie DLY high and every BIST input off, so the BIST ports are unused. They also hold
+every macro enable in use at 0 while ``scan_en`` is 1 (Scan and test). A tap memory reads
+on port A and writes on port B, so the update pass can read one tap and write back another
+in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -545,8 +545,8 @@ carry taken from a register, and a partial product stands alone in its stage.
 Scan and test
 -------------
 
-Every flop except the 348 bus stages, the first stage of the reset synchronizer and, in
-release 1.6, the two flops of ``bus_if.own_tag`` is on one of eight internal chains, from
+Every flop except the 348 bus stages, the first stage of the reset synchronizer and the
+two flops of ``bus_if.own_tag`` is on one of eight internal chains, from
 ``scan_in[c]`` to ``scan_out[c]``. The flow stitches them by location into chains of
 about equal length, which shift at 25 MHz in mode ``shift`` (``test_mode`` 1, ``scan_en``
 1).
@@ -558,29 +558,37 @@ Because the bus stages are the same flops in every mode, a beat takes three cycl
 west to east in ``func``, in capture (``test_mode`` 1, ``scan_en`` 0) and in ``shift``.
 
 ``bus_if.own_tag`` holds the ``inst_tag`` strap for the slot fill and the beat decode.
-Release 1.5 stitches its two flops into chains 4 and 3 like any other register. Release
-1.6 takes them out by connection changes alone. Each chain is joined round its flop, which
-stays in place with its scan input and scan enable tied low, so it loads the strap at
-every edge in every mode. Chains 3 and 4 are therefore one register shorter in release
-1.6 (1,045 registers, the other six 1,046). The ECO stage writes these lengths, and the
-netlist simulations read them from there.
+The flow's scan replacement leaves its two flops plain, as it leaves the bus stages and
+the first synchronizer stage, so 351 registers are off the chains. Each ``own_tag`` flop
+loads the strap at every edge in every mode. The placement stage writes the chain
+lengths, and the netlist simulations read them from its log.
+
+Release 1.5 stitches the two ``own_tag`` flops into chains 4 and 3 like any other
+register. Release 1.6 took them out by connection changes in its ECO, leaving each flop
+in place with its scan input and scan enable tied low, so in r31E chains 3 and 4 hold
+1,045 registers and the other six 1,046.
 
 ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` drives the asynchronous
 resets directly and must be held high during shift. The clock gates take their test
 enable from ``scan_en``, so every gated flop shifts.
 
 The memory addresses, write data and enables come from registers on the chains, so a
-shift fills them with chain data. In release 1.6 each memory wrapper gates the macro
-enable of every port in use with ``scan_en`` (MEN is the enable AND NOT ``scan_en``).
-While ``scan_en`` is 1, every one of the 12 MEN pins below is 0, and no memory word is
-read or written, whatever the chains hold. In capture and in ``func`` each gate passes
-its enable unchanged. The gate puts ``scan_en`` on the path to each MEN pin. Sign-off's
-modes hold ``scan_en`` constant, so ``make eco-check-scan-enable`` times these 12 paths
-in the flow's own mode (``scan_en`` free, changing 0 ns after the clock, at the ``func``
-period): r31E meets them by at least 2.019 ns of setup at the slow corner and 0.531 ns
-of hold at the fast corner. An enable that the shift leaves at 1 therefore reads or writes the
-word that the chain data addresses at the first capture or ``func`` edge. In release 1.5
-the enables are not gated, and a shift can read and write any memory word.
+shift fills them with chain data. Each memory wrapper gates the macro enable of every
+port in use with ``scan_en`` (MEN is the enable AND NOT ``scan_en``). While ``scan_en`` is
+1, every one of the 12 MEN pins below is 0, and no memory word is read or written,
+whatever the chains hold. In capture and in ``func`` each gate passes its enable
+unchanged, so an enable that the shift leaves at 1 reads or writes the word that the
+chain data addresses at the first capture or ``func`` edge. Release 1.5 does not gate
+the enables, and a shift can read and write any memory word. The chains do not reach the
+memory arrays, and the memories have no other test access (``integration.rst``, Memory
+test).
+
+The gate puts ``scan_en`` on the path to each MEN pin. Sign-off's modes hold ``scan_en``
+constant, so ``make check-scan-enable`` times these 12 paths in the flow's own mode
+(``scan_en`` free, changing 0 ns after the clock, at the ``func`` period). On r31E,
+release 1.6's layout, the same check (``make eco-check-scan-enable`` at commit 3d771cc)
+met them by at least 2.019 ns of setup at the slow corner and 0.531 ns of hold at the
+fast corner.
 
 ========  =========================================  ================
 Memory    Macro instance                             Gated pins
@@ -595,16 +603,15 @@ SPEC      ``band_stats.spec_memory.macro``           A_MEN
 COEF      ``scheduler.coef_memory.macro``            A_MEN
 ========  =========================================  ================
 
-In the netlist of release 1.6 each gate is a cell that the ECO stage placed beside the
-MEN pin that it drives. The other macro inputs (read and write enables, addresses, data
-and masks) are not gated, and act only while MEN is 1.
+The other macro inputs (read and write enables, addresses, data and masks) are not gated,
+and act only while MEN is 1. In release 1.6 each gate is a cell that the ECO placed
+beside the MEN pin that it drives.
 
 State after a shift
 ~~~~~~~~~~~~~~~~~~~
 
-A shift leaves chain data in every register on the internal chains, but in release 1.6
-it does not touch the memories or the register that holds ``inst_tag``. The table gives
-the state of release 1.6.
+A shift leaves chain data in every register on the internal chains, but it does not touch
+the memories or the register that holds ``inst_tag``.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +657,7 @@ chain data for the first cycle after ``scan_en`` falls, so in that cycle the slo
 can take an empty slot of any owner. With release 1.5, treat every result beat that
 passes the instance from the end of a shift until the reset as undefined.
 
-In both releases, before you use the instance again after a shift, set ``scan_en`` and
+In every release, before you use the instance again after a shift, set ``scan_en`` and
 ``test_mode`` to 0 and hold ``rst_n`` low for at least 16 cycles with the clock running,
 as at power-up. The reset returns every register to its reset value, and the sweep that
 follows writes 0 to every memory word. Write the configuration again after the sweep,
@@ -661,10 +668,12 @@ an RTL simulation keeps its state through a shift. The testbench run ``modes`` t
 checks only what holds for both. It queues results before a shift, and after the reset
 expects reset values, cleared memories, working adaptation and none of the queued
 results. It checks the bus latency in every cycle, on the RTL and on both netlists. From
-just before the shift ends until the reset acts, the run of release 1.5 sends only full
-slots, since any empty slot could be filled. The run of release 1.6 checks in that window
-that no slot of another owner is filled. The memory enables lie inside the block, out of
-the testbench's sight, so the netlist shift simulation checks them (Verification).
+just before the shift ends until the reset acts, it sends every slot empty with tag 3,
+another owner's tag and the one that a shift of ones would leave in a chained
+``own_tag``, and it fails if one of them is filled. Release 1.5's testbench sends only
+full slots in that window, since any empty slot could be filled there. The memory
+enables lie inside the block, out of the testbench's sight, so the netlist shift
+simulation checks them (Verification).
 
 Sample period budget
 --------------------
@@ -750,8 +759,8 @@ result beat with the reference model. Each run is selected by its name
        passing unchanged with their latency, the first beat consumed after the sweep
    * - ``modes``
      - west-to-east latency on both buses in ``func``, capture and ``shift``, no slot
-       filled while ``scan_en`` is 1, and in release 1.6 no slot of another owner
-       filled from the end of a shift until the reset
+       filled while ``scan_en`` is 1, and no slot of another owner filled from the end
+       of a shift until the reset
    * - ``coefset``
      - a set sent with a steady factor, load pending, commit, a set cut short, exactly
        A and B at the ends of the factor
@@ -772,8 +781,8 @@ result beat with the reference model. Each run is selected by its name
      - on the netlist of a placed or routed database in Icarus: a pattern through each
        of the eight internal chains and the 116 bus chains, west-to-east latency on
        both buses in ``func``, capture and ``shift``, and a four-state reset after which
-       no output bit is unknown. In release 1.6 the chain lengths come from the ECO
-       stage, and every one of the 12 MEN pins must be 0 in every shift cycle.
+       no output bit is unknown. Every one of the 12 MEN pins must be 0 in every shift
+       cycle, and ``bus_if.own_tag`` must follow the strap.
 
 The workload run prints ``FIGURE sample_busy_cycles``, ``FIGURE sample_overruns`` and
 ``FIGURE bus_latency_cycles``, which the goals in the locked limits hold to at most 768,
@@ -789,33 +798,33 @@ free, the testbench compares the results of each kind in their own order.
 On every landing CI runs the testbench through the sign-off tool with coverage and
 mutants, and the netlist simulations on the placed database.
 
-Release 1.6 is signed off with its own configuration, ``signoff/ancd_eco.toml``. It
-includes the same locked limits, and its ``[frozen]`` table holds the ECO's database to
-release 1.5's final database in ports, pins, pin order, outline, placement and clock
-tree. A cell added to the clock tree needs an exception there with its reason. The
-configuration has goals and views of its own. The testbench and the netlist simulations
-of release 1.6 are the patched copies in ``build/eco/src``.
+``signoff/ancd.toml`` judges the design against the locked limits. Release 1.6 was
+signed off at commit 3d771cc with a configuration of its own, ``signoff/ancd_eco.toml``,
+whose ``[frozen]`` table held the ECO's database to release 1.5's final database.
 
-Sign-off's ``equiv`` check, against the patched RTL after synthesis, and its ``rtl``
-check hold ``scan_en`` at 0. There each gate passes its enable unchanged, so these checks
-prove mode ``func`` only, and a missing gate would pass them. The gates are proved by the
-netlist shift simulation, which requires every one of the 12 MEN pins to be 0 in every
-shift cycle. It must fail on release 1.5's final netlist, whose enables are not gated,
-which shows that it sees a missing gate.
+Sign-off's ``equiv`` and ``rtl`` checks hold ``scan_en`` at 0. There each gate passes its
+enable unchanged, so these checks prove mode ``func`` only, and a missing gate would pass
+them. The gates are proved by the netlist shift simulation, which requires every one of
+the 12 MEN pins to be 0 in every shift cycle. It must fail with TAP2's port-B enable put
+back on its ungated net (``make test-netsim-ungated``), which shows that it sees a
+missing gate. It must also fail with ``bus_if.own_tag[0]`` put back on chain 0 (``make
+test-netsim-strap``), and sign-off's fault list holds both cases, the second also against
+the testbench run ``modes`` on the final netlist.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit 92e8a00, which every layout run since has used.
-The first routed run (r08) and the review table call for no RTL change, because its
-misses lie in the clock tree, the routing and one bench run. A later change to ``rtl/`` needs a
-reason from a report, a review finding or a failing test, and is recorded in ``runs/``
-with that reason.
+The RTL was frozen at the state of commit 92e8a00, which every layout run up to release
+1.5 used. The first routed run (r08) and the review table call for no RTL change, because
+its misses lie in the clock tree, the routing and one bench run. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test, and is
+recorded in ``runs/`` with that reason.
 
-Release 1.6 leaves ``rtl/`` at that state, so that make still rebuilds release 1.5. Its
-RTL change, the enable gates in the memory wrappers and the ``scan_en`` connections to
-them, is the patch ``eco/memory_enables.patch``, which make applies to a copy in
-``build/eco/src``. Its layout is an ECO on release 1.5's final database, which adds the
-gates, takes ``bus_if.own_tag`` off its chain and routes only the changed nets. Every
-layout stage runs at a fixed thread count, because the layout can depend on it, so
-make with its defaults rebuilds release 1.5's layout as it was released.
+Review rows V-1 and V-2 changed the memory wrappers (the enable gates and their
+``scan_en`` connections) and the scan replacement (``bus_if.own_tag`` left plain).
+Release 1.6 carried both as an ECO on release 1.5's final database, which added the
+gates, took ``bus_if.own_tag`` off its chain and routed only the changed nets. The
+sources now hold both changes, and release 2.0 is synthesized and laid out from them.
+Every layout stage runs at a fixed thread count, because the layout can depend on it, so
+the make targets at a release's commit rebuild that release's layout with their
+defaults.
