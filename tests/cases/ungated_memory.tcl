@@ -15,32 +15,35 @@ if {$memory eq "NULL"} {
 }
 set pin "identifier.lanes\[2\].lane.memory.macro/B_MEN"
 
-# Collect scan_en and the nets that buffers and inverters drive from it
+# Collect scan_en and the nets that buffers and inverters drive from it, each with its
+# value while scan_en is 0
 set scan_nets [dict create]
-set pending [list [[$block findBTerm scan_en] getNet]]
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending entry]
+    lassign $entry net value
     if {[dict exists $scan_nets $net]} {
         continue
     }
-    dict set scan_nets $net 1
+    dict set scan_nets $net $value
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
             continue
         }
+        set next [expr {[string match sg13g2_inv* $master] ? 1 - $value : $value}]
         foreach output [$inst getITerms] {
             if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+                lappend pending [list [$output getNet] $next]
             }
         }
     }
 }
 
-# Find the gate in front of B_MEN, through any buffers, and its input that is not on scan_en
+# Find the gate in front of B_MEN, through any buffers, and its input from scan_en
 set enable [$memory findITerm B_MEN]
-set gated [$enable getNet]
-set net $gated
+set net [$enable getNet]
 while 1 {
     set gate ""
     foreach iterm [$net getITerms] {
@@ -57,28 +60,50 @@ while 1 {
     }
     set net [[$gate findITerm A] getNet]
 }
-set scan_inputs 0
-set ungated {}
+set scan_inputs {}
+set other_inputs 0
 foreach iterm [$gate getITerms] {
     if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
         continue
     }
     if {[dict exists $scan_nets [$iterm getNet]]} {
-        incr scan_inputs
+        lappend scan_inputs $iterm
     } else {
-        lappend ungated [$iterm getNet]
+        incr other_inputs
     }
 }
-if {$scan_inputs != 1 || [llength $ungated] != 1} {
-    puts "ungated_memory: no enable gate in front of $pin: its net [$gated getName] comes from [$gate getName] ([[$gate getMaster] getName]), which does not gate one enable with scan_en"
+if {[llength $scan_inputs] != 1 || $other_inputs == 0} {
+    puts "ungated_memory: no enable gate in front of $pin: [$gate getName] ([[$gate getMaster] getName]) does not gate an enable with scan_en"
     exit 1
 }
 
-# Connect B_MEN straight to the ungated enable
-set ungated [lindex $ungated 0]
-$enable disconnect
-$enable connect $ungated
-puts "ungated_memory: $pin moved from [$gate getName] ([[$gate getMaster] getName]) to its input net [$ungated getName]"
+# Tie the gate's scan_en input to its value in func, so that MEN follows its enable in
+# every mode
+set scan_input [lindex $scan_inputs 0]
+set value [dict get $scan_nets [$scan_input getNet]]
+set tie_master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+set tie_net ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            set tie_net [$iterm getNet]
+        }
+    }
+    if {$tie_net ne ""} {
+        break
+    }
+}
+if {$tie_net eq ""} {
+    puts "ungated_memory: no $tie_master in the design"
+    exit 1
+}
+set from [[$scan_input getNet] getName]
+$scan_input disconnect
+$scan_input connect $tie_net
+puts "ungated_memory: [$gate getName] ([[$gate getMaster] getName]) in front of $pin has its input [[$scan_input getMTerm] getName] moved from $from to [$tie_net getName] ($tie_master), its value while scan_en is 0"
 
 write_db $::env(ANCD_BAD_ODB)
 puts "ungated_memory: wrote $::env(ANCD_BAD_ODB)"
