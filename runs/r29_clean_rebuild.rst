@@ -12,8 +12,9 @@ How the run went
 - Synthesis to detailed route ran in one go. The clock tree stage gave the figures of
   the two trial runs of ``r28_release.rst`` (setup -0.330 ns, hold TNS -48.90 ns at the
   fast corner, after repair).
-- The first ECO round was stopped in its full route by the end of a working session
-  and ran again from its input (``5_2_route.odb``) with the same command; its sizing,
+- The first ECO round's process was ended in its full route, when the build machine
+  stopped every job that was running, and the round ran again from its input
+  (``5_2_route.odb``) with the same command; its sizing,
   its route's violation counts (35,041 after the first iteration) and its figures
   repeat those of the stopped run line for line.
 - Round 2 of the patch stopped on the antenna check of its own route::

@@ -69,6 +69,7 @@ r30   5ae809c  release 1.5 rebuilt, GDS    +0.008    0.0       0.077   --       
 r30R  ad0bb4d  ECO stage on r30's route    -1.030    -63.2     -0.022  --        0    --
 r30E  ad0bb4d  ECO of release 1.6, GDS     +0.008    0.0       0.082   --        0    --
 r31E  e225ee2  ECO, own tie cells, GDS      +0.008    0.0       0.082   --        0    1,368,038
+r32   c5131e9  folded sources, placement   -1.390    -45.2     --      --        --   1,266,716
 ====  =======  ==========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
@@ -96,4 +97,6 @@ stage's antenna passes, the stages repeated in a second clone, release 1.5),
 the ECO stage of release 1.6 rehearsed on its detailed-route database, r30R, whose setup,
 TNS and hold are its start's, which the ECO did not move, and the ECO on its final
 database, r30E), ``r31_release.rst`` (r30E judged whole, the stricter antenna deck's new
-gate, and r31E, the ECO with tie cells of its own: the layout of release 1.6).
+gate, and r31E, the ECO with tie cells of its own: the layout of release 1.6),
+``r32_switch_over.rst`` (release 1.6 folded into the sources, placed with ``own_tag``
+off the chains by the flow, the start of release 2.0).
