@@ -72,10 +72,16 @@ dropped and counted in ``BAND_MISMATCHES``. A real beat that arrives while anoth
 is held replaces it, and the replaced beat is counted in ``BAND_MISMATCHES``. Pairs for one
 instance must be at least 16 cycles apart. A pair that arrives while the previous pair is
 still being processed waits in a one-pair buffer, and a pair that finds that buffer full
-is dropped and counted in ``BAND_DROPS``.
+is dropped and counted in ``BAND_DROPS``. A pair starts two cycles after its imaginary
+beat is consumed, or, from the pair buffer, in the cycle after the pair before it ends. It
+writes its SPEC words within 20 cycles and gives its reports and its wind flag within 45
+cycles after it starts. A SPEC read returns the words as they stand when the read reaches
+the memory.
 
-One configuration read may be outstanding. A read that arrives while one is outstanding is
-dropped and counted in ``READ_DROPS``. Configuration writes are never dropped.
+One configuration read may be outstanding. A read is outstanding until its data enters its
+holding register. A tap read is outstanding until the identifier is idle and the tap has
+been read. A read that arrives while one is outstanding is dropped and counted in
+``READ_DROPS``. Configuration writes are never dropped.
 
 Result beat and slots
 ---------------------
@@ -240,20 +246,27 @@ with their outcome.
   returns the contents after every write that was consumed before the read.
 * A write to COEF takes the COEF port in the cycle after it is consumed. The scheduler's
   and the evaluator's reads wait one cycle. The first COEF write after a commit sets
-  ``load pending``, cuts short any set being sent (its status beat is not sent), holds
-  the morph factor and suspends the margin sweep. A commit command sends the set from
+  ``load pending``, holds the morph factor and suspends the margin sweep. After reset, the
+  first COEF write counts as the first after a commit. Every COEF write cuts short a set
+  that is being sent (its status beat is not sent). A commit command sends the set from
   the loaded coefficients. ``load pending`` clears when that set's status beat enters
   the holding register, and the margin sweep restarts at band 0.
 * A send command or a factor change while a set is being sent is remembered, and one
   further set is sent when the current one ends. Requests that meet while one is
-  remembered are merged.
+  remembered are merged. A commit while a set is being sent is remembered like a send
+  command, and the committed set follows the current one.
 * A release command is carried out when the identifier is idle. A sample that arrives
-  meanwhile waits in the sample buffer.
+  meanwhile waits in the sample buffer. A release is carried out before a sample that is
+  already waiting in the sample buffer. A release that arrives while another waits for
+  the idle identifier is merged with it, and one that arrives during a clear gives a
+  second clear.
 * A sample that arrives while the identifier is busy waits in the sample buffer, and a
   third one is dropped (``SAMPLE_OVERRUNS``).
 * A band pair that arrives while one is being processed waits in the pair buffer, and a
   further pair is dropped (``BAND_DROPS``).
 * A read that arrives while one is outstanding is dropped (``READ_DROPS``).
+* A read of STATUS, POWER_LO, POWER_HI or GUARD_STATE during a sample's busy time returns
+  the value from before or after that sample.
 * Results produced in one cycle by several sources enter the queue one a cycle in the
   priority order above. A result that finds its holding register full is dropped
   (``RESULT_DROPS``). With the queue full, the holding registers wait.

@@ -163,7 +163,9 @@ A report is valid when, for every band of its sweep, the model was not frozen an
 settle count was 0. The settle count is loaded with SETTLE at the end of the memory sweep
 and at a release, and counts down by one at each accepted sample. While ``load pending``
 is set, the evaluator neither forms K nor takes taps. The sweep restarts at band 0 once
-the committed set has been sent.
+the committed set has been sent. A band whose sample is in progress when load pending is
+set, or when the sweep restarts, is dropped, so a sweep whose last band is in progress then
+sends no reports.
 
 Scheduler
 ~~~~~~~~~
@@ -180,7 +182,9 @@ a target: SAFE_TARGET while results are not valid, 0 when the wind flag is set o
 latest margin is below MARGIN_THR or the latest fit below FIT_THR, and 65536 otherwise.
 The factor moves toward the target by at most RATE. A set is sent when the factor
 changes, on a commit and on a send command. The factor of a set is taken when its first
-coefficient is read. Each set ends with its status beat.
+coefficient is read. Each set ends with its status beat. A set takes 9 cycles for each
+coefficient, about 585 cycles in all, and longer while its holding register waits for the
+queue.
 
 Set A is the conservative filter and set B the strong one. The evaluator forms K at the
 factor that was set at the previous sample, which is that of the set sent during the
@@ -459,8 +463,9 @@ stripes that run north to south across the die and are the block's supply pins. 
 no ring, and TopMetal2 is left to the chip.
 
 Every instance is the same macro, so rows, stripes and pins repeat exactly. The
-TopMetal1 pitch divides the die width, with half a pitch at each end, so the stripes keep
-one pitch along a row of abutted instances. Nothing but the bus pins reaches the west or
+TopMetal1 stripes are laid at a pitch of 75.6 um from an offset of 13.6 um on a die
+2,358.72 um wide (31.2 pitches), so at a joint of abutted instances the VSS stripes are
+90.72 um apart and the VDD stripes 166.32 um, as the integration guide gives under Power. Nothing but the bus pins reaches the west or
 east die edge, and abutted instances touch only pin to pin.
 
 Clocking
@@ -505,7 +510,8 @@ enable.
 Timing budgets
 --------------
 
-External delays are counted from the mean clock arrival at the port registers, so the
+External delays are counted from the mean register arrival, taken over every register with
+the memories aside (in the SDC, the arrival at the register nearest that mean), so the
 insertion delay does not enter them and every instance sees the same reference.
 
 =======  ==========  =================  ============  ============  ================
