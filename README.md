@@ -45,8 +45,10 @@ stage, so they hold the `inst_tag` strap through a shift. The bench `tb/ancd_tb.
 the vectors in `tests/cases/` are the locked ones, and `python3 tests/gen_cases.py`
 regenerates the vectors equal to them. The netlist simulations in `tests/netlist/` and the
 `scan_en` timing check (`scripts/check_scan_enable.tcl`) are those that release 1.6 ran
-on its ECO's netlist. `signoff/ancd.toml` judges this design; the ECO's configuration,
-stage and targets are gone from the branch and stay at 3d771cc.
+on its ECO's netlist. `signoff/ancd.toml` judges this design. Release 1.6's ECO stage
+(`eco/eco.tcl`), its patches and its sign-off configuration (`eco/ancd_eco.toml`) stay in
+`eco/` as they were at 3d771cc. They are outside the build and CI here, and run only at
+3d771cc, where its Makefile gives their targets (`make eco-layout eco-final eco-views`).
 
 The sources were laid out through placement as run r32 (`make place` at 8 threads from
 an empty build folder, `runs/r32_switch_over.rst`). Scan replacement left 351 plain
