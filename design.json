@@ -51,7 +51,8 @@
       "+test=coefset",
       "+test=margin",
       "+test=power",
-      "+test=sweeps"
+      "+test=sweeps",
+      "+test=pair_spacing"
     ]
   },
   "spec": "doc/specification.rst",

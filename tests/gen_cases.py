@@ -10,7 +10,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model.ancd_model import Ancd, beat, R18, band_transform, morph  # noqa: E402
+from model.ancd_model import Ancd, beat, R18, band_transform, coherence, morph  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 DUT_TAG = 2
@@ -1199,11 +1199,104 @@ def sweeps():
     case.save()
 
 
+# Run 13: reports of band pairs at the closest spacing
+
+def pair_spacing():
+    case = Case("pair_spacing", 13)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    registers = (CONTROL, MU, DELTA, BETA, WIND_BANDS, WIND_COH_THR, SETTLE, RATE)
+
+    # Draw a pair whose coherence is neither 0 nor clamped, so that its division runs in full
+    def unrelated(band):
+        for _ in range(100):
+            values = spectrum(rng, band, coherent=False)
+            fre, fim, ere, eim = values
+            probe = copy.deepcopy(case.model)
+            probe.step(beat(BAND_RE, fre, ere, band, tag=DUT_TAG))
+            probe.step(beat(BAND_IM, fim, eim, band, tag=DUT_TAG))
+            if 0 < coherence(*probe.spec[4 * band:4 * band + 4]) < 60000:
+                return values
+        raise AssertionError(f"no pair of band {band} divides in full")
+
+    # A pair with E equal to F has a coherence of one or more, and a pair of zeros a zero
+    # divisor, so the division of each settles at once.
+    def equal(band):
+        fre, fim, _, _ = spectrum(rng, band)
+        return fre, fim, fre, fim
+
+    def zero(band):
+        return 0, 0, 0, 0
+
+    def pairs(at, first, second, band_a, band_b):
+        case.band(band_a, *first(band_a), at=at)
+        case.band(band_b, *second(band_b), at=at + 16)
+
+    def counters():
+        case.read(RESULT_DROPS, at=case.cursor + 120)
+        case.read(BAND_DROPS)
+        case.read(BAND_MISMATCHES)
+
+    # spectra of every band, E unrelated to F below band 32 and equal above
+    case.write(CONTROL, 0x4, at=8)
+    case.write(WIND_BANDS, 5)
+    case.write(BETA, 2)
+    for band in range(64):
+        values = spectrum(rng, band, coherent=False) if band < 32 else equal(band)
+        case.band(band, *values, at=case.cursor + 20)
+
+    # a read whose data meets the earlier report in the holding registers
+    for delay in range(20, 71):
+        case.write(BETA, 1 + delay % 3, at=case.cursor + 60)
+        at = case.cursor + 40
+        pairs(at, unrelated, equal, rng.randint(0, 31), rng.randint(32, 63))
+        case.read(rng.choice(registers), at=at + 17 + delay, wait=False)
+    counters()
+
+    # residual reports in place of the read, the pairs at every offset in the period
+    paths = Paths(rng, SPEAKER_PATH, FEEDFORWARD_PATH)
+    case.write(CONTROL, 0x7, at=case.cursor + 20)
+    case.write(MU, 20000)
+    start = case.cursor + 100
+    for n, offset in enumerate(range(180, 381)):
+        base = start + n * PERIOD
+        case.sample(*paths.next(), at=base)
+        pairs(base + offset, unrelated, equal, rng.randint(0, 31), rng.randint(32, 63))
+    counters()
+
+    # Two band 0 pairs, whose wind reports meet behind a coherence report or a read. BETA 0
+    # for the second pair makes its spectra those of the pair alone, so that its division
+    # settles at once. An earlier pair mixes into the spectra of the first, whose division
+    # then runs in full.
+    def wind_pairs(at, second):
+        case.write(BETA, 2, at=at - 80)
+        case.band(0, *spectrum(rng, 0, coherent=False), at=at - 60)
+        case.band(0, *unrelated(0), at=at)
+        case.write(BETA, 0, at=at + 8)
+        case.band(0, *second(0), at=at + 16)
+
+    case.write(CONTROL, 0x4, at=case.cursor + 700)
+    case.write(WIND_BANDS, 0)
+    for n in range(4):
+        wind_pairs(case.cursor + 120, equal if n % 2 else zero)
+    case.write(CONTROL, 0x0, at=case.cursor + 60)
+    for delay in range(20, 71):
+        at = case.cursor + 120
+        wind_pairs(at, equal if delay % 2 else zero)
+        case.read(rng.choice(registers), at=at + 17 + delay, wait=False)
+    counters()
+
+    kinds = [sum(1 for e in case.expected if e[1] == kind) for kind in (K_COHERENCE, K_WIND)]
+    print(f"pair_spacing: {kinds[0]} coherence and {kinds[1]} wind reports")
+    assert all(case.model.read(address) == 0 for address in (RESULT_DROPS, BAND_DROPS))
+    case.save()
+
+
 RUNS = {
     "workload": workload, "config": config, "identify": identify, "guard": guard,
     "overrun": overrun, "bands": bands, "reset": reset, "modes": modes,
     "coefset": coefset, "margin": margin, "power": power,
-    "sweeps": sweeps,
+    "sweeps": sweeps, "pair_spacing": pair_spacing,
 }
 
 if __name__ == "__main__":
