@@ -52,7 +52,8 @@
       "+test=margin",
       "+test=power",
       "+test=sweeps",
-      "+test=pair_spacing"
+      "+test=pair_spacing",
+      "+test=release_send"
     ]
   },
   "spec": "doc/specification.rst",

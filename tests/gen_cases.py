@@ -1292,11 +1292,88 @@ def pair_spacing():
     case.save()
 
 
+# Run 14: release and send in one COMMAND write
+
+def release_send():
+    case = Case("release_send", 14)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    paths = Paths(rng, SPEAKER_PATH, FEEDFORWARD_PATH, u_level=1 << 21, f_level=1 << 20)
+    case.write(CONTROL, 0xB, at=8)
+    case.write(MU, 49152)
+    case.write(DELTA, 0x40)
+    case.write(SETTLE, 0)
+    case.write(RATE, 0)
+    case.write(COMMAND_REG, RELEASE)
+    write_coefficients(case, random_coefficients(rng), random_coefficients(rng),
+                       at=case.cursor + 300)
+    case.write(COMMAND_REG, COMMIT)
+    sets = 1
+    at = case.cursor + 800
+
+    def samples(count, quiet=False):
+        nonlocal at
+        for _ in range(count):
+            u, f, e = paths.next()
+            if quiet:
+                e = rng.randint(-16, 16)
+            case.sample(u, f, e, at=at)
+            at += PERIOD
+
+    # Write release and send together, with the identifier idle or in the middle of a
+    # sample, and check the flags of the set against those after the release.
+    def release_and_send(offset, flag):
+        nonlocal sets
+        base = at - PERIOD
+        assert case.model.status() >> flag & 1
+        if offset > 544:
+            case.read(STATUS, at=base + offset - 40)
+        case.write(COMMAND_REG, RELEASE | SEND, at=base + offset)
+        sets += 1
+        _, status = last_set(case, sets)
+        assert status >> 17 & 1 == 0 and status >> 19 & 1 == 0
+        print(f"release_send: status beat {status:#08x} at offset {offset}, "
+              f"flag {flag} set before the write")
+
+        # read the state once the release and the next sample are done
+        samples(1)
+        case.read(STATUS, at=at - PERIOD + 700)
+        case.read(GUARD_STATE)
+
+    # a whole sweep gives a valid report
+    samples(64)
+    assert case.model.results_valid
+    release_and_send(700, 19)
+
+    # the sweep in progress ends valid, and the next write lands during a sample
+    samples(63)
+    assert case.model.results_valid
+    samples(1)
+    release_and_send(100, 19)
+
+    # adapt, then freeze the model on a near-silent error microphone
+    def freeze():
+        case.write(GUARD_COUNT, 0, at=at - 100)
+        samples(16)
+        case.write(GUARD_COUNT, 1, at=at - 100)
+        case.write(GUARD_RATIO, 0)
+        case.write(GUARD_SHIFT, 0)
+        samples(1, quiet=True)
+        assert case.model.frozen
+
+    freeze()
+    release_and_send(700, 17)
+    freeze()
+    samples(1)
+    release_and_send(300, 17)
+    case.save()
+
+
 RUNS = {
     "workload": workload, "config": config, "identify": identify, "guard": guard,
     "overrun": overrun, "bands": bands, "reset": reset, "modes": modes,
     "coefset": coefset, "margin": margin, "power": power,
-    "sweeps": sweeps, "pair_spacing": pair_spacing,
+    "sweeps": sweeps, "pair_spacing": pair_spacing, "release_send": release_send,
 }
 
 if __name__ == "__main__":
