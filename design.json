@@ -53,7 +53,8 @@
       "+test=power",
       "+test=sweeps",
       "+test=pair_spacing",
-      "+test=release_send"
+      "+test=release_send",
+      "+test=cut_set"
     ]
   },
   "spec": "doc/specification.rst",

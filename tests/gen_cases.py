@@ -1369,11 +1369,89 @@ def release_send():
     case.save()
 
 
+# Run 15: a COEF write that cuts a set short while another set is remembered
+
+# Coefficient beats of a set that a COEF write cuts short while the result queue is full
+# and no own slot passes: the 16 queue entries and the holding register
+CUT_BEATS = 17
+
+
+def cut_set():
+    case = Case("cut_set", 15)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    paths = Paths(rng, SPEAKER_PATH, FEEDFORWARD_PATH)
+    case.write(CONTROL, 0x8, at=8)
+    case.write(SETTLE, 0xFFFF)
+    case.write(SAFE_TARGET, 65536)
+    case.write(COMMAND_REG, RELEASE)
+    set_a = random_coefficients(rng)
+    set_b = random_coefficients(rng)
+    write_coefficients(case, set_a, set_b, at=case.cursor + 300)
+    case.write(COMMAND_REG, COMMIT)
+    sets = 1
+
+    # load one coefficient pair far from the committed one
+    def load_pair(index, at):
+        for values in (set_a, set_b):
+            values[index] = -values[index] + (1 << 20 if values[index] < 0 else -(1 << 20))
+        data = (set_a[index] & 0xFFFFFF) | ((set_b[index] & 0xFFFFFF) << 24)
+        case.write(index, data, at=at)
+
+    for load in range(6):
+        second_send = load % 2 == 1
+        base = case.cursor + 800
+        case.write(RATE, rng.randint(600, 1600), at=base - 100)
+
+        # a factor change sends a set, and a send command a second one
+        case.sample(*paths.next(), at=base)
+        sets += 1
+        case.command(CMD_SLOTS, 0, at=base + 620)
+        first = len(case.expected)
+        case.write(COMMAND_REG, SEND, at=base + 640)
+
+        # a factor change or a second send while that set is stalled is remembered
+        if second_send:
+            case.write(COMMAND_REG, SEND, at=base + 768)
+        else:
+            case.sample(*paths.next(), at=base + 768)
+        assert len(case.expected) == first + 2 * 65
+        assert all(e[1] in (K_COEF, K_STATUS) for e in case.expected[first:])
+
+        # One COEF write cuts the stalled set short and cancels the remembered one. The
+        # model sends both sets at their requests, so keep only the beats that the full
+        # queue took before the cut.
+        del case.expected[first + CUT_BEATS:]
+        index, other = rng.sample(range(64), 2)
+        offset = rng.randint(808, 1008)
+        load_pair(index, base + offset)
+        assert case.model.load_pending
+        case.command(CMD_SLOTS, 1, at=base + 1100)
+
+        # no set while the load is pending, then the commit sends the new one
+        case.sample(*paths.next(), at=base + 2 * PERIOD)
+        load_pair(other, base + 2 * PERIOD + 300)
+        for period in range(3, 6):
+            case.sample(*paths.next(), at=base + period * PERIOD)
+        case.write(COMMAND_REG, COMMIT, at=case.cursor + 300)
+        sets += 1
+        values, status = last_set(case, sets)
+        factor = status & 0x1FFFF
+        assert values == [morph(factor, a, b) for a, b in zip(set_a, set_b)]
+        assert status >> 20 & 1
+        case.read(STATUS, at=case.cursor + 700)
+        print(f"cut_set: load {load}, {'send' if second_send else 'factor change'} "
+              f"remembered, COEF {index} written at {offset}, COEF {other} later, "
+              f"factor {factor}")
+    case.save()
+
+
 RUNS = {
     "workload": workload, "config": config, "identify": identify, "guard": guard,
     "overrun": overrun, "bands": bands, "reset": reset, "modes": modes,
     "coefset": coefset, "margin": margin, "power": power,
     "sweeps": sweeps, "pair_spacing": pair_spacing, "release_send": release_send,
+    "cut_set": cut_set,
 }
 
 if __name__ == "__main__":
