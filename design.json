@@ -54,7 +54,8 @@
       "+test=sweeps",
       "+test=pair_spacing",
       "+test=release_send",
-      "+test=cut_set"
+      "+test=cut_set",
+      "+test=factor_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1446,12 +1446,54 @@ def cut_set():
     case.save()
 
 
+# Run 16: K of a sample that waits for it, at the factor of the sample before
+
+def factor_wait():
+    case = Case("factor_wait", 16)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    paths = Paths(rng, SPEAKER_PATH, FEEDFORWARD_PATH, u_level=1 << 21, f_level=1 << 20)
+    case.write(CONTROL, 0xB, at=8)
+    case.write(MU, 65536)
+    case.write(SETTLE, 0xFFFF)
+    case.write(RATE, 65536)
+    case.write(COMMAND_REG, RELEASE)
+
+    # Load set A zero and set B large, and identify the path while the load holds the
+    # factor and the sweep, so that S is large from the first band of the sweep.
+    set_b = [int(rng.randint(-(1 << 23), (1 << 23) - 1) / (1 + j / 8)) for j in range(64)]
+    write_coefficients(case, [0] * 64, set_b, at=case.cursor + 300)
+    at = case.cursor + 100
+    for _ in range(40):
+        case.sample(*paths.next(), at=at)
+        at += PERIOD
+    case.write(COMMAND_REG, COMMIT, at=at)
+
+    # Swing the factor between 0 and 1.0, at every sample in the first sweep and at the
+    # waiting samples alone in the second, because a set at every sample of both would
+    # pass the testbench's 8,192 expected results. Every second sample arrives as the busy
+    # time of the one before ends, so its filter pass waits for K.
+    at = case.cursor + 900
+    target = 65536
+    for n in range(2 * 64):
+        case.sample(*paths.next(), at=at)
+        if n < 64 or n % 2 == 0:
+            case.write(SAFE_TARGET, target, at=at + 100)
+            target ^= 65536
+        at += 900 if n % 2 else rng.randint(BUSY_CYCLES, BUSY_CYCLES + 8)
+    case.read(STATUS, at=case.cursor + 800)
+    reports = [e[2] for e in case.expected if e[1] == K_MARGIN]
+    print("factor_wait: margins " + ", ".join(f"{signed(r, 16)} at band {(r >> 16) & 63}"
+                                            for r in reports))
+    case.save()
+
+
 RUNS = {
     "workload": workload, "config": config, "identify": identify, "guard": guard,
     "overrun": overrun, "bands": bands, "reset": reset, "modes": modes,
     "coefset": coefset, "margin": margin, "power": power,
     "sweeps": sweeps, "pair_spacing": pair_spacing, "release_send": release_send,
-    "cut_set": cut_set,
+    "cut_set": cut_set, "factor_wait": factor_wait,
 }
 
 if __name__ == "__main__":
