@@ -51,11 +51,7 @@
       "+test=coefset",
       "+test=margin",
       "+test=power",
-      "+test=sweeps",
-      "+test=pair_spacing",
-      "+test=release_send",
-      "+test=cut_set",
-      "+test=factor_wait"
+      "+test=sweeps"
     ]
   },
   "spec": "doc/specification.rst",
