@@ -248,9 +248,11 @@ with their outcome.
   and the evaluator's reads wait one cycle. The first COEF write after a commit sets
   ``load pending``, holds the morph factor and suspends the margin sweep. After reset, the
   first COEF write counts as the first after a commit. Every COEF write cuts short a set
-  that is being sent (its status beat is not sent). A commit command sends the set from
-  the loaded coefficients. ``load pending`` clears when that set's status beat enters
-  the holding register, and the margin sweep restarts at band 0.
+  that is being sent (its status beat is not sent) and cancels a set that is remembered or
+  due to start, so that no set mixes coefficients from before and after the write. A send
+  or commit command consumed after the write sends its set. A commit command sends the
+  set from the loaded coefficients. ``load pending`` clears when that set's status beat
+  enters the holding register, and the margin sweep restarts at band 0.
 * A send command or a factor change while a set is being sent is remembered, and one
   further set is sent when the current one ends. Requests that meet while one is
   remembered are merged. A commit while a set is being sent is remembered like a send

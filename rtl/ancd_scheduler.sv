@@ -87,7 +87,6 @@ module ancd_scheduler (
     logic        send_issue;
     logic        read_issue;
     logic        set_done;
-    logic        cut_short;
     logic        factor_request;
     logic        new_request;
     logic [16:0] rate;
@@ -345,7 +344,6 @@ module ancd_scheduler (
 
     // Send sets of 64 coefficients and a status beat
     assign set_done = set_valid && set_ready && status_phase;
-    assign cut_short = coef_wr && sending;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -370,15 +368,16 @@ module ancd_scheduler (
                 commit_request <= 1'b1;
             end
 
-            if (cut_short) begin
+            // Cut short the set being sent and drop a remembered or starting one, because
+            // it would read the new load. Commands consumed after the write send their sets.
+            if (coef_wr) begin
                 sending <= 1'b0;
                 status_phase <= 1'b0;
                 flight <= 7'd0;
                 set_valid <= 1'b0;
                 commit_set <= 1'b0;
-                if (new_request) begin
-                    send_request <= 1'b1;
-                end
+                send_request <= 1'b0;
+                commit_request <= 1'b0;
             end else if (!sending || set_done) begin
                 if (new_request || send_request) begin
                     sending <= 1'b1;
