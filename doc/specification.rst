@@ -102,7 +102,13 @@ wrote the taps.
 A release command clears the taps, PR, PE, the counter and the frozen flag, and restarts
 the settle count. It keeps the window power and both histories, because P must stay the
 sum over the histories. Clearing the taps takes 256 cycles, during which samples wait in
-the sample buffer.
+the sample buffer. The other effects of the release are visible from the COMMAND write
+on, whether the identifier is idle or busy at the write. From then on, reads of STATUS and
+GUARD_STATE and the status beat of a set sent by the same write show the frozen flag,
+results valid and the guard counter as 0, until a sample accepted after the release
+changes them. The settle count restarts from SETTLE as it stands at the write. A sample
+that is in progress at the write still takes its guard step, residual report, update pass
+and band validity from the guard state before the release.
 
 The identifier is busy from a sample's acceptance until the last tap write of its update
 pass. It starts the filter pass of the next sample only with an empty write pipeline and

@@ -159,6 +159,7 @@ module ancd_config (
     logic        spec_wait;
     logic        tap_wait;
     logic [31:0] local_data;
+    logic        frozen_shown;
 
     logic        swept;
     logic        sweep_end;
@@ -335,6 +336,9 @@ module ancd_config (
         end
     end
 
+    // Show the frozen flag clear from a release command on
+    assign frozen_shown = frozen & ~identifier_invalidate;
+
     // Select local read data
     always_comb begin
         case (read_addr)
@@ -363,7 +367,7 @@ module ancd_config (
             ADDR_RESULT_DROPS: local_data = {16'd0, result_drops};
             ADDR_RESERVED_BEATS: local_data = {16'd0, reserved_beats};
             ADDR_BUSY_MAX: local_data = {16'd0, busy_max};
-            ADDR_STATUS: local_data = {11'd0, load_pending, results_valid, wind_flag, frozen, factor};
+            ADDR_STATUS: local_data = {11'd0, load_pending, results_valid, wind_flag, frozen_shown, factor};
             ADDR_POWER_LO: local_data = power[31:0];
             ADDR_POWER_HI: local_data = {16'd0, power[47:32]};
             ADDR_GUARD_STATE: local_data = {16'd0, guard_counter};

@@ -227,6 +227,9 @@ module ancd_identifier (
     logic [15:0] counter_plus;
     logic        count_reached;
     logic        over_ratio;
+    logic        freeze;
+    logic [15:0] over_count;
+    logic        releasing;
     logic [15:0] settle_count;
     logic        sweep_delay;
 
@@ -499,6 +502,15 @@ module ancd_identifier (
             at_step_g <= busy && tick == T_STEP_G - 10'd1;
         end
     end
+
+    // Show a release from its command on, ahead of the tap clear. The guard state itself
+    // is cleared only when the clear ends, because a sample in progress at the command
+    // still needs it for its own guard step, residual report and band validity.
+    assign releasing = cmd_release | release_pending | clearing;
+    assign guard_counter = releasing ? 16'd0 : over_count;
+
+    // Hold results invalid while a release is shown and at a freeze
+    assign invalidate = releasing | freeze;
 
     // Release the guard when idle
     always_ff @(posedge clk or negedge rst_n) begin
@@ -965,7 +977,7 @@ module ancd_identifier (
     end
 
     // Stability guard
-    assign counter_plus = guard_counter == 16'hffff ? guard_counter : guard_counter + 16'd1;
+    assign counter_plus = over_count == 16'hffff ? over_count : over_count + 16'd1;
     assign guard_diff_next = {13'd0, mul_product} - {1'b0, guard_old};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1008,27 +1020,26 @@ module ancd_identifier (
     end
 
     // Commit the guard, release, settle count
+    assign freeze = at_guard & ~frozen & (guard_count != 16'd0) & over_ratio & count_reached;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             guard_residual <= 48'd0;
             guard_error <= 48'd0;
-            guard_counter <= 16'd0;
+            over_count <= 16'd0;
             frozen <= 1'b0;
-            invalidate <= 1'b0;
             settle_count <= 16'd0;
             sweep_delay <= 1'b0;
             update_write <= 1'b0;
         end else begin
-            invalidate <= 1'b0;
             sweep_delay <= sweep;
             if (at_guard && !frozen) begin
                 guard_residual <= residual_next;
                 guard_error <= error_next;
-                guard_counter <= over_ratio ? counter_plus : 16'd0;
-                if (guard_count != 16'd0 && over_ratio && count_reached) begin
-                    frozen <= 1'b1;
-                    invalidate <= 1'b1;
-                end
+                over_count <= over_ratio ? counter_plus : 16'd0;
+            end
+            if (freeze) begin
+                frozen <= 1'b1;
             end
             if (at_update) begin
                 update_write <= adapt & ~frozen;
@@ -1036,11 +1047,12 @@ module ancd_identifier (
             if (clearing && clear_addr == 8'hff) begin
                 guard_residual <= 48'd0;
                 guard_error <= 48'd0;
-                guard_counter <= 16'd0;
+                over_count <= 16'd0;
                 frozen <= 1'b0;
-                invalidate <= 1'b1;
-                settle_count <= cfg_settle;
-            end else if (sweep_delay && !sweep) begin
+            end
+
+            // Load the settle count with SETTLE as it stands at the release command
+            if (cmd_release || (sweep_delay && !sweep)) begin
                 settle_count <= cfg_settle;
             end else if (accept && settle_count != 16'd0) begin
                 settle_count <= settle_count - 16'd1;

@@ -398,10 +398,10 @@ module ancd_scheduler (
                     send_request <= 1'b1;
                 end
 
-                // Take the factor and the flags at the first read
+                // Take the factor and the flags at the first read, a release shown as done
                 if (send_issue && (index == 6'd0)) begin
                     set_factor <= factor;
-                    set_flags <= {load_pending, results_valid, wind_flag, frozen};
+                    set_flags <= {load_pending, results_valid, wind_flag, frozen & ~invalidate};
                 end
 
                 // Present a coefficient beat
