@@ -141,6 +141,7 @@ module ancd_evaluator (
 
     // K formation
     logic [16:0] form_factor;
+    logic        sample_pending;
     logic [6:0]  request_index;
     logic [2:0]  ack_pipe;
     logic [3:0]  morph_valid;
@@ -230,6 +231,7 @@ module ancd_evaluator (
     logic [47:0] log_x;
 
     logic        abort;
+    logic        pass_start;
     logic        request_grant;
     logic        take_tap0;
     logic        take_tap1;
@@ -268,7 +270,11 @@ module ancd_evaluator (
         .gclk(gclk)
     );
 
-    assign abort = eval_restart || (load_pending && state != SUSPEND);
+    // Form K again when a filter pass starts during FORM. This happens when the sweep restarts
+    // just after the identifier has passed its wait for K, and the K then serves the next
+    // sample, which must see the factor that this pass's sample has set.
+    assign pass_start = tap0_valid && (tap0_seen == 8'd0);
+    assign abort = eval_restart || (load_pending && state != SUSPEND) || (state == FORM && pass_start);
     assign k_ready = (state == WAIT) || (state == SUSPEND);
     assign band_step = {1'b0, band, 1'b1};
 
@@ -313,7 +319,10 @@ module ancd_evaluator (
             morph_low <= 26'sd0;
             morph_sum <= 36'sd0;
         end else begin
-            if (state == FORM && request_index == 7'd0) begin
+            // Take the factor before a sample's step and keep it until the sample's filter pass
+            // starts, because a sample that waits for K has stepped the factor before FORM reads.
+            // The factor steps only after sample_start, so a capture during FORM changes nothing.
+            if (sample_start || (state == FORM && request_index == 7'd0 && !sample_pending)) begin
                 form_factor <= factor;
             end
 
@@ -339,6 +348,19 @@ module ancd_evaluator (
             morph_sum <= $signed({{3{morph_base[2][23]}}, morph_base[2], 9'h100})
                        + $signed({{2{morph_high[25]}}, morph_high, 8'd0})
                        + $signed({{10{morph_low[25]}}, morph_low});
+        end
+    end
+
+    // Mark a sample accepted until its filter pass starts
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_pending <= 1'b0;
+        end else begin
+            if (sample_start) begin
+                sample_pending <= 1'b1;
+            end else if (pass_start) begin
+                sample_pending <= 1'b0;
+            end
         end
     end
 
@@ -574,7 +596,7 @@ module ancd_evaluator (
 
             if (abort) begin
                 // Drop the band and wait for the restart
-                state <= eval_restart ? FORM : SUSPEND;
+                state <= (eval_restart || !load_pending) ? FORM : SUSPEND;
                 band <= 6'd0;
                 request_index <= 7'd0;
                 ack_pipe <= 3'd0;
