@@ -147,8 +147,8 @@ m = 0 to 64. For an index i from 0 to 255, with quadrant ``i >> 6`` and m = ``i 
 ``sinT(i) = cosT((i - 64) mod 256)``.
 
 * K. Before the filter pass of its band, for j = 0 to 63, with c_j the morphed coefficient
-  j (under Scheduler) at the factor held at that time, and i = ``(2k + 1) j mod 256``:
-  ``Kre += r18(c_j) x cosT(i)`` and ``Kim -= r18(c_j) x sinT(i)``.
+  j (under Scheduler) at the factor set at the previous sample, and
+  i = ``(2k + 1) j mod 256``: ``Kre += r18(c_j) x cosT(i)`` and ``Kim -= r18(c_j) x sinT(i)``.
 * S. From the taps w(n) that the filter pass reads from TAP0 (d = 0 to 255) and the
   update pass reads from TAP1 (d = 256 to 511), with i = ``(2k + 1) d mod 256``:
   ``Sre += r18(s_d) x cosT(i)`` and ``Sim -= r18(s_d) x sinT(i)``.
