@@ -251,24 +251,10 @@ if {[llength $bus_stages] != 348} {
 }
 puts "Found [llength $bus_stages] bus stage registers"
 
-# Find the reset synchronizer's first stage, the register that rst_n clears
-# and whose output feeds the other register that rst_n clears
-set reset_registers {}
-foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-        lappend reset_registers [$iterm getInst]
-    }
-}
-set first_stage {}
-foreach inst $reset_registers {
-    foreach load [fanout_registers [[$inst findITerm Q] getNet]] {
-        if {$load in $reset_registers} {
-            lappend first_stage $inst
-        }
-    }
-}
+# Find the reset synchronizer's first stage, the one register that samples rst_n
+set first_stage [fanout_registers [[$block findBTerm rst_n] getNet]]
 if {[llength $first_stage] != 1} {
-    error "found [llength $first_stage] reset synchronizer first stages, expected one"
+    error "found [llength $first_stage] registers that sample rst_n, expected the synchronizer's first stage alone"
 }
 puts "Reset synchronizer first stage: [$first_stage getName]"
 

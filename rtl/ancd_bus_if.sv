@@ -223,8 +223,8 @@ module ancd_bus_if (
     assign head_from_push = head_load & (stored == 4'd0) & push;
     assign store_push = push & ~head_from_push;
 
-    // Advance the queue. rst_n is sampled as data here, so that an asynchronous
-    // assertion cannot change the slot fill in the middle of a cycle.
+    // Advance the queue. The head and the pointers, like fill_en, clear at a clock edge
+    // and not through an asynchronous clear, so the fill never sends a half-cleared head.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head_valid <= 1'b0;

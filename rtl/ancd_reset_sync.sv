@@ -10,14 +10,11 @@ module ancd_reset_sync (
     logic stage1;
     logic stage2;
 
-    always_ff @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
+    // Sample both edges of rst_n. Neither stage has an asynchronous clear, so the
+    // assertion also reaches every register at a clock edge and never in mid-cycle.
+    always_ff @(posedge clk) begin
+        stage1 <= rst_n_in;
+        stage2 <= stage1;
     end
 
     // Bypass in test mode so that scan controls the reset
