@@ -225,13 +225,13 @@ These rules settle the cases that the unit descriptions above leave open.
 Reset and memory sweep
 ----------------------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer, which
+``rst_n`` may fall and rise at any time. Both edges pass a two-stage synchronizer, which
 ``test_mode`` bypasses. Its minimum length is 16 cycles with the clock running. That
 covers the synchronizer and lets the 12 bus stages of a row of four instances flush with
 the source idle, so no receiver sees a power-up beat. While the synchronized reset is
 asserted, every register except the bus stages returns to its reset value, and the
-instance consumes no beat and fills no slot. The bus stages have no reset, so traffic
-through a reset instance passes unchanged.
+instance consumes no beat. The bus stages have no reset, so traffic through a reset
+instance passes unchanged.
 
 After the release, a sweep writes 0 to every word of the eight memories in 256 cycles.
 The instance consumes no beat and fills no slot until the sweep ends. Beats for the
@@ -241,9 +241,16 @@ edge with ``rst_n`` high as edge 1, that is the beat sampled into the west port 
 at edge 259, after two synchronizer edges and the 256 sweep cycles. Outputs therefore
 never depend on power-up memory contents.
 
-The registers that select and feed the slot fill use the synchronized reset as a
-synchronous clear, so an asynchronous assertion of ``rst_n`` cannot change the fill in the
-middle of a cycle.
+Neither synchronizer stage has an asynchronous clear, so the synchronized reset falls just
+after a clock edge and never in the middle of a cycle. The registers with an asynchronous
+clear are cleared within that cycle, through the reset tree whose release is timed for
+recovery. The fill enable, the queue head and the queue pointers take the synchronized
+reset as a synchronous clear at the next edge, so the fill never sends a partly cleared
+result. Counting the first rising edge with ``rst_n`` low as edge 1, the synchronized reset
+falls at edge 2 and the fill registers clear at edge 3. Until then the instance runs on,
+so the own empty slots sampled into the west port register at the last rising edge before
+edge 1, at edge 1 and at edge 2 can still be filled, each with the complete result at the
+head of the queue. From edge 4 on, no slot is filled until the sweep ends.
 
 Internal interfaces
 -------------------
