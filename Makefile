@@ -395,12 +395,44 @@ test-abut-timing: $(BUILD)/6_final.odb
 			echo "abut_timing rejected the scaled parasitics"; \
 	fi
 
+# No register may sample rst_n, or a register that it clears, between clock edges,
+# except the synchronizer's first stage
+RESET_ODB ?= $(BUILD)/3_place.odb
+RESET_LOG = $(BUILD)/check_reset_$(basename $(notdir $(RESET_ODB)))
+
+check-reset: $(RESET_ODB)
+	ANCD_RESET_ODB=$(RESET_ODB) $(OPENROAD) scripts/check_reset.tcl 2>&1 | tee $(RESET_LOG).log
+
+# The check must fail with the synchronizer's second stage cleared by rst_n, which lets
+# the fill and the queue head sample the reset between edges
+test-check-reset: $(RESET_ODB)
+	ANCD_ODB=$(RESET_ODB) ANCD_BAD_ODB=$(RESET_LOG)_bad.odb \
+		openroad -exit -no_init tests/cases/reset_async_clear.tcl >$(RESET_LOG)_bad_build.log 2>&1 || \
+		{ tail -5 $(RESET_LOG)_bad_build.log; echo "no database with the cleared second stage"; exit 1; }
+	grep "^reset_async_clear: " $(RESET_LOG)_bad_build.log
+	if ANCD_RESET_ODB=$(RESET_LOG)_bad.odb $(OPENROAD) scripts/check_reset.tcl >$(RESET_LOG)_bad.log 2>&1; then \
+		echo "check_reset passed a second stage cleared by rst_n"; exit 1; \
+	fi
+	grep -E "^FAIL register bus_if\.fill_en\S*/D samples reset_sync\.stage2" $(RESET_LOG)_bad.log
+	grep -E "^FAIL register bus_if\.head_valid\S*/D samples reset_sync\.stage2" $(RESET_LOG)_bad.log
+	grep -E "^check_reset: FAIL" $(RESET_LOG)_bad.log
+	@echo "check_reset rejected the second stage cleared by rst_n"
+
+check-reset-final: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory RESET_ODB=$(BUILD)/6_final.odb check-reset
+
+test-check-reset-final: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory RESET_ODB=$(BUILD)/6_final.odb test-check-reset
+
+.PHONY: check-reset test-check-reset check-reset-final test-check-reset-final
+
 # Constraints and taps before routing
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ancd.toml --early $(BUILD)/3_place.odb
 
 # Flow part of CI
-ci-flow: place check-floorplan test-check-floorplan early netsim netsim-self-test test-netsim-strap
+ci-flow: place check-floorplan test-check-floorplan check-reset test-check-reset early netsim \
+	netsim-self-test test-netsim-strap
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -443,7 +475,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = check-floorplan test-check-floorplan check-clock test-check-clock \
 	netsim-final netsim-final-self-test test-netsim-strap-final test-netsim-ungated-final \
 	check-scan-enable test-check-scan-enable abut-timing test-abut-timing \
-	check-models test-check-models abut-models test-abut-models test-pin-order
+	check-models test-check-models abut-models test-abut-models test-pin-order \
+	check-reset-final test-check-reset-final
 
 FINAL_NETSIM = $(MAKE) --no-print-directory NETSIM_ODB=$(BUILD)/6_final.odb
 
