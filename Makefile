@@ -310,7 +310,8 @@ netsim: $(NETSIM_ODB)
 	$(NETSIM) $(NETSIM_ODB) $(NETSIM_CHAINS)
 
 # The netlist simulations must fail on a netlist with broken chains and bus stages, an
-# ungated memory enable and bus_if.own_tag[0] on a chain
+# ungated memory enable, bus_if.own_tag[0] on a chain and a result holding register
+# without its reset
 netsim-self-test: $(NETSIM_ODB)
 	$(NETSIM) --self-test $(NETSIM_ODB) $(NETSIM_CHAINS)
 

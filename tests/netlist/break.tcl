@@ -48,6 +48,24 @@ set east [driving_register [[$block findBTerm "res_out\[20\]"] getNet]]
 [$east findITerm D] disconnect
 puts "break: [$east getName] has no data input"
 
+# Take the reset off the residual holding register of the result queue. Its unknown
+# state stays behind the slot fill until the memory sweep ends.
+set hold NULL
+foreach inst [$block getInsts] {
+    if {[string match {bus_if.hold_valid\[1\]$*} [string map {\\ {}} [$inst getName]]]} {
+        set hold $inst
+    }
+}
+if {$hold eq "NULL" || [$hold findITerm RESET_B] eq "NULL"} {
+    error "no register bus_if.hold_valid\[1\] with an asynchronous reset"
+}
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] break_hold_tie]
+set high [odb::dbNet_create $block break_hold_high]
+[$tie findITerm L_HI] connect $high
+[$hold findITerm RESET_B] disconnect
+[$hold findITerm RESET_B] connect $high
+puts "break: [$hold getName] has its reset tied off"
+
 # Feed TAP2's port-B MEN from its write enable, the ungated enable net
 set memory [$block findInst {identifier.lanes\[2\].lane.memory.macro}]
 set enable [$memory findITerm B_MEN]

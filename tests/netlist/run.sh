@@ -198,6 +198,7 @@ expected=(
     "latency:^latency: smp_out\[10\] wrong"
     "latency:^latency: res_out\[20\] wrong"
     "reset:^reset: res_out\[20\] \(data bit\) unknown"
+    "reset:^reset: res_out\[37\] \(control bit\) unknown"
 )
 missed=0
 for check in "${checks[@]}"; do
