@@ -103,7 +103,7 @@ releases 1.6 and 1.5.
 | No memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r32 placed and r31E: all 12 low in each of 1,110 shift cycles; r32 with TAP2's B_MEN ungated: fails; release 1.5 (r30) not held low, by design of that release | `make netsim`, `make test-netsim-ungated` (r32); `make eco-netsim` at 3d771cc (r31E) |
 | No slot of another tag filled after a shift | none | the locked bench's `modes` passes on the RTL; r31E's routed netlist passes it (gatesim 24 of 24); release 1.5's placed netlist fails it from every start; r32 placed: `own_tag` follows the strap in every shift cycle, and fails with `own_tag[0]` put back on a chain | bench, sign-off's `gatesim` (r31E), `make netsim` and `make test-netsim-strap` (r32) |
 | `scan_en` through the enable gates to MEN | setup and hold met with `scan_en`'s 0 ns budget, `func` period | r31E: setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast corner), 12 of 12 enables | `make eco-check-scan-enable` at 3d771cc, now `make check-scan-enable` |
-| Outputs after a four-state reset | none unknown | none of 116 bus output bits unknown in the 50 cycles after release | `make netsim-final`, r29 |
+| Outputs after a four-state reset | none unknown after release | r35 placed: none of the 116 bus bits, among them valid, tag, kind and type of both buses, unknown in any of the 1,000 cycles after release, which run past the memory sweep into a configuration read, a sample and a band pair whose read data, residual and band coherence fill the instance's own slots. Fails with `bus_if.hold_valid[1]` left without its reset (36 bits, 4 of them control bits, unknown from edge 264). Not run on a routed netlist | `make netsim`, `make netsim-self-test`, r35 |
 | Setup, func, slow corner | WNS 0 | release 1.6 (r31E): met, 0.007774 ns; r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r29 and r31E |
 | Hold, every mode and corner | WNS 0 | release 1.6 (r31E): met, 0.08168 ns (mode func, fast corner), 0.0986 ns in mode shift; r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r29 and r31E |
 | Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r29 and r31E: 2.133 ns, 0.484 ns, 0.191 ns (r28: 2.132, 0.497, 0.194 ns; r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r29 and r31E |
