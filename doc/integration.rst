@@ -139,8 +139,9 @@ bus and scan ports              shift                  0 to 10 ns    0 to 10 ns
 
 The budgets assume a clock uncertainty of 0.2 ns for setup and 0.05 ns for hold, 5% OCV
 on cells and nets, an ``sg13g2_buf_4`` driving each input and 15 fF on each output.
-``rst_n`` is asserted asynchronously and must reach the block within one period. Its
-release passes a two-stage synchronizer and has no hold check.
+``rst_n`` may fall and rise at any time and must reach the block within one period. Both
+edges pass a two-stage synchronizer, so neither has a hold check, and the block resets
+only with the clock running.
 
 From release 1.6 on, ``scan_en`` also reaches the 12 memory enables through the gates that
 hold them at 0 in shift. With its budget of 0 ns, those paths on r31E had at least 2.019

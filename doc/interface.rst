@@ -99,8 +99,8 @@ The source at the west end of a row sends empty slots (``valid`` 0) with a rotat
 tag. An instance fills an empty slot whose ``tag`` equals ``inst_tag`` with the oldest entry
 of its 16-entry result queue, keeping the tag, and passes every other beat unchanged.
 Slots are never filled while ``scan_en`` is 1. After ``rst_n`` falls, the fill goes on for
-three edges with complete results from the queue. Counting the first rising edge with
-``rst_n`` low as edge 1, an own empty slot sampled into the west port register at the last
+three edges with complete results from the queue. Counting the first rising edge at which
+the synchronizer samples ``rst_n`` low as edge 1, an own empty slot sampled into the west port register at the last
 rising edge before edge 1, at edge 1 or at edge 2 can still be filled. From edge 4 on, no
 slot is filled until the memory sweep after the release ends.
 

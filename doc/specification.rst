@@ -246,11 +246,12 @@ after a clock edge and never in the middle of a cycle. The registers with an asy
 clear are cleared within that cycle, through the reset tree whose release is timed for
 recovery. The fill enable, the queue head and the queue pointers take the synchronized
 reset as a synchronous clear at the next edge, so the fill never sends a partly cleared
-result. Counting the first rising edge with ``rst_n`` low as edge 1, the synchronized reset
-falls at edge 2 and the fill registers clear at edge 3. Until then the instance runs on,
-so the own empty slots sampled into the west port register at the last rising edge before
-edge 1, at edge 1 and at edge 2 can still be filled, each with the complete result at the
-head of the queue. From edge 4 on, no slot is filled until the sweep ends.
+result. Counting as edge 1 the first rising edge at which the synchronizer's first stage
+samples ``rst_n`` low, the synchronized reset falls at edge 2 and the fill registers clear
+at edge 3. Until then the instance runs on, so the own empty slots sampled into the west
+port register at the last rising edge before edge 1, at edge 1 and at edge 2 can still be
+filled, each with the complete result at the head of the queue. From edge 4 on, no slot is
+filled until the sweep ends.
 
 Internal interfaces
 -------------------

@@ -74,9 +74,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports {inst_tag[*]}]
 set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 
-# The reset is asserted asynchronously. Its assertion must reach the
-# synchronizer (and, through the test bypass, every register) within one
-# period. Its release is synchronous, so it has no hold check of its own.
+# rst_n may change at any time, and the synchronizer samples both of its edges.
+# It must reach the synchronizer (and, through the test bypass, every register)
+# within one period, and it has no hold check of its own.
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

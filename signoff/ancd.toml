@@ -72,7 +72,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["reset_sync.stage1", "reset_sync.stage2"]
 modes = ["func"]
-reason = "an outside pin, asserted asynchronously and released through the two-stage synchronizer"
+reason = "an outside pin that may change at any time, sampled by the two-stage synchronizer on both edges"
 
 [[crossing]]
 scheme = "other"
