@@ -1488,12 +1488,75 @@ def factor_wait():
     case.save()
 
 
+# Run 17: a sweep restart between the wait for K and the first tap read
+
+# Cycles from a COMMIT write to the sweep restart, when the committed set never stalls
+COMMIT_RESTART = 577
+
+
+def form_restart():
+    case = Case("form_restart", 17)
+    case.command(CMD_FILLER, 1)
+    full = (1 << 23) - 1
+    case.write(CONTROL, 0x9, at=8)
+    case.write(MU, 65536)
+    case.write(DELTA, 1)
+    case.write(SETTLE, 0xFFFF)
+    case.write(RATE, 65536)
+    case.write(COMMAND_REG, RELEASE)
+
+    # full-scale u and e at DC identify a low-pass path, which gives band 0 a large S
+    at = case.cursor + 300
+    for n in range(10):
+        case.sample(full, 0, full, at=at + n * PERIOD)
+    case.write(CONTROL, 0x8, at=case.cursor + 800)
+    s_band = band_value(case.model.taps[:512], 0)
+
+    # Set A gives K = 0 and a margin of 0 in every band, set B puts L of band 0 at -0.9
+    set_a = [0] * 64
+    set_b = aimed(-0.9 * (1 << 26) / s_band, 0)
+    write_coefficients(case, set_a, set_b, at=case.cursor + 100)
+    case.write(COMMAND_REG, COMMIT)
+
+    # Accept a sample that steps the factor 2 to 5 cycles before the restart of a commit, so
+    # that it has passed its wait for K and its filter pass starts while the evaluator forms
+    # K of band 0. That K serves the next sample, which must see the factor that this sample
+    # has set.
+    for lead in range(2, 6):
+        factor = case.model.factor
+        case.write(SAFE_TARGET, 65536 - factor, at=case.cursor + 800)
+        commit = case.write(COMMAND_REG, COMMIT, at=case.cursor + 100)
+        case.sample(0, 0, 0, at=commit + COMMIT_RESTART - lead)
+        assert case.model.factor != factor
+
+        # The evaluator drops the band of that sample and restarts at the next one, so
+        # restart the model's sweep again.
+        case.model._restart_sweep()
+
+        # check that K of band 0 at the factor before the step changes the report
+        stale = copy.deepcopy(case.model)
+        stale.factor = factor
+        at = case.cursor + PERIOD
+        for n in range(64):
+            case.sample(0, 0, 0, at=at + n * PERIOD)
+            stale.step(beat(SAMPLE, 0, 0, 0, tag=DUT_TAG))
+        report = [e[2] for e in case.expected if e[1] == K_MARGIN][-1]
+        report_stale = [payload for kind, payload in stale.results if kind == K_MARGIN][-1]
+        print(f"form_restart: sample {lead} cycles before the restart, factor {factor} to "
+              f"{case.model.factor}, margin {signed(report, 16)} at band {(report >> 16) & 63}, "
+              f"{signed(report_stale, 16)} at band {(report_stale >> 16) & 63} with K of band 0 "
+              f"at {factor}")
+        assert (report >> 16) & 63 == 0 and report != report_stale
+    case.read(STATUS, at=case.cursor + 800)
+    case.save()
+
+
 RUNS = {
     "workload": workload, "config": config, "identify": identify, "guard": guard,
     "overrun": overrun, "bands": bands, "reset": reset, "modes": modes,
     "coefset": coefset, "margin": margin, "power": power,
     "sweeps": sweeps, "pair_spacing": pair_spacing, "release_send": release_send,
-    "cut_set": cut_set, "factor_wait": factor_wait,
+    "cut_set": cut_set, "factor_wait": factor_wait, "form_restart": form_restart,
 }
 
 if __name__ == "__main__":
