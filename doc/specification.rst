@@ -746,7 +746,9 @@ Verification
 
 The self-checking testbench drives the bus ports of one instance and compares every
 result beat with the reference model. Each run is selected by its name
-(``+test=workload``).
+(``+test=workload``). The first twelve runs below are listed in ``design.json``. The
+sign-off tool takes at most twelve there, so the other five are an extra bench of the
+same top in ``signoff/ancd.toml``, which coverage and mutants run.
 
 .. list-table::
    :header-rows: 1
@@ -794,15 +796,32 @@ result beat with the reference model. Each run is selected by its name
      - margins that depend on the imaginary part of L, full-scale coefficients,
        validity exactly SETTLE samples after a release, the fit threshold acting on
        the factor
+   * - ``pair_spacing``
+     - band pairs 16 cycles apart whose divisions settle at once, behind read data, a
+       residual report or another coherence or wind report, with no report dropped
+   * - ``release_send``
+     - a release and a send in one COMMAND write, with the identifier idle and busy, and
+       the set's status beat, STATUS and GUARD_STATE showing the state after the release
+   * - ``cut_set``
+     - a COEF write that cuts a set short while a send or a factor change is remembered,
+       and no set between that write and the commit
+   * - ``factor_wait``
+     - samples that wait for K, with the factor swinging at every sample, and K formed at
+       the factor set at the previous sample
+   * - ``form_restart``
+     - a commit that restarts the sweep just as a filter pass starts, so that K is formed
+       again at the new factor
    * - ``tests/row``
      - four abutted instances with random bus contents, all reset for the minimum 16
        cycles with the source idle, and no valid beat reaching the east end afterwards
    * - ``tests/netlist``
      - on the netlist of a placed or routed database in Icarus: a pattern through each
        of the eight internal chains and the 116 bus chains, west-to-east latency on
-       both buses in ``func``, capture and ``shift``, and a four-state reset after which
-       no output bit is unknown. Every one of the 12 MEN pins must be 0 in every shift
-       cycle, and ``bus_if.own_tag`` must follow the strap.
+       both buses in ``func``, capture and ``shift``, and a four-state reset followed by
+       1,000 cycles that run past the memory sweep into a configuration read, a sample
+       and a band pair whose results fill the instance's own slots, with no output bit
+       unknown in any cycle after the release. Every one of the 12 MEN pins must be 0 in
+       every shift cycle, and ``bus_if.own_tag`` must follow the strap.
 
 The workload run prints ``FIGURE sample_busy_cycles``, ``FIGURE sample_overruns`` and
 ``FIGURE bus_latency_cycles``, which the goals in the locked limits hold to at most 768,
@@ -816,7 +835,9 @@ committed with the generator and name it in their first line. Because the order 
 free, the testbench compares the results of each kind in their own order.
 
 On every landing CI runs the testbench through the sign-off tool with coverage and
-mutants, and the netlist simulations on the placed database.
+mutants, and the netlist simulations and the reset check (``make check-reset``, no
+register sampling ``rst_n`` or a register that it clears between clock edges) on the
+placed database.
 
 ``signoff/ancd.toml`` judges the design against the locked limits. Release 1.6 was
 signed off at commit 3d771cc with a configuration of its own, ``signoff/ancd_eco.toml``,
