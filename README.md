@@ -21,7 +21,7 @@ the north edge, and the TopMetal1 supply stripes over the whole height.
 
 | Release | Built by | Layout | Views | Sign-off |
 |---|---|---|---|---|
-| 2.0 | this branch, in progress | not laid out yet (placement only, run r32) | none yet | not signed off; `power_mw` is open |
+| 1.7 | this branch, in progress | run r36 from a clean checkout of feecf89, through global route so far | none yet (`views/` still holds release 1.6's) | not signed off yet; `power_mw` is open |
 | 1.6 | commit 3d771cc | r31E, an ECO of release 1.5's final database (`make eco-layout eco-final eco-views`) | `eco/views/` at 3d771cc, and `views/` here | `SIGNOFF PASS ancd_eco: 33 passed; not applicable: levels` (`--release`, `runs/r31_release.rst`) |
 | 1.5 | commit 5ae809c | r29, built from a clean checkout | `views/` at 5ae809c | `SIGNOFF PASS ancd: 31 passed; not applicable: lock, frozen, levels` (`--release`, `runs/r29_clean_rebuild.rst`) |
 
@@ -31,85 +31,93 @@ figure on the workload run at the typical corner), and the bench and vectors are
 1.6's. Release 1.6 draws 104.2 mW (r31E), so neither commit passes the present limits;
 each is still built by its own commit with its own `make signoff`.
 
-Release 2.0 is a new base layout that recovers clock power by gating the register banks,
-in release 1.6's footprint. This branch holds its first step: release 1.6 folded into the
-sources, with no gating yet.
+Release 1.7 is release 1.6's design folded into the sources, with five function faults
+mended, laid out as a new base from a clean checkout. Release 2.0, which gates the clocks
+of the register banks to bring `power_mw` under 80 mW in the same footprint, has not
+started on this branch.
 
 ## Status
 
-The sources are release 1.6's design without its ECO. The memory wrappers hold every
-macro enable in use (MEN, 12 pins) at 0 while `scan_en` is 1, and the flow's scan
-replacement (`flow/floorplan.tcl`) leaves the two `bus_if.own_tag` registers plain
-registers off the chains, as it leaves the bus stages and the reset synchronizer's first
-stage, so they hold the `inst_tag` strap through a shift. The bench `tb/ancd_tb.sv` and
-the vectors in `tests/cases/` are the locked ones, and `python3 tests/gen_cases.py`
-regenerates the vectors equal to them. The netlist simulations in `tests/netlist/` and the
-`scan_en` timing check (`scripts/check_scan_enable.tcl`) are those that release 1.6 ran
-on its ECO's netlist. `signoff/ancd.toml` judges this design. Release 1.6's ECO stage
-(`eco/eco.tcl`), its patches and its sign-off configuration (`eco/ancd_eco.toml`) stay in
-`eco/` as they were at 3d771cc. They are outside the build and CI here, and run only at
-3d771cc, where its Makefile gives their targets (`make eco-layout eco-final eco-views`).
+The sources are release 1.6's design without its ECO, with these mends:
 
-The sources were laid out through placement as run r32 (`make place` at 8 threads from
-an empty build folder, `runs/r32_switch_over.rst`). Scan replacement left 351 plain
-registers (the 348 bus stages, the synchronizer's first stage and the two `own_tag`
-registers) and 8,366 scan registers, stitched into chains of 1,046 registers, the last of
-1,044. This is the first netlist on which the flow itself, not an ECO stage, keeps
-`own_tag` off the chains. On r32:
+- Every division of `ancd_reciprocal` takes 16 cycles, a zero divisor and a quotient of
+  one or more included, so the coherence and wind reports of band pairs 16 cycles apart
+  never meet in a holding register (run `pair_spacing`).
+- A COMMAND write that releases and sends gives a set whose status beat shows the state
+  after the release, with the identifier idle or busy. STATUS and GUARD_STATE show the
+  release from the write on, and the settle count restarts at the write (run
+  `release_send`).
+- After a wait for K, K is formed at the factor set at the previous sample. The
+  evaluator takes the factor at the sample's start, before its step, and forms K again
+  when a filter pass starts during FORM (runs `factor_wait` and `form_restart`).
+- A COEF write cuts short the set being sent and cancels a remembered set, so no set
+  mixes coefficients from before and after the write (run `cut_set`).
+- Neither stage of the reset synchronizer has an asynchronous clear, so the synchronized
+  reset changes only just after a clock edge and no register samples `rst_n`, or a
+  register that it clears, between edges. The fill can act at three edges after `rst_n`
+  is sampled low, each time with a complete result, and not after that until the sweep
+  ends (`make check-reset`).
+
+The five runs are an extra bench of the locked testbench in `signoff/ancd.toml`, since
+sign-off allows twelve runs in `design.json` and the twelve locked runs fill them.
+Coverage and mutants run them, and each must pass with no mutant on. Each failed on the
+sources before its mend (`signoff run --only coverage,mutants` stopped on `pair_spacing`,
+and each run failed alone on the locked bench), and passes after it. A release run
+(`--release`) leaves the extra bench out.
+
+On feecf89 with `form_restart` added (b86fbfb), `signoff run signoff/ancd.toml --only
+lock,design,bench,coverage,mutants` passes 5 of 5: bench 15 of 15 (busy 544 cycles,
+latency 3 cycles), lines 96.8%, branches 94.6%, mutants 28 of 30 and 19 of 20, survivors
+12, 30 and 96 (argued under Open items).
+
+Run r36 is the layout of these sources, `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`
+in a clean checkout of feecf89 with an empty build folder. On its placed database:
 
 - `make check-floorplan` passes every item (starting utilization 53.13%, aspect 1.6000,
-  region densities at synthesis 39.4%, 41.0%, 38.6% and 49.1%, 351 unscanned registers),
-  and `make test-check-floorplan` fails on a turned memory.
-- `signoff run signoff/ancd.toml --early` on the placed database gives `SIGNOFF PARTIAL
-  ancd: 4 passed; not applicable: placement` (lock, exceptions, constrained, sdc).
-- `make netsim` passes on the placed netlist with the placement's chain lengths: every
-  chain shifts its pattern, all 12 MEN pins are low in each of 1,110 shift cycles,
-  `own_tag` follows `inst_tag` in each of 1,109 shift cycles through a change from 1 to 2,
-  the 116 bus chains pass, the bus latency is 3 cycles in every mode, and no bus output
-  bit is unknown after a four-state reset.
-- `make test-netsim-strap` puts `bus_if.own_tag[0]` back on chain 0 as its scan twin and
-  counts that chain one register longer: the chain still shifts its pattern, and the
-  check fails with `scan: bus_if.own_tag[0] differs from inst_tag[0] in 560 of 1110 shift
-  cycles` and `chains: bus_if.own_tag[0]$_DFF_P_ is on chain 0`. `make netsim-self-test`
-  fails every check on its faulted netlist, the same splice included, and `make
-  test-netsim-ungated` fails the shift simulation with TAP2's port-B enable ungated.
-- `signoff run signoff/ancd.toml --only lock,design,bench,coverage,mutants` passes 5 of 5
-  (bench 15 of 15, busy 544 cycles, latency 3 cycles; lines 96.3%, branches 93.9%;
-  mutants 29 of 30 and 19 of 20, survivors 11 and 97 as before).
+  351 unscanned registers); scan replacement gave 8,368 scan registers in 8 chains of
+  1,046.
+- `make check-reset` passes (`rst_n` reaches the synchronizer's first stage alone and
+  clears no register), and `make test-check-reset` fails with 1,145 cells named once the
+  second stage is cleared by `rst_n` again, as the sources before the mend had it.
+- `make netsim` passes: every chain and bus chain, all 12 MEN pins low in each of 1,110
+  shift cycles, `own_tag` following the strap, latency 3 in every mode, and no bus output
+  bit unknown in the 1,000 cycles after a four-state reset, in which a read, a residual
+  and a band coherence fill the instance's own slots. `make netsim-self-test` fails every
+  check on its faulted netlist, among them a result holding register without its reset,
+  and `make test-netsim-strap` fails with `own_tag[0]` on a chain.
+- `signoff run --early` gives 3 passed (exceptions, constrained, sdc); lock is not
+  applicable in a clone with no locked copy beside it.
 
-The placed timing (`make report-place`, slow corner, ideal clocks) is -1.390 ns, TNS
--45.2 ns, at `evaluator.partial_a_high[26]`, before the placement repair and the clock
-tree.
+Clock tree and global route figures are in `runs/r36_mends.rst`. The detailed route, the
+ECO and patch rounds, the views and the sign-off of r36 have not finished.
 
 `tb/pending` lists what stands open under sign-off: `ancd:goals:power_mw`, at 104.2 mW
-against 80 (release 1.6, r31E). No other item has been seen failing on this design. The
-checks after placement have not run on it, since it has no routed layout yet, and the
-faults that `signoff/ancd.toml` adds (`strap_on_chain`, `strap_on_chain_slot_fill`,
-`ungated_tap2_write`) act on a final database, so they have not run either.
+against 80 (release 1.6, r31E).
 
 ## Targets
 
-Figures name their run. r32 is this branch placed, and r31E and r29 are the layouts of
-releases 1.6 and 1.5.
+Figures name their run. r36 is this branch (release 1.7) placed, and r31E and r29 are the
+layouts of releases 1.6 and 1.5. The figures of the routed layout are still release 1.6's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample period, busy cycles (`bench_sample_busy_cycles`) | at most 768 | 544 | `signoff --only bench`, r32 sources |
+| Sample period, busy cycles (`bench_sample_busy_cycles`) | at most 768 | 544 | `signoff --only bench`, this branch's sources |
 | Sample overruns (`bench_sample_overruns`) | 0 | 0 | same |
 | West-to-east latency (`bench_bus_latency_cycles`) | at most 3, same in every mode | 3 in func, capture and shift, on the RTL and on the synthesized and routed r29 netlists (run `modes`) | bench, sign-off's gatesim on r29 (24 of 24 runs pass) |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes; 96.3% of lines, 93.9% of branches; 29 of 30 and 19 of 20 mutants, survivors 11 and 97 (argued below) | `signoff --only bench,coverage,mutants` on this branch's sources (r32), and sign-off on r29 and r31E |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes, the five extra runs included; 96.8% of lines, 94.6% of branches; 28 of 30 and 19 of 20 mutants, survivors 12, 30 and 96 (argued under Open items) | `signoff --only lock,design,bench,coverage,mutants` on this branch's sources, and sign-off on r29 and r31E |
 | Row of four flushed by the minimum reset (16 cycles) | no valid beat after release | none | `make ci-row` |
-| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r32 placed: 7 chains of 1,046 and one of 1,044, 116 bus chains of 3, all pass; r31E: chains 3 and 4 of 1,045, six of 1,046; r29: 8 of 1,046 | `make netsim` (r32), `make netsim-final` (r29), the ECO's netlist checks (r31E) |
-| No memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r32 placed and r31E: all 12 low in each of 1,110 shift cycles; r32 with TAP2's B_MEN ungated: fails; release 1.5 (r30) not held low, by design of that release | `make netsim`, `make test-netsim-ungated` (r32); `make eco-netsim` at 3d771cc (r31E) |
+| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r36 placed: 8 chains of 1,046, 116 bus chains of 3, all pass; r31E: chains 3 and 4 of 1,045, six of 1,046; r29: 8 of 1,046 | `make netsim` (r36), `make netsim-final` (r29), the ECO's netlist checks (r31E) |
+| No memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r36 placed and r31E: all 12 low in each of 1,110 shift cycles; r32 with TAP2's B_MEN ungated: fails; release 1.5 (r30) not held low, by design of that release | `make netsim`, `make test-netsim-ungated` (r32); `make eco-netsim` at 3d771cc (r31E) |
 | No slot of another tag filled after a shift | none | the locked bench's `modes` passes on the RTL; r31E's routed netlist passes it (gatesim 24 of 24); release 1.5's placed netlist fails it from every start; r32 placed: `own_tag` follows the strap in every shift cycle, and fails with `own_tag[0]` put back on a chain | bench, sign-off's `gatesim` (r31E), `make netsim` and `make test-netsim-strap` (r32) |
 | `scan_en` through the enable gates to MEN | setup and hold met with `scan_en`'s 0 ns budget, `func` period | r31E: setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast corner), 12 of 12 enables | `make eco-check-scan-enable` at 3d771cc, now `make check-scan-enable` |
-| Outputs after a four-state reset | none unknown after release | r35 placed: none of the 116 bus bits, among them valid, tag, kind and type of both buses, unknown in any of the 1,000 cycles after release, which run past the memory sweep into a configuration read, a sample and a band pair whose read data, residual and band coherence fill the instance's own slots. Fails with `bus_if.hold_valid[1]` left without its reset (36 bits, 4 of them control bits, unknown from edge 264). Not run on a routed netlist | `make netsim`, `make netsim-self-test`, r35 |
+| Outputs after a four-state reset | none unknown after release | r36 placed (and r35, the sources before the reset mend): none of the 116 bus bits, among them valid, tag, kind and type of both buses, unknown in any of the 1,000 cycles after release, which run past the memory sweep into a configuration read, a sample and a band pair whose read data, residual and band coherence fill the instance's own slots. Fails with `bus_if.hold_valid[1]` left without its reset (36 bits, 4 of them control bits, unknown from edge 264). Not run on a routed netlist | `make netsim`, `make netsim-self-test`, r36 and r35 |
+| No register samples `rst_n`, or a register that it clears, between clock edges | only the synchronizer's first stage samples `rst_n` | r36 placed: passes, `rst_n` clears no register; the sources before the mend (r35 synthesized and placed) fail with 1,145 cells, among them `bus_if.fill_en`, the queue head and pointers, the queue store and 560 operand registers | `make check-reset`, `make test-check-reset`, r36 and r35 |
 | Setup, func, slow corner | WNS 0 | release 1.6 (r31E): met, 0.007774 ns; r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r29 and r31E |
 | Hold, every mode and corner | WNS 0 | release 1.6 (r31E): met, 0.08168 ns (mode func, fast corner), 0.0986 ns in mode shift; r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r29 and r31E |
 | Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r29 and r31E: 2.133 ns, 0.484 ns, 0.191 ns (r28: 2.132, 0.497, 0.194 ns; r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r29 and r31E |
 | Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r29 (0.099 to 0.180 ns) | `make check-clock`, r29 |
 | Flow's last figures against sign-off's | within 25 ps | r29: setup +0.008 ns (sign-off 0.007775 ns); hold at the fast corner 0.077 ns (sign-off 0.077358 ns) | `make final` and sign-off, r29 |
-| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r32: 53.13%, 1.6000; r29: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, r32; sign-off `goals`, r29 |
+| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r36: 53.13%, 1.6000; r29: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, r36; sign-off `goals`, r29 |
 | Region density at synthesis | below 60% | r32: 39.4%, 41.0%, 38.6%, 49.1%; r29: 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r32 and r29 |
 | Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14, r16, r26, r28 and r29 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
 | Abutted timing, two instances | setup and hold met across the joint and across the whole row | r30 (release 1.5 rebuilt, equal to r29): joint 3.105 ns setup (slow), 0.272 ns hold (fast); whole row 0.008 ns setup (slow), 0.077 ns hold (fast), the block's own worst paths; r31E joint 3.104 ns, 0.272 ns. On the models (r29 and r31E) 3.269 ns (slow) and 0.339 ns (fast); row of four and single instance met on both (east end hold 0.201 ns slow, 0.059 ns fast) | `make abut-timing` (r30), `make abut-models` (r29, r31E) |
@@ -166,10 +174,15 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
 ## Open items
 
 - `power_mw` is at 104.2 mW against 80 (release 1.6, r31E). Registers take 41.5 mW and
-  the clock tree 38.1 mW of it (release 1.5's breakdown). Release 2.0 gates the clocks of
-  the register banks; until it is laid out the goal stays in `tb/pending`.
-- This branch is laid out through placement only. Its clock tree, routing, timing, views
-  and full sign-off, and the faults that act on a final database, have not run.
+  the clock tree 38.1 mW of it (release 1.5's breakdown). Release 2.0 is to gate the
+  clocks of the register banks; until it is laid out the goal stays in `tb/pending`.
+- Release 1.7 (r36) is laid out through global route so far. Its detailed route, ECO and
+  patch rounds, views, full sign-off, the own checks on its final database and the faults
+  that act on a final database have not run. The netlist simulations, the reset check and
+  the floorplan check have run on its placed database only.
+- Sign-off's `--release` run leaves the extra bench out, so a release run alone does not
+  show the five runs of the mended faults; the non-release run of `make signoff` and CI
+  run them through coverage and mutants.
 - `views/` holds release 1.6's LEF and Liberty files, which mark `clk` USE SIGNAL;
   `flow/views.tcl` now writes USE CLOCK, so the next views differ from them in that line.
 - Setup is met by 0.008 ns only (r29, r31E). The margin rests on four later clocks, and
@@ -203,13 +216,31 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
 - The locked bench changes the test pins a quarter period after the clock edge. Its
   `modes` run checks slots of tag 3 only, after a shift of ones; the shift simulation
   samples MEN once a cycle without delays, so it sees no glitch.
-- Mutant 11 (lane 1's clock-gate test enable stuck at 1) cannot change an output: it
+- Mutant 12 (lane 1's clock-gate test enable stuck at 1, numbered 11 before the reset
+  mend drew one mutant more) cannot change an output: it
   only adds clock edges while the lane is idle, when its accumulator holds, its operand
   registers are reloaded before use and its memory write needs the write enable that only
-  an enabled lane raises. Mutant 97 (the idle-phase test in the load of `log_ok` stuck
-  at 1) cannot either: band finishes are at least about 588 evaluator cycles apart and
-  the log sequence takes about 60, so the phase is idle at every load (review row V-3).
+  an enabled lane raises. Mutant 96 (formerly 97, the idle-phase test in the load of
+  `log_ok` stuck at 1) cannot either: band finishes are at least about 588 evaluator
+  cycles apart and the log sequence takes about 60, so the phase is idle at every load
+  (review row V-3). Mutant 30 (bit 20 of `log_magnitude` stuck at 1 in the test
+  `log_magnitude == 0` that picks the logarithm's input) cannot either: with ms = 0 the
+  logarithm starts from 0 instead of 1 and gives 48550, but the level is -32768 whenever
+  `log_magnitude` is 0, by a compare of its own that the mutant leaves alone, and no
+  other result reads that logarithm. The runs reach the case (`sweeps` 67 times) and
+  pass. Sign-off's proof of equivalence timed out; an induction proof (Yosys `sat
+  -tempinduct`, length 33) on a copy of the evaluator with its datapath cut free showed
+  that the level and the margin take the logarithm only from a computation started for
+  them with the same input. That copy and its script are not in the tree.
 - In r08 the supply stripes do not keep their pitch across a joint of two instances.
+- The reference model has no timing. It sends every set whole at its request, so
+  `cut_set` trims the model's beats to the set that the queue cuts short, and it handles
+  a sample waiting in the buffer before a release, where the interface has the release
+  first; no run puts a release beside a waiting sample.
+- `form_restart` reaches its window (a commit's restart 2 to 5 cycles after the
+  evaluator sees a sample) at an offset of 577 cycles measured on these sources; a
+  change in the pace of a set can move it out of the window, and the run would then
+  pass without exercising the case.
 - The memories have no test access through the block: their BIST inputs are tied off and
   the scan chains do not reach the arrays (`doc/integration.rst`, Memory test).
 
@@ -222,7 +253,7 @@ SG13G2 kit in `$PDK_ROOT`. `BUILD=DIR` puts a build in another folder.
 
 | Command | What it does |
 |---|---|
-| `make ci NUM_CORES=8` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the row test, and the flow through placement with the floorplan check, `signoff run --early`, the netlist simulations, their self-test and `make test-netsim-strap` |
+| `make ci NUM_CORES=8` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the row test, and the flow through placement with the floorplan check, the reset check and its failure on a bad database, `signoff run --early`, the netlist simulations, their self-test and `make test-netsim-strap` |
 | `make signoff NUM_CORES=8` | every stage from a clean checkout to GDS and the views, then `signoff run signoff/ancd.toml` and every own check below on the final database; it fails if any fails (`SIGNOFF_ARGS=--record` records the figures; `--release` needs a run of its own) |
 | `make netsim`, `make netsim-final`, `make netsim-self-test` | scan shift (every chain, all 12 MEN pins low in every shift cycle, `own_tag` following the strap), bus latency and four-state reset simulations of the placed or the final netlist with the placement's chain lengths, and their failure on a faulted netlist |
 | `make test-netsim-strap`, `make test-netsim-ungated` | the shift simulation's failure with `bus_if.own_tag[0]` put back on chain 0 as its scan twin, and with TAP2's port-B enable put back on its ungated net (`NETSIM_ODB=` another database) |
@@ -234,6 +265,7 @@ SG13G2 kit in `$PDK_ROOT`. `BUILD=DIR` puts a build in another folder.
 | `make check-models`, `make test-check-models` | every port arc of the three models against the routed netlist with its SPEF, and the check's failure on a model from scaled parasitics |
 | `make abut-models`, `make test-abut-models` | two instances, the row of four and the earbud timed on the models at the slow and fast corners, and the failure on a model with a missing arc |
 | `make test-pin-order` | the pin table's failure on a bus pin moved off its twin's offset |
+| `make check-reset`, `make test-check-reset` (`-final` on the final database) | no register, clock gate or memory samples `rst_n`, or a register that `rst_n` clears, between clock edges, in mode `func`, except the synchronizer's first stage; and the check's failure with the synchronizer's second stage cleared by `rst_n` again |
 | `make check-floorplan`, `make test-check-floorplan` | floorplan and scan targets on the placed database, and the check's failure on a turned memory |
 | `make check-clock`, `make test-check-clock` | insertion delay, skew, port registers, memory clocks and hold buffers on the routed database (`ANCD_SPEF=placement` judges a tree on placement wires), and the check's failure on a late memory clock |
 | `make test-eco-guard` | the ECO stage's open-net check, and its failure on a routed design with one register moved off its wires |
@@ -256,7 +288,8 @@ build folder rebuilds every stage whose inputs have changed, so after a change o
 | `model/` | bit-exact reference model and its tests |
 | `tb/`, `tests/` | the testbench and its open items (`tb/pending`), the vector generator and vectors, the row test, the netlist simulations and the bad inputs of the checks |
 | `flow/` | ORFS synthesis settings, the SDC and the own Tcl stages |
-| `scripts/` | the floorplan check, the clock check, the `scan_en` timing check, the abutted timing, the model checks and the pin table |
+| `scripts/` | the floorplan check, the clock check, the reset check, the `scan_en` timing check, the abutted timing, the model checks and the pin table |
+| `eco/` | release 1.6's ECO stage, patches and sign-off configuration as at 3d771cc, where they run; outside the build and CI here |
 | `signoff/` | the sign-off configuration `ancd.toml` and the locked limits |
 | `views/` | release 1.6's LEF abstract and Liberty models (r31E), generated by `make eco-views` (`flow/views.tcl` on the ECO's database) at 3d771cc |
 | `runs/` | the table of runs, the records of runs that decided something, and `signoff.csv`, the recorded figures of releases 1.5 (`ancd`) and 1.6 (`ancd_eco`) |
