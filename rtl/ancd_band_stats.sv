@@ -169,7 +169,8 @@ module ancd_band_stats (
     logic        read_issue;
     logic        divide_start;
     logic        divide_busy;
-    logic        divide_done;
+    logic        divide_finish;
+    logic [3:0]  divide_steps;
     logic [15:0] coherence;
     logic [47:0] read_word;
     logic signed [36:0] spec_value;
@@ -680,7 +681,11 @@ module ancd_band_stats (
     end
 
     // Queue the division behind the reciprocal
-    assign divide_start = divide_valid && !divide_busy && (!divide_running || divide_done);
+    // Every division ends 16 cycles after its start, also one that the reciprocal settles
+    // at the load (a zero divisor or a quotient of one or more). An earlier end would let
+    // the reports of pairs 16 cycles apart meet in their holding register.
+    assign divide_finish = divide_running && (divide_steps == 4'd0);
+    assign divide_start = divide_valid && !divide_busy && (!divide_running || divide_finish);
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -693,6 +698,7 @@ module ancd_band_stats (
             running_meta <= '0;
             outstanding <= 2'd0;
             divide_running <= 1'b0;
+            divide_steps <= 4'd0;
         end else begin
             if (front_busy && front_step == 4'd11 && front_meta.divide) begin
                 stage_valid <= 1'b1;
@@ -714,8 +720,11 @@ module ancd_band_stats (
             if (divide_start) begin
                 running_meta <= divide_meta;
                 divide_running <= 1'b1;
-            end else if (divide_done) begin
+                divide_steps <= 4'd15;
+            end else if (divide_finish) begin
                 divide_running <= 1'b0;
+            end else if (divide_running) begin
+                divide_steps <= divide_steps - 4'd1;
             end
 
             if (start && start_divide && !divide_start) begin
@@ -735,7 +744,7 @@ module ancd_band_stats (
         .num(divide_num),
         .den(divide_den),
         .busy(divide_busy),
-        .done(divide_done),
+        .done(),
         .q(coherence)
     );
 
@@ -761,7 +770,7 @@ module ancd_band_stats (
             wind_valid <= 1'b0;
             result_valid <= 1'b0;
 
-            if (divide_done) begin
+            if (divide_finish) begin
                 coh_valid <= running_meta.report;
                 coh_payload <= {10'd0, running_meta.band, coherence};
                 result_meta <= running_meta;

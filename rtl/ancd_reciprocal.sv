@@ -28,7 +28,6 @@ module ancd_reciprocal #(
     logic             high_equal;
     logic             low_at_least;
     logic             clamp;
-    logic             settled;
 
     // Add in four carry-select blocks
     // Each block is formed for both carries, so that one block's chain and three selects
@@ -82,37 +81,30 @@ module ancd_reciprocal #(
             remainder <= '0;
             divisor <= '0;
             bit_count <= 4'd0;
-            settled <= 1'b0;
         end else begin
             done <= 1'b0;
 
             // Load, with a zero divisor and a quotient of one or more settled at once
-            // A settled quotient is held through the fifteen steps instead of finishing early.
-            // An early finish would let the results of band pairs 16 cycles apart arrive in
-            // consecutive cycles.
             if (start && !busy) begin
                 divisor <= den;
                 bit_count <= 4'd14;
                 remainder <= first_sum[WIDTH:0];
-                busy <= 1'b1;
-                settled <= (den == '0) || clamp;
                 if (den == '0) begin
                     q <= 16'd0;
+                    done <= 1'b1;
                 end else if (clamp) begin
                     q <= 16'hffff;
+                    done <= 1'b1;
                 end else begin
                     q <= {15'd0, first_fits};
+                    busy <= 1'b1;
                 end
             end
 
             // Take the remaining fifteen bits
-            // After a settled load the remainder steps on unused, which keeps the flag off its
-            // path.
             else if (busy) begin
                 remainder <= next_sum[WIDTH:0];
-                if (!settled) begin
-                    q <= {q[14:0], next_fits};
-                end
+                q <= {q[14:0], next_fits};
                 bit_count <= bit_count - 4'd1;
                 if (bit_count == 4'd0) begin
                     busy <= 1'b0;
