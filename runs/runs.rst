@@ -70,6 +70,9 @@ r30R  ad0bb4d  ECO stage on r30's route    -1.030    -63.2     -0.022  --       
 r30E  ad0bb4d  ECO of release 1.6, GDS     +0.008    0.0       0.082   --        0    --
 r31E  e225ee2  ECO, own tie cells, GDS      +0.008    0.0       0.082   --        0    1,368,038
 r32   c5131e9  folded sources, placement   -1.390    -45.2     --      --        --   1,266,716
+r35   629df1c  before the mends, GRT       -0.775    -236.4    0.031   0         --   --
+r36   feecf89  mends, global route         -1.187    -220.3    0.033   0         --   --
+r37   d770712  mends, placement            -1.672    -36.5     --      --        --   --
 ====  =======  ==========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,
@@ -99,4 +102,6 @@ TNS and hold are its start's, which the ECO did not move, and the ECO on its fin
 database, r30E), ``r31_release.rst`` (r30E judged whole, the stricter antenna deck's new
 gate, and r31E, the ECO with tie cells of its own: the layout of release 1.6),
 ``r32_switch_over.rst`` (release 1.6 folded into the sources, placed with ``own_tag``
-off the chains by the flow, the start of release 2.0).
+off the chains by the flow), ``r37_mends.rst`` (five function faults mended: r35 before the mends and r36 with the fixed division in
+the reciprocal, both stopped before their detailed routes, and r37, the layout of release
+1.7).

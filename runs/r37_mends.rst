@@ -1,0 +1,126 @@
+r35 to r37: five function faults mended, laid out from clean checkouts
+======================================================================
+
+Three layout runs of the folded sources, each ``make`` in a clean checkout with an empty
+build folder and every database stage at 8 threads:
+
+- r35, commit 629df1c: the sources before the mends, ``make NUM_CORES=8 final``. It gave
+  the netlists on which the reset check and the longer reset simulation were first seen
+  failing and passing, and was stopped in its detailed route to free the cores.
+- r36, commit feecf89: the mended sources, ``make NUM_CORES=8 signoff
+  SIGNOFF_ARGS=--record``. It was judged at global route and stopped at the start of the
+  detailed route.
+- r37, commit d770712: the same with the band statistics' fix in place of the
+  reciprocal's, ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record``.
+
+The mends
+---------
+
+=======================================  ==================================  ==============
+Fault                                    Mend                                Run
+=======================================  ==================================  ==============
+coherence or wind report dropped with    the band statistics end every        ``pair_spacing``
+the queue empty                          division 16 cycles after its start
+release and send in one write: the       the release is shown from the        ``release_send``
+set shows the state before the release   write on (STATUS, GUARD_STATE,
+                                         the set's flags, the settle count)
+K after a wait for K at the waiting      the factor taken at the sample's     ``factor_wait``,
+sample's own factor                      start, K formed again when a pass    ``form_restart``
+                                         starts during FORM
+a remembered set sent half loaded after  a COEF write cancels a remembered    ``cut_set``
+a COEF write                             set as well as the one it cuts
+the fill samples an asynchronous reset   the synchronizer samples both edges  ``make
+assertion as data                        of ``rst_n``, with no asynchronous   check-reset``
+                                         clear
+=======================================  ==================================  ==============
+
+Each run failed on the sources before its mend. ``signoff run --only
+design,bench,coverage,mutants`` on 9f994ef (the runs, no mend) stopped in coverage and
+mutants with ``run test=pair_spacing of ancd_tb does not pass``, and each of the four
+runs failed alone on the locked bench, for example::
+
+    pair_spacing: ERROR cycle 2569: result kind 7 entry 79: got 000ca286, expected 002affff
+    release_send: ERROR cycle 51145 ... kind 0 entry 197: got 00080000, expected 00000000
+    cut_set:      ERROR cycle 2961: result kind 4 entry 190: got 2ae400eb, expected 2a2a7c55
+    factor_wait:  ERROR cycle 78513: result kind 1 entry 4200: got 0015fd75, expected 000cfdd4
+
+``form_restart`` tests the second half of the mend of fault 3. It fails on all four of
+its margin reports with the FORM restart taken out of the evaluator (a throwaway copy of
+the RTL), and was not run on the sources before that mend.
+
+The reset check on r35's synthesized and placed netlists::
+
+    FAIL register bus_if.fill_en$_DFF_P_/D samples reset_sync.stage2, which rst_n clears asynchronously
+    check_reset: FAIL, 1145 cells sample rst_n or a register that it clears asynchronously
+
+The 1,145 cells are ``bus_if.fill_en``, the queue head, its pointers and the store's
+read address (53 registers that sample the synchronized reset), the 525 bits of the
+queue store, 560 operand and pipeline registers without reset, three clock gates and
+four memories, which sample registers that ``rst_n`` cleared between edges.
+
+The fixed division length, first in the reciprocal
+--------------------------------------------------
+
+r36 had the fixed length in ``ancd_reciprocal`` itself: every load started the 15 steps,
+and a settled flag held the quotient. The identifier uses the same module for its
+inverse and reads neither ``busy`` nor ``done``, yet its load path grew. At global route
+(``estimate_parasitics -global_routing`` on the stage's guides, slow corner) the worst
+ends were::
+
+    band_stats.divider.remainder[34]   -0.72 ns   (r35: -0.51 ns)
+    identifier.reciprocal.q[4]         -0.69 ns   (r35: -0.13 ns)
+    band_stats.divider.q[0]            -0.68 ns   (r35: -0.70 ns)
+    identifier.reciprocal.q[2]         -0.66 ns
+
+and a dozen of the identifier's quotient bits lay within 0.1 ns of the worst. The same
+change had moved the identifier's quotient arrival from 5.60 to 6.18 ns in synthesis
+alone. The flow's own figure after the global route's repair was -1.187 ns, against
+-0.775 ns on r35 and -0.891 ns on release 1.5 (r29). r36 was stopped before its detailed
+route. In d770712 the reciprocal is as it was, and the band statistics count 16 cycles
+from each start themselves, so a settled division waits for its count.
+
+Figures by stage
+----------------
+
+The flow's figures: setup at the slow corner, hold at the fast corner, TNS in ns.
+
+==========================  =====================  =====================  ==============
+Stage                       r35 (before the mends) r36                    r37
+==========================  =====================  =====================  ==============
+placed, before repair       --                     --                     -1.672, TNS -36.5
+clock tree, repaired        -0.275, TNS -4.7       -0.549, TNS -9.1       (running)
+global route, repaired      -0.775, TNS -236.4     -1.187, TNS -220.3
+global route overflow       0                      0
+wirelength                  6,131,908 um           6,126,400 um
+==========================  =====================  =====================  ==============
+
+Checks on the placed databases
+------------------------------
+
+On r36 and r37 alike (the same checks ran on r35 where named):
+
+- ``make check-floorplan``: passed, 351 unscanned registers. r36: utilization 53.13%, 8
+  chains of 1,046 (8,368 scan registers). r37: utilization 53.15%, densities at synthesis
+  39.8%, 41.2%, 38.9% and 48.6%, 7 chains of 1,047 and one of 1,040 (8,369).
+- ``make check-reset`` passed (``rst_n`` reaches the first stage alone), and ``make
+  test-check-reset`` failed as it must, naming 1,145 cells.
+- ``make netsim``: chains, scan, latency and reset passed. The reset run printed ``all
+  116 bits of smp_out and res_out known in each of the 1000 cycles after the release``
+  and ``slots of tag 1 filled with 1 read data, 1 residual, 1 band coherence``. On r35
+  the same.
+- ``make netsim-self-test``: every check failed on the faulted netlist; the new fault
+  (``bus_if.hold_valid[1]`` with its reset tied off) left ``res_out[37]`` unknown in 85 of
+  1,000 cycles from edge 264 (r35).
+- ``make test-netsim-strap`` failed as it must; ``signoff run --early`` gave 3 passed
+  (lock not applicable in a clone with no locked copy beside it).
+
+Not run
+-------
+
+Detailed route and the stages after it, on every one of the three runs so far. The
+faults that ``signoff/ancd.toml`` plants in a final database, the own checks on a final
+database and sign-off's layout, timing and decks checks have not run on these sources.
+
+r37's placed timing before repair (``make report-place``, slow corner, ideal clocks) ends
+at the evaluator's partial products (``evaluator.partial_b_high[26]``), as r32's did at
+-1.390 ns. The picture is ``r37_place.png``.

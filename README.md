@@ -21,7 +21,7 @@ the north edge, and the TopMetal1 supply stripes over the whole height.
 
 | Release | Built by | Layout | Views | Sign-off |
 |---|---|---|---|---|
-| 1.7 | this branch, in progress | run r36 from a clean checkout of feecf89, through global route so far | none yet (`views/` still holds release 1.6's) | not signed off yet; `power_mw` is open |
+| 1.7 | this branch, in progress | run r37 from a clean checkout of d770712, through placement so far | none yet (`views/` still holds release 1.6's) | not signed off yet; `power_mw` is open |
 | 1.6 | commit 3d771cc | r31E, an ECO of release 1.5's final database (`make eco-layout eco-final eco-views`) | `eco/views/` at 3d771cc, and `views/` here | `SIGNOFF PASS ancd_eco: 33 passed; not applicable: levels` (`--release`, `runs/r31_release.rst`) |
 | 1.5 | commit 5ae809c | r29, built from a clean checkout | `views/` at 5ae809c | `SIGNOFF PASS ancd: 31 passed; not applicable: lock, frozen, levels` (`--release`, `runs/r29_clean_rebuild.rst`) |
 
@@ -40,9 +40,10 @@ started on this branch.
 
 The sources are release 1.6's design without its ECO, with these mends:
 
-- Every division of `ancd_reciprocal` takes 16 cycles, a zero divisor and a quotient of
-  one or more included, so the coherence and wind reports of band pairs 16 cycles apart
-  never meet in a holding register (run `pair_spacing`).
+- The band statistics end every division 16 cycles after its start, also one whose
+  quotient the reciprocal settles at the load (a zero divisor or a quotient of one or
+  more), so the coherence and wind reports of band pairs 16 cycles apart never meet in a
+  holding register (run `pair_spacing`).
 - A COMMAND write that releases and sends gives a set whose status beat shows the state
   after the release, with the identifier idle or busy. STATUS and GUARD_STATE show the
   release from the write on, and the settle count restarts at the write (run
@@ -65,17 +66,17 @@ sources before its mend (`signoff run --only coverage,mutants` stopped on `pair_
 and each run failed alone on the locked bench), and passes after it. A release run
 (`--release`) leaves the extra bench out.
 
-On feecf89 with `form_restart` added (b86fbfb), `signoff run signoff/ancd.toml --only
-lock,design,bench,coverage,mutants` passes 5 of 5: bench 15 of 15 (busy 544 cycles,
-latency 3 cycles), lines 96.8%, branches 94.6%, mutants 28 of 30 and 19 of 20, survivors
-12, 30 and 96 (argued under Open items).
+On d770712, `signoff run signoff/ancd.toml --only lock,design,bench,coverage,mutants`
+passes 5 of 5: bench 15 of 15 (busy 544 cycles, latency 3 cycles), lines 96.7% and
+branches 94.3% by the locked runs alone, mutants 29 of 30 and 19 of 20, survivors 12 and
+96 (argued under Open items), with every extra run passing.
 
-Run r36 is the layout of these sources, `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`
-in a clean checkout of feecf89 with an empty build folder. On its placed database:
+Run r37 is the layout of these sources, `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`
+in a clean checkout of d770712 with an empty build folder. On its placed database:
 
-- `make check-floorplan` passes every item (starting utilization 53.13%, aspect 1.6000,
-  351 unscanned registers); scan replacement gave 8,368 scan registers in 8 chains of
-  1,046.
+- `make check-floorplan` passes every item (starting utilization 53.15%, aspect 1.6000,
+  densities at synthesis 39.8%, 41.2%, 38.9% and 48.6%, 351 unscanned registers); scan
+  replacement gave 8,369 scan registers in 7 chains of 1,047 and one of 1,040.
 - `make check-reset` passes (`rst_n` reaches the synchronizer's first stage alone and
   clears no register), and `make test-check-reset` fails with 1,145 cells named once the
   second stage is cleared by `rst_n` again, as the sources before the mend had it.
@@ -88,15 +89,17 @@ in a clean checkout of feecf89 with an empty build folder. On its placed databas
 - `signoff run --early` gives 3 passed (exceptions, constrained, sdc); lock is not
   applicable in a clone with no locked copy beside it.
 
-Clock tree and global route figures are in `runs/r36_mends.rst`. The detailed route, the
-ECO and patch rounds, the views and the sign-off of r36 have not finished.
+Runs r35 (the sources before the mends) and r36 (the mends with the fixed division
+length in the reciprocal, whose identifier path lost 0.55 ns) were stopped before their
+detailed routes (`runs/r37_mends.rst`). The clock tree, routes, ECO and patch rounds,
+views and sign-off of r37 have not finished.
 
 `tb/pending` lists what stands open under sign-off: `ancd:goals:power_mw`, at 104.2 mW
 against 80 (release 1.6, r31E).
 
 ## Targets
 
-Figures name their run. r36 is this branch (release 1.7) placed, and r31E and r29 are the
+Figures name their run. r37 is this branch (release 1.7) placed, and r31E and r29 are the
 layouts of releases 1.6 and 1.5. The figures of the routed layout are still release 1.6's.
 
 | Target | Limit | Measured | Source |
@@ -106,19 +109,19 @@ layouts of releases 1.6 and 1.5. The figures of the routed layout are still rele
 | West-to-east latency (`bench_bus_latency_cycles`) | at most 3, same in every mode | 3 in func, capture and shift, on the RTL and on the synthesized and routed r29 netlists (run `modes`) | bench, sign-off's gatesim on r29 (24 of 24 runs pass) |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes, the five extra runs included; 96.8% of lines, 94.6% of branches; 28 of 30 and 19 of 20 mutants, survivors 12, 30 and 96 (argued under Open items) | `signoff --only lock,design,bench,coverage,mutants` on this branch's sources, and sign-off on r29 and r31E |
 | Row of four flushed by the minimum reset (16 cycles) | no valid beat after release | none | `make ci-row` |
-| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r36 placed: 8 chains of 1,046, 116 bus chains of 3, all pass; r31E: chains 3 and 4 of 1,045, six of 1,046; r29: 8 of 1,046 | `make netsim` (r36), `make netsim-final` (r29), the ECO's netlist checks (r31E) |
-| No memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r36 placed and r31E: all 12 low in each of 1,110 shift cycles; r32 with TAP2's B_MEN ungated: fails; release 1.5 (r30) not held low, by design of that release | `make netsim`, `make test-netsim-ungated` (r32); `make eco-netsim` at 3d771cc (r31E) |
+| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r37 placed: 7 chains of 1,047 and one of 1,040, 116 bus chains of 3, all pass; r31E: chains 3 and 4 of 1,045, six of 1,046; r29: 8 of 1,046 | `make netsim` (r37), `make netsim-final` (r29), the ECO's netlist checks (r31E) |
+| No memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r37 placed and r31E: all 12 low in each of 1,110 shift cycles; r32 with TAP2's B_MEN ungated: fails; release 1.5 (r30) not held low, by design of that release | `make netsim`, `make test-netsim-ungated` (r32); `make eco-netsim` at 3d771cc (r31E) |
 | No slot of another tag filled after a shift | none | the locked bench's `modes` passes on the RTL; r31E's routed netlist passes it (gatesim 24 of 24); release 1.5's placed netlist fails it from every start; r32 placed: `own_tag` follows the strap in every shift cycle, and fails with `own_tag[0]` put back on a chain | bench, sign-off's `gatesim` (r31E), `make netsim` and `make test-netsim-strap` (r32) |
 | `scan_en` through the enable gates to MEN | setup and hold met with `scan_en`'s 0 ns budget, `func` period | r31E: setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast corner), 12 of 12 enables | `make eco-check-scan-enable` at 3d771cc, now `make check-scan-enable` |
-| Outputs after a four-state reset | none unknown after release | r36 placed (and r35, the sources before the reset mend): none of the 116 bus bits, among them valid, tag, kind and type of both buses, unknown in any of the 1,000 cycles after release, which run past the memory sweep into a configuration read, a sample and a band pair whose read data, residual and band coherence fill the instance's own slots. Fails with `bus_if.hold_valid[1]` left without its reset (36 bits, 4 of them control bits, unknown from edge 264). Not run on a routed netlist | `make netsim`, `make netsim-self-test`, r36 and r35 |
-| No register samples `rst_n`, or a register that it clears, between clock edges | only the synchronizer's first stage samples `rst_n` | r36 placed: passes, `rst_n` clears no register; the sources before the mend (r35 synthesized and placed) fail with 1,145 cells, among them `bus_if.fill_en`, the queue head and pointers, the queue store and 560 operand registers | `make check-reset`, `make test-check-reset`, r36 and r35 |
+| Outputs after a four-state reset | none unknown after release | r37 placed (and r35, the sources before the reset mend): none of the 116 bus bits, among them valid, tag, kind and type of both buses, unknown in any of the 1,000 cycles after release, which run past the memory sweep into a configuration read, a sample and a band pair whose read data, residual and band coherence fill the instance's own slots. Fails with `bus_if.hold_valid[1]` left without its reset (36 bits, 4 of them control bits, unknown from edge 264). Not run on a routed netlist | `make netsim`, `make netsim-self-test`, r37 and r35 |
+| No register samples `rst_n`, or a register that it clears, between clock edges | only the synchronizer's first stage samples `rst_n` | r37 placed: passes, `rst_n` clears no register; the sources before the mend (r35 synthesized and placed) fail with 1,145 cells, among them `bus_if.fill_en`, the queue head and pointers, the queue store and 560 operand registers | `make check-reset`, `make test-check-reset`, r37 and r35 |
 | Setup, func, slow corner | WNS 0 | release 1.6 (r31E): met, 0.007774 ns; r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r29 and r31E |
 | Hold, every mode and corner | WNS 0 | release 1.6 (r31E): met, 0.08168 ns (mode func, fast corner), 0.0986 ns in mode shift; r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r29 and r31E |
 | Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r29 and r31E: 2.133 ns, 0.484 ns, 0.191 ns (r28: 2.132, 0.497, 0.194 ns; r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r29 and r31E |
 | Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r29 (0.099 to 0.180 ns) | `make check-clock`, r29 |
 | Flow's last figures against sign-off's | within 25 ps | r29: setup +0.008 ns (sign-off 0.007775 ns); hold at the fast corner 0.077 ns (sign-off 0.077358 ns) | `make final` and sign-off, r29 |
-| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r36: 53.13%, 1.6000; r29: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, r36; sign-off `goals`, r29 |
-| Region density at synthesis | below 60% | r32: 39.4%, 41.0%, 38.6%, 49.1%; r29: 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r32 and r29 |
+| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r37: 53.15%, 1.6000; r29: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, r37; sign-off `goals`, r29 |
+| Region density at synthesis | below 60% | r37: 39.8%, 41.2%, 38.9%, 48.6%; r29: 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r37 and r29 |
 | Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14, r16, r26, r28 and r29 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
 | Abutted timing, two instances | setup and hold met across the joint and across the whole row | r30 (release 1.5 rebuilt, equal to r29): joint 3.105 ns setup (slow), 0.272 ns hold (fast); whole row 0.008 ns setup (slow), 0.077 ns hold (fast), the block's own worst paths; r31E joint 3.104 ns, 0.272 ns. On the models (r29 and r31E) 3.269 ns (slow) and 0.339 ns (fast); row of four and single instance met on both (east end hold 0.201 ns slow, 0.059 ns fast) | `make abut-timing` (r30), `make abut-models` (r29, r31E) |
 | Liberty models against the routed netlist | within 3% or 30 ps | r31E (`views/`): setup and hold exact, clock to output within 1.3 ps; r29: setup and hold exact, clock to output within 1.3 ps at every corner | `make check-models`, r29 and r31E |
@@ -176,7 +179,7 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
 - `power_mw` is at 104.2 mW against 80 (release 1.6, r31E). Registers take 41.5 mW and
   the clock tree 38.1 mW of it (release 1.5's breakdown). Release 2.0 is to gate the
   clocks of the register banks; until it is laid out the goal stays in `tb/pending`.
-- Release 1.7 (r36) is laid out through global route so far. Its detailed route, ECO and
+- Release 1.7 (r37) is laid out through placement so far. Its detailed route, ECO and
   patch rounds, views, full sign-off, the own checks on its final database and the faults
   that act on a final database have not run. The netlist simulations, the reset check and
   the floorplan check have run on its placed database only.
@@ -223,15 +226,7 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
   an enabled lane raises. Mutant 96 (formerly 97, the idle-phase test in the load of
   `log_ok` stuck at 1) cannot either: band finishes are at least about 588 evaluator
   cycles apart and the log sequence takes about 60, so the phase is idle at every load
-  (review row V-3). Mutant 30 (bit 20 of `log_magnitude` stuck at 1 in the test
-  `log_magnitude == 0` that picks the logarithm's input) cannot either: with ms = 0 the
-  logarithm starts from 0 instead of 1 and gives 48550, but the level is -32768 whenever
-  `log_magnitude` is 0, by a compare of its own that the mutant leaves alone, and no
-  other result reads that logarithm. The runs reach the case (`sweeps` 67 times) and
-  pass. Sign-off's proof of equivalence timed out; an induction proof (Yosys `sat
-  -tempinduct`, length 33) on a copy of the evaluator with its datapath cut free showed
-  that the level and the margin take the logarithm only from a computation started for
-  them with the same input. That copy and its script are not in the tree.
+  (review row V-3).
 - In r08 the supply stripes do not keep their pitch across a joint of two instances.
 - The reference model has no timing. It sends every set whole at its request, so
   `cut_set` trims the model's beats to the set that the queue cuts short, and it handles
