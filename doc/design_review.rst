@@ -150,9 +150,9 @@ check or target of that commit, it also gives the name that the check has now.
        never designed.
      - serious
      - The loaded set is sent only on a commit. While a load is pending the factor is
-       held, a set being sent is cut short without its status beat, and the margin sweep
-       is suspended.
-     - ``coefset``
+       held, a set being sent is cut short without its status beat, a remembered set is
+       cancelled, and the margin sweep is suspended.
+     - ``coefset``, ``cut_set``
    * - R2-5
      - At power-up the 12 bus stages of a row of four hold random beats. An eight-cycle
        reset with the source idle flushes only eight of them, so the receiver at the end
