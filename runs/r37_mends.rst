@@ -88,10 +88,11 @@ The flow's figures: setup at the slow corner, hold at the fast corner, TNS in ns
 Stage                       r35 (before the mends) r36                    r37
 ==========================  =====================  =====================  ==============
 placed, before repair       --                     --                     -1.672, TNS -36.5
-clock tree, repaired        -0.275, TNS -4.7       -0.549, TNS -9.1       (running)
-global route, repaired      -0.775, TNS -236.4     -1.187, TNS -220.3
-global route overflow       0                      0
-wirelength                  6,131,908 um           6,126,400 um
+clock tree, repaired        -0.275, TNS -4.7       -0.549, TNS -9.1       -0.384, TNS -6.1
+global route, repaired      -0.775, TNS -236.4     -1.187, TNS -220.3     -0.836, TNS -231.1
+global route hold           0.031                  0.033                  0.030
+global route overflow       0                      0                      0
+wirelength                  6,131,908 um           6,126,400 um           6,165,475 um
 ==========================  =====================  =====================  ==============
 
 Checks on the placed databases
@@ -120,6 +121,16 @@ Not run
 Detailed route and the stages after it, on every one of the three runs so far. The
 faults that ``signoff/ancd.toml`` plants in a final database, the own checks on a final
 database and sign-off's layout, timing and decks checks have not run on these sources.
+
+r37 at global route, judged before its detailed route: the flow's -0.836 ns lies between
+r35's -0.775 ns and release 1.5's -0.891 ns (r29), which the ECO and patch rounds took to
++0.008 ns. The estimate on the stage's guides spreads the worst ends over the band
+statistics' ``difference`` (-0.61 ns), ``identifier.count_reached`` (-0.58 ns) and the
+evaluator's ``x_im`` (-0.52 ns); the identifier's quotient bits are back at -0.24 ns and
+``band_stats.divider.remainder[34]`` at -0.33 ns. On the hold database with placement
+wires, the clock check passes (``scripts/check_clock.tcl``, ``ANCD_SPEF=placement``):
+insertion delay 2.399 ns, skew 0.401 ns, the 232 port registers within 0.297 ns, and
+every memory clock 0.093 to 0.182 ns ahead of its read registers.
 
 r37's placed timing before repair (``make report-place``, slow corner, ideal clocks) ends
 at the evaluator's partial products (``evaluator.partial_b_high[26]``), as r32's did at
