@@ -16,23 +16,18 @@ build folder and every database stage at 8 threads:
 The mends
 ---------
 
-=======================================  ==================================  ==============
-Fault                                    Mend                                Run
-=======================================  ==================================  ==============
-coherence or wind report dropped with    the band statistics end every        ``pair_spacing``
-the queue empty                          division 16 cycles after its start
-release and send in one write: the       the release is shown from the        ``release_send``
-set shows the state before the release   write on (STATUS, GUARD_STATE,
-                                         the set's flags, the settle count)
-K after a wait for K at the waiting      the factor taken at the sample's     ``factor_wait``,
-sample's own factor                      start, K formed again when a pass    ``form_restart``
-                                         starts during FORM
-a remembered set sent half loaded after  a COEF write cancels a remembered    ``cut_set``
-a COEF write                             set as well as the one it cuts
-the fill samples an asynchronous reset   the synchronizer samples both edges  ``make
-assertion as data                        of ``rst_n``, with no asynchronous   check-reset``
-                                         clear
-=======================================  ==================================  ==============
+- A coherence or wind report dropped with the queue empty: the band statistics end every
+  division 16 cycles after its start (run ``pair_spacing``).
+- Release and send in one write, the set showing the state before the release: the
+  release is shown from the write on in STATUS, GUARD_STATE, the set's flags and the
+  settle count (run ``release_send``).
+- K after a wait for K formed at the waiting sample's own factor: the factor is taken at
+  the sample's start, and K is formed again when a pass starts during FORM (runs
+  ``factor_wait`` and ``form_restart``).
+- A remembered set sent half loaded after a COEF write: the write cancels a remembered
+  set as well as the one it cuts short (run ``cut_set``).
+- The fill sampling an asynchronous reset assertion as data: the synchronizer samples
+  both edges of ``rst_n`` and has no asynchronous clear (``make check-reset``).
 
 Each run failed on the sources before its mend. ``signoff run --only
 design,bench,coverage,mutants`` on 9f994ef (the runs, no mend) stopped in coverage and
@@ -84,16 +79,24 @@ Figures by stage
 
 The flow's figures: setup at the slow corner, hold at the fast corner, TNS in ns.
 
-==========================  =====================  =====================  ==============
-Stage                       r35 (before the mends) r36                    r37
-==========================  =====================  =====================  ==============
-placed, before repair       --                     --                     -1.672, TNS -36.5
-clock tree, repaired        -0.275, TNS -4.7       -0.549, TNS -9.1       -0.384, TNS -6.1
-global route, repaired      -0.775, TNS -236.4     -1.187, TNS -220.3     -0.836, TNS -231.1
-global route hold           0.031                  0.033                  0.030
-global route overflow       0                      0                      0
-wirelength                  6,131,908 um           6,126,400 um           6,165,475 um
-==========================  =====================  =====================  ==============
+=========================  ======================  ==================  ==================
+Stage                      r35 (before the mends)  r36                 r37
+=========================  ======================  ==================  ==================
+placed, before repair      --                      --                  -1.672, TNS -36.5
+clock tree, repaired       -0.275, TNS -4.7        -0.549, TNS -9.1    -0.384, TNS -6.1
+global route, repaired     -0.775, TNS -236.4      -1.187, TNS -220.3  -0.836, TNS -231.1
+global route hold          0.031                   0.033               0.030
+global route overflow      0                       0                   0
+wirelength                 6,131,908 um            6,126,400 um        6,165,475 um
+detailed route, extracted  (stopped)               (not started)       -1.143, TNS -77.8
+detailed route hold        --                      --                  -0.038
+router violations          --                      --                  0
+antenna nets left          --                      --                  1
+=========================  ======================  ==================  ==================
+
+The detailed route of r37 ended with 0 violations and one net over the antenna rule,
+which the ECO stage takes up (release 1.5's route: -1.030 ns, TNS -63.2, hold -0.022
+ns).
 
 Checks on the placed databases
 ------------------------------
@@ -118,7 +121,8 @@ On r36 and r37 alike (the same checks ran on r35 where named):
 Not run
 -------
 
-Detailed route and the stages after it, on every one of the three runs so far. The
+The ECO and patch rounds, the final database, the views and the sign-off of r37; the
+detailed routes of r35 and r36. The
 faults that ``signoff/ancd.toml`` plants in a final database, the own checks on a final
 database and sign-off's layout, timing and decks checks have not run on these sources.
 
