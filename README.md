@@ -21,7 +21,7 @@ the north edge, and the TopMetal1 supply stripes over the whole height.
 
 | Release | Built by | Layout | Views | Sign-off |
 |---|---|---|---|---|
-| 1.7 | this branch, in progress | run r37 from a clean checkout of d770712, through global route so far | none yet (`views/` still holds release 1.6's) | not signed off yet; `power_mw` is open |
+| 1.7 | this branch, in progress | run r37 from a clean checkout of d770712, through detailed route so far | none yet (`views/` still holds release 1.6's) | not signed off yet; `power_mw` is open |
 | 1.6 | commit 3d771cc | r31E, an ECO of release 1.5's final database (`make eco-layout eco-final eco-views`) | `eco/views/` at 3d771cc, and `views/` here | `SIGNOFF PASS ancd_eco: 33 passed; not applicable: levels` (`--release`, `runs/r31_release.rst`) |
 | 1.5 | commit 5ae809c | r29, built from a clean checkout | `views/` at 5ae809c | `SIGNOFF PASS ancd: 31 passed; not applicable: lock, frozen, levels` (`--release`, `runs/r29_clean_rebuild.rst`) |
 
@@ -95,7 +95,9 @@ detailed routes (`runs/r37_mends.rst`). r37 reached global route with setup at -
 (flow figure, slow corner; release 1.5 had -0.891 ns there) and no overflow, and its
 clock tree passes the clock check on placement wires (insertion 2.399 ns, skew 0.401
 ns, port registers within 0.297 ns, memory clocks 0.093 to 0.182 ns ahead). Its detailed
-route, ECO and patch rounds, views and sign-off have not finished.
+route ended with 0 violations, one antenna net for the ECO stage and setup at -1.143 ns
+extracted (release 1.5: -1.030 ns). Its ECO and patch rounds, views and sign-off have
+not finished.
 
 `tb/pending` lists what stands open under sign-off: `ancd:goals:power_mw`, at 104.2 mW
 against 80 (release 1.6, r31E).
@@ -182,7 +184,7 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
 - `power_mw` is at 104.2 mW against 80 (release 1.6, r31E). Registers take 41.5 mW and
   the clock tree 38.1 mW of it (release 1.5's breakdown). Release 2.0 is to gate the
   clocks of the register banks; until it is laid out the goal stays in `tb/pending`.
-- Release 1.7 (r37) is laid out through global route so far. Its detailed route, ECO and
+- Release 1.7 (r37) is laid out through detailed route so far. Its ECO and
   patch rounds, views, full sign-off, the own checks on its final database and the faults
   that act on a final database have not run. The netlist simulations, the reset check and
   the floorplan check have run on its placed database only.
