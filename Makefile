@@ -27,7 +27,7 @@ STAGE_OPENROAD = NUM_CORES=$(LAYOUT_CORES) openroad -exit -no_init -threads $(LA
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(LAYOUT_CORES)
 
-.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 patch patch2 final layout views signoff report-place check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
+.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 patch patch2 final layout views signoff report-place picture check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
 
 # Synthesis
 synth: $(SYNTH_ODB)
@@ -236,6 +236,10 @@ layout: final
 # Signoff-mode timing, picture and densities of the placed design
 report-place: $(BUILD)/3_place.odb flow/report_place.tcl
 	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(BUILD)/3_report.log
+
+# Picture of the final layout, for runs/
+picture: $(BUILD)/6_final.odb flow/picture.tcl
+	$(OPENROAD) flow/picture.tcl 2>&1 | tee $(BUILD)/6_picture.log
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/3_place.odb
