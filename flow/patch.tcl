@@ -483,6 +483,80 @@ proc protect_memory_inputs {masters pins} {
     return $added
 }
 
+# Move the diodes that the patch route's violations name
+# The diodes go beside their memory pins without regard to the wires held there. In r37's
+# round 2, patch_diode_51 (TAP3's B_ADDR[1]) was legalized with its pin 0.1 um from a
+# held Metal2 wire of a memory clock net, and the route left 2 Metal2 spacing
+# violations between the two nets, which the router cannot mend with the clock wire
+# fixed. Each diode whose net a violation names moves 4 sites (1.92 um) along its row,
+# away from the violation, and is legalized again with every other cell locked. The
+# stage then routes again; it stops if a violation names no diode of its own.
+proc move_diodes_off_violations {report added} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set diode_of [dict create]
+    foreach item $added {
+        set cell [lindex $item 0]
+        dict set diode_of [[[$cell findITerm A] getNet] getName] $cell
+    }
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set moves [dict create]
+    set violations 0
+    set nets {}
+    foreach line $lines {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set nets {}
+            foreach source [regexp -all -inline {net:\S+} $sources] {
+                lappend nets [string range $source 4 end]
+            }
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            incr violations
+            set named 0
+            foreach net $nets {
+                if {[dict exists $diode_of $net]} {
+                    set cell [dict get $diode_of $net]
+                    lassign [[$cell findITerm A] getAvgXY] found px py
+                    set centre [expr {($x1 + $x2) / 2.0 * $dbu}]
+                    dict set moves [$cell getName] [expr {$centre >= $px ? -1 : 1}]
+                    set named 1
+                }
+            }
+            if {!$named} {
+                error "a violation of the patch route names no diode of the stage ($line; nets $nets)"
+            }
+        }
+    }
+    if {$violations == 0 || [dict size $moves] == 0} {
+        error "the patch route's report $report lists no violation to move a diode off"
+    }
+    set step [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $moves [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    dict for {name direction} $moves {
+        set cell [$block findInst $name]
+        lassign [$cell getLocation] x y
+        $cell setLocation [expr {$x + $direction * $step}] $y
+        puts [format "Diode %s moved %.2f um off %d violations of the patch route" $name \
+            [expr {$direction * $step / double($dbu)}] $violations]
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    return [dict keys $moves]
+}
+
 proc report_diode_distances {added} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set worst 0
@@ -669,10 +743,24 @@ close $channel
 set channel [open $cells_file w]
 puts $channel [join $touched "\n"]
 close $channel
-puts "Routing the changed nets in a separate session"
-exec env ANCD_PATCH_DEF=$open_def ANCD_PATCH_NETS=$nets_file ANCD_PATCH_CELLS=$cells_file ANCD_PATCH_OUT=$build/${stage}.def \
-    ANCD_PATCH_WORK=$build/${stage}_route NUM_CORES=$threads \
-    openroad -exit -no_init -threads $threads -python flow/patch_route.py >@ stdout 2>@ stderr
+# A route whose violations all name diodes of this stage runs again with those diodes
+# moved (move_diodes_off_violations), at most twice
+set diode_retries 2
+for {set attempt 1} {1} {incr attempt} {
+    puts "Routing the changed nets in a separate session (attempt $attempt)"
+    if {![catch {exec env ANCD_PATCH_DEF=$open_def ANCD_PATCH_NETS=$nets_file ANCD_PATCH_CELLS=$cells_file \
+            ANCD_PATCH_OUT=$build/${stage}.def ANCD_PATCH_WORK=$build/${stage}_route NUM_CORES=$threads \
+            openroad -exit -no_init -threads $threads -python flow/patch_route.py >@ stdout 2>@ stderr} message]} {
+        break
+    }
+    set report $build/${stage}_route/drc.rpt
+    if {$attempt > $diode_retries || [llength $added_diodes] == 0 || ![file exists $report]} {
+        error "the patch route failed ($message)"
+    }
+    file copy -force $report $build/${stage}_route_drc_$attempt.rpt
+    move_diodes_off_violations $report $added_diodes
+    write_def $open_def
+}
 exec env ANCD_PATCH_LOAD=$build/${stage}.def openroad -exit -no_init -threads $threads flow/patch.tcl >@ stdout 2>@ stderr
 
 # Extract the written design and stop if any net is left partly open
