@@ -488,9 +488,23 @@ proc protect_memory_inputs {masters pins} {
 # round 2, patch_diode_51 (TAP3's B_ADDR[1]) was legalized with its pin 0.1 um from a
 # held Metal2 wire of a memory clock net, and the route left 2 Metal2 spacing
 # violations between the two nets, which the router cannot mend with the clock wire
-# fixed. Each diode whose net a violation names moves 4 sites (1.92 um) along its row,
-# away from the violation, and is legalized again with every other cell locked. The
-# stage then routes again; it stops if a violation names no diode of its own.
+# fixed. Each diode whose net a violation names goes to the nearest free place in its
+# row at least 4 sites (1.92 um) away from the violation, on the side away from it
+# (then in the rows above and below), and is legalized with every other cell locked;
+# the stage stops if the legalizer moves it from that place, since a legalizer that
+# puts it back where it was (as it did beside a tie cell in the first trial) would
+# repeat the route. The stage then routes again; it stops if a violation names no
+# diode of its own.
+proc box_free {boxes x1 y1 x2 y2} {
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc move_diodes_off_violations {report added} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -516,10 +530,8 @@ proc move_diodes_off_violations {report added} {
             set named 0
             foreach net $nets {
                 if {[dict exists $diode_of $net]} {
-                    set cell [dict get $diode_of $net]
-                    lassign [[$cell findITerm A] getAvgXY] found px py
-                    set centre [expr {($x1 + $x2) / 2.0 * $dbu}]
-                    dict set moves [$cell getName] [expr {$centre >= $px ? -1 : 1}]
+                    dict set moves [[dict get $diode_of $net] getName] \
+                        [list [expr {round($x1 * $dbu)}] [expr {round($x2 * $dbu)}]]
                     set named 1
                 }
             }
@@ -531,8 +543,80 @@ proc move_diodes_off_violations {report added} {
     if {$violations == 0 || [dict size $moves] == 0} {
         error "the patch route's report $report lists no violation to move a diode off"
     }
-    set step [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
     remove_fillers
+    # The row segments, and every cell within 60 um and 3 rows of a diode to move
+    set reach [expr {60 * $dbu}]
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend segments [list [$box yMin] [$box xMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    set windows {}
+    dict for {name span} $moves {
+        set box [[$block findInst $name] getBBox]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - 3 * $height}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + 3 * $height}]]
+    }
+    set nearby {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moves [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set cell_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach window $windows {
+            if {![box_free [list $window] {*}$cell_box]} {
+                lappend nearby $cell_box
+                break
+            }
+        }
+    }
+    set targets [dict create]
+    dict for {name span} $moves {
+        set cell [$block findInst $name]
+        lassign $span v1 v2
+        lassign [$cell getLocation] x y
+        set width [[$cell getMaster] getWidth]
+        set height [[$cell getMaster] getHeight]
+        # Away from the violation: left if it lies right of the cell's centre
+        set direction [expr {($v1 + $v2) / 2 >= $x + $width / 2 ? -1 : 1}]
+        set found 0
+        foreach row_y [list $y [expr {$y + $height}] [expr {$y - $height}]] {
+            foreach segment $segments {
+                lassign $segment seg_y seg_x1 seg_x2 seg_y2 site orient
+                if {$seg_y != $row_y} {
+                    continue
+                }
+                for {set steps 4} {$steps <= 80} {incr steps} {
+                    set new_x [expr {$x + $direction * $steps * $site}]
+                    if {$new_x < $seg_x1 || $new_x + $width > $seg_x2} {
+                        continue
+                    }
+                    if {[box_free $nearby $new_x $row_y [expr {$new_x + $width}] [expr {$row_y + $height}]]} {
+                        set found 1
+                        break
+                    }
+                }
+                if {$found} {
+                    break
+                }
+            }
+            if {$found} {
+                break
+            }
+        }
+        if {!$found} {
+            error "no free place for diode $name within 80 sites of its place"
+        }
+        $cell setOrient $orient
+        $cell setLocation $new_x $row_y
+        lappend nearby [list $new_x $row_y [expr {$new_x + $width}] [expr {$row_y + $height}]]
+        dict set targets $name [list $new_x $row_y]
+        puts [format "Diode %s moved from (%.2f, %.2f) to (%.2f, %.2f) um, off %d violations of the patch route" \
+            $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+            [expr {$new_x / double($dbu)}] [expr {$row_y / double($dbu)}] $violations]
+    }
     set locked {}
     foreach inst [$block getInsts] {
         if {![dict exists $moves [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -540,16 +624,14 @@ proc move_diodes_off_violations {report added} {
             lappend locked $inst
         }
     }
-    dict for {name direction} $moves {
-        set cell [$block findInst $name]
-        lassign [$cell getLocation] x y
-        $cell setLocation [expr {$x + $direction * $step}] $y
-        puts [format "Diode %s moved %.2f um off %d violations of the patch route" $name \
-            [expr {$direction * $step / double($dbu)}] $violations]
-    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    dict for {name target} $targets {
+        if {[[$block findInst $name] getLocation] ne $target} {
+            error "the legalizer moved diode $name from its free place $target to [[$block findInst $name] getLocation]"
+        }
     }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
