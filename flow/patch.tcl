@@ -489,8 +489,8 @@ proc protect_memory_inputs {masters pins} {
 # held Metal2 wire of a memory clock net, and the route left 2 Metal2 spacing
 # violations between the two nets, which the router cannot mend with the clock wire
 # fixed. Each diode whose net a violation names goes to the nearest free place in its
-# row at least 4 sites (1.92 um) away from the violation, on the side away from it
-# (then in the rows above and below), and is legalized with every other cell locked;
+# row at least 4 sites (1.92 um) from where it was, towards the side of the cell's centre
+# that the violation is not on (then in the rows above and below), and is legalized with every other cell locked;
 # the stage stops if the legalizer moves it from that place, since a legalizer that
 # puts it back where it was (as it did beside a tie cell in the first trial) would
 # repeat the route. The stage then routes again; it stops if a violation names no
@@ -579,7 +579,7 @@ proc move_diodes_off_violations {report added} {
         lassign [$cell getLocation] x y
         set width [[$cell getMaster] getWidth]
         set height [[$cell getMaster] getHeight]
-        # Away from the violation: left if it lies right of the cell's centre
+        # Left if the violation lies right of the cell's centre, else right
         set direction [expr {($v1 + $v2) / 2 >= $x + $width / 2 ? -1 : 1}]
         set found 0
         foreach row_y [list $y [expr {$y + $height}] [expr {$y - $height}]] {

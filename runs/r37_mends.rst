@@ -92,11 +92,72 @@ detailed route, extracted  (stopped)               (not started)       -1.143, T
 detailed route hold        --                      --                  -0.038
 router violations          --                      --                  0
 antenna nets left          --                      --                  1
+ECO round 1, routed        --                      --                  -0.483, TNS -4.2
+ECO round 1 hold           --                      --                  0.023
+ECO round 2, routed        --                      --                  -0.149, TNS -1.5
+ECO round 2 hold           --                      --                  0.073
+patch round 1              --                      --                  -0.145, TNS -1.3
+patch round 2              --                      --                  -0.027, TNS -0.1
+patch round 2 hold         --                      --                  0.082
 =========================  ======================  ==================  ==================
 
 The detailed route of r37 ended with 0 violations and one net over the antenna rule,
 which the ECO stage takes up (release 1.5's route: -1.030 ns, TNS -63.2, hold -0.022
 ns).
+
+ECO and patch rounds
+--------------------
+
+Resumed in the same build folder with the same command, from the detailed route's
+database; make rebuilt no earlier stage.
+
+- ECO round 1 (8 threads) sized 44 cells for setup on the extracted route (-1.143 to
+  -0.074 ns extracted after sizing), put in 51 hold buffers, repaired slew and
+  capacitance (19 buffers, 18 resized; -0.525 ns on the resizer's estimate) and routed
+  every net again: 0 violations after two antenna rounds (24 nets in the second).
+  Cells added: 268 (171 delay cells, 74 antenna diodes, 23 buffers), 59 resized.
+  Extracted: setup -0.483 ns, TNS -4.2, hold 0.023 ns (release 1.5, r29: -0.761 ns,
+  TNS -23.3). The round took about 125 minutes, most of it in the route and its
+  antenna rounds; round 2 took about 125 minutes too.
+- ECO round 2 (7 threads) sized 152 cells (margin 0.3 ns; -0.085 ns extracted after
+  sizing), mended hold with delay cells at 13 register and memory inputs, and routed
+  again: 0 violations after two antenna rounds (145 and 44 nets). Cells added: 78 (65
+  diodes, 13 delay cells), 150 resized. Extracted: setup -0.149 ns, TNS -1.5, hold 0.073
+  ns (r29: -0.161 ns, TNS -0.3). The worst ends were ``band_stats.coh_partial_high[21]``
+  to ``[23]``, ``identifier.lanes[2].lane.tap_sum[20]`` and ``identifier.mul_low[23]``.
+- Patch round 1 resized or moved 4 cells and routed their 10 nets with every other wire
+  held: setup -0.145 ns, TNS -1.3, 0 antenna nets.
+- Patch round 2 gave 18 registers a later clock (estimated -0.033 ns with the new clock
+  nets unrouted) and put 64 diodes at the TAP memories' address inputs. Its route of 94
+  nets left 2 Metal2 spacing violations and the stage stopped::
+
+      patch route: ERROR: the patch route left 2 violations (build/flow/5_6_patch2_route/drc.rpt, ...)
+      violation type: Metal Spacing
+          srcs: net:clknet_0_clock_identifier_lanes_3_lane_memory_tap_net net:net30053
+          bbox = (1975.7800, 176.2550) - (1975.9600, 176.5450) on Layer Metal2
+
+  ``net30053`` is TAP3's ``B_ADDR[1]`` with ``patch_diode_51``, legalized at (1975.20,
+  173.88) um with its pin's Metal2 landing 0.1 um from a held Metal2 wire of TAP3's clock
+  net, which the router cannot move. The stage now finds a free place for a diode that the route's
+  violations name, at least 4 sites from where it was, towards the side of the cell's
+  centre that the violation is not on, places it there with every other cell locked and routes again, at most twice. A first
+  form of that mend (9648a32) moved the diode 4 sites and let the legalizer place it; the
+  legalizer put it back at (1975.20, 173.88) um beside TAP3's tie cell, so that trial
+  was stopped in its second route; the stage now stops if the legalizer moves the diode
+  from the place it found (f8d32d2). Round 1 of the patch never reaches that code, so its
+  database was kept.
+- Round 2 at f8d32d2, from round 1's database: the same 18 later clocks and 64 diodes,
+  the same 2 violations in the first route; ``patch_diode_51`` went from (1975.20,
+  173.88) to (1977.12, 173.88) um (the legalizer left it there) and the second route
+  of 232 nets, 92,709 held, ended with 0 violations, 0 antenna nets. Extracted: setup
+  -0.027 ns, TNS -0.1 ns, hold 0.082 ns (fast corner), 0.261 ns (slow). Two ends
+  fail, ``identifier.reciprocal.q[8]`` and ``q[5]`` (-0.03 ns each): the stage tried a
+  later clock on both and kept neither (its log marks both cells "not kept"); the next
+  ends are ``lanes[2].lane.tap_sum[23]`` (+0.02 ns) and ``reciprocal.q[15]`` (+0.03 ns).
+  Release 1.5 (r29) ended this round at +0.008 ns.
+
+``r37_patch2_route.png`` is round 2's routed database (``5_6_patch2.odb``), drawn by
+``flow/picture.tcl`` (``ANCD_PICTURE_STAGE=5_6_patch2``).
 
 Checks on the placed databases
 ------------------------------
@@ -121,8 +182,10 @@ On r36 and r37 alike (the same checks ran on r35 where named):
 Not run
 -------
 
-The ECO and patch rounds, the final database, the views and the sign-off of r37; the
-detailed routes of r35 and r36. The
+The closing of r37's last two setup ends, its final database, views and sign-off; the
+detailed routes of r35 and r36. The new stops of the patch stage's diode move (a
+violation that names no diode of the stage, a diode that the legalizer moves from the
+place found for it) have not been seen to fail on a bad input. The
 faults that ``signoff/ancd.toml`` plants in a final database, the own checks on a final
 database and sign-off's layout, timing and decks checks have not run on these sources.
 

@@ -72,7 +72,7 @@ r31E  e225ee2  ECO, own tie cells, GDS      +0.008    0.0       0.082   --      
 r32   c5131e9  folded sources, placement   -1.390    -45.2     --      --        --   1,266,716
 r35   629df1c  before the mends, GRT       -0.775    -236.4    0.031   0         --   --
 r36   feecf89  mends, global route         -1.187    -220.3    0.033   0         --   --
-r37   d770712  mends, detailed route       -1.143    -77.8     -0.038  0         0    --
+r37   f8d32d2  mends, patch round 2        -0.027    -0.1      0.082   0         0    --
 ====  =======  ==========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,

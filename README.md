@@ -21,7 +21,7 @@ the north edge, and the TopMetal1 supply stripes over the whole height.
 
 | Release | Built by | Layout | Views | Sign-off |
 |---|---|---|---|---|
-| 1.7 | this branch, in progress | run r37 from a clean checkout of d770712, through detailed route so far | none yet (`views/` still holds release 1.6's) | not signed off yet; `power_mw` is open |
+| 1.7 | this branch, in progress | run r37 from a clean checkout of d770712 (patch round 2 at f8d32d2), through both patch rounds so far, setup -0.027 ns | none yet (`views/` still holds release 1.6's) | not signed off yet; `power_mw` is open |
 | 1.6 | commit 3d771cc | r31E, an ECO of release 1.5's final database (`make eco-layout eco-final eco-views`) | `eco/views/` at 3d771cc, and `views/` here | `SIGNOFF PASS ancd_eco: 33 passed; not applicable: levels` (`--release`, `runs/r31_release.rst`) |
 | 1.5 | commit 5ae809c | r29, built from a clean checkout | `views/` at 5ae809c | `SIGNOFF PASS ancd: 31 passed; not applicable: lock, frozen, levels` (`--release`, `runs/r29_clean_rebuild.rst`) |
 
@@ -96,8 +96,16 @@ detailed routes (`runs/r37_mends.rst`). r37 reached global route with setup at -
 clock tree passes the clock check on placement wires (insertion 2.399 ns, skew 0.401
 ns, port registers within 0.297 ns, memory clocks 0.093 to 0.182 ns ahead). Its detailed
 route ended with 0 violations, one antenna net for the ECO stage and setup at -1.143 ns
-extracted (release 1.5: -1.030 ns). Its ECO and patch rounds, views and sign-off have
-not finished.
+extracted (release 1.5: -1.030 ns). ECO round 1 took it to -0.483 ns, round 2 to -0.149
+ns (TNS -1.5 ns, hold 0.073 ns) and patch round 1 to -0.145 ns, all extracted (release
+1.5: -0.761, -0.161 and -0.161 ns). Patch round 2 (18 registers given a later clock, 64
+diodes at the TAP memories' address inputs) first stopped on 2 Metal2 spacing violations
+between one diode's net and a held clock wire; the stage now moves such a diode and
+routes again. At f8d32d2 the round ended with 0 router violations and 0 antenna nets,
+setup -0.027 ns (TNS -0.1 ns) and hold 0.082 ns extracted, with two ends failing,
+`identifier.reciprocal.q[8]` and `q[5]` (-0.03 ns each; release 1.5 ended this round at
++0.008 ns). The final database, views and sign-off of r37 have not run
+(`runs/r37_mends.rst`).
 
 `tb/pending` lists what stands open under sign-off: `ancd:goals:power_mw`, at 104.2 mW
 against 80 (release 1.6, r31E).
@@ -184,9 +192,14 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
 - `power_mw` is at 104.2 mW against 80 (release 1.6, r31E). Registers take 41.5 mW and
   the clock tree 38.1 mW of it (release 1.5's breakdown). Release 2.0 is to gate the
   clocks of the register banks; until it is laid out the goal stays in `tb/pending`.
-- Release 1.7 (r37) is laid out through detailed route so far. Its ECO and
-  patch rounds, views, full sign-off, the own checks on its final database and the faults
-  that act on a final database have not run. The netlist simulations, the reset check and
+- Release 1.7 (r37) is laid out through both patch rounds, with setup at -0.027 ns
+  extracted (`identifier.reciprocal.q[8]` and `q[5]`; the patch's later clock was tried
+  on both and kept on neither). Those two ends need a further repair on the routed
+  database before the final database, the views, the full sign-off, the own checks on
+  its final database and the faults that act on a final database can run.
+- The patch stage's new stops (a route violation that names no diode of the stage, a
+  diode that the legalizer moves from the place found for it) have not been seen to
+  fail on a bad input. The netlist simulations, the reset check and
   the floorplan check have run on its placed database only.
 - Sign-off's `--release` run leaves the extra bench out, so a release run alone does not
   show the five runs of the mended faults; the non-release run of `make signoff` and CI
@@ -259,8 +272,9 @@ SG13G2 kit in `$PDK_ROOT`. `BUILD=DIR` puts a build in another folder.
 | `make test-netsim-strap`, `make test-netsim-ungated` | the shift simulation's failure with `bus_if.own_tag[0]` put back on chain 0 as its scan twin, and with TAP2's port-B enable put back on its ungated net (`NETSIM_ODB=` another database) |
 | `make check-scan-enable`, `make test-check-scan-enable` | the paths from `scan_en` through the enable gates to the 12 MEN pins, timed in the flow's mode (`scan_en` free) with the routed parasitics at the slow and fast corners, one a session, and its failure with an ungated enable and with a late `scan_en` |
 | `make abut-timing`, `make test-abut-timing` | flat timing of two abutted routed instances at the slow and fast corners, constrained by the block's SDC: setup and hold across the joint and across the whole row, and the failure with scaled parasitics |
-| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `patch2`, `final` | the flow stages, each saving a database under `build/flow/`; `floorplan` replaces every register but the bus stages, the synchronizer's first stage and `bus_if.own_tag` with its scan twin, and `place` stitches the chains; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`); it stops on a driver left open, and where nets break the antenna rule it runs up to three antenna passes (a diode at each gate pin over the ratio, its net routed again the same way) before it stops; `patch2` (8 threads, `PATCH2_CORES`) gives registers at failing setup ends whose outputs have slack a later clock through a cell beside them and puts an antenna diode at each address input of the TAP memories, routing only their nets in the same way (with `ANCD_PATCH_SIZE=1` it also moves buffers to weak far drivers and swaps cells to stronger twins, which is not in the chain); `final` takes the second patch round's database and writes the netlist, DEF, SPEF at each corner and GDS |
+| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `patch2`, `final` | the flow stages, each saving a database under `build/flow/`; `floorplan` replaces every register but the bus stages, the synchronizer's first stage and `bus_if.own_tag` with its scan twin, and `place` stitches the chains; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`); it stops on a driver left open, and where nets break the antenna rule it runs up to three antenna passes (a diode at each gate pin over the ratio, its net routed again the same way) before it stops; `patch2` (8 threads, `PATCH2_CORES`) gives registers at failing setup ends whose outputs have slack a later clock through a cell beside them and puts an antenna diode at each address input of the TAP memories, routing only their nets in the same way (a diode whose net the route's violations name goes to a free place at least 4 sites from where it was, and the nets are routed again, at most twice; with `ANCD_PATCH_SIZE=1` it also moves buffers to weak far drivers and swaps cells to stronger twins, which is not in the chain); `final` takes the second patch round's database and writes the netlist, DEF, SPEF at each corner and GDS |
 | `NETLIST=file openroad -exit scripts/time_netlist.tcl` | times a synthesized netlist alone (slow corner, no wires) and prints its cell area and the worst arithmetic ends |
+| `make picture` | the picture of the final layout (`flow/picture.tcl`, every layer, 3.5 um a pixel) as `build/flow/6_final.png`, the source of the routed pictures in `runs/` from r37 on |
 | `make views` | Liberty and SPEF at the slow, typical and fast corners (one corner a session), the SDC of each mode, the LEF abstract (`clk` USE CLOCK), the netlist, the pin table and the GDS, in `build/flow/views/` |
 | `make check-models`, `make test-check-models` | every port arc of the three models against the routed netlist with its SPEF, and the check's failure on a model from scaled parasitics |
 | `make abut-models`, `make test-abut-models` | two instances, the row of four and the earbud timed on the models at the slow and fast corners, and the failure on a model with a missing arc |
