@@ -154,7 +154,13 @@ database; make rebuilt no earlier stage.
   fail, ``identifier.reciprocal.q[8]`` and ``q[5]`` (-0.03 ns each): the stage tried a
   later clock on both and kept neither (its log marks both cells "not kept"); the next
   ends are ``lanes[2].lane.tap_sum[23]`` (+0.02 ns) and ``reciprocal.q[15]`` (+0.03 ns).
-  Release 1.5 (r29) ended this round at +0.008 ns.
+  Release 1.5 (r29) ended this round at +0.008 ns. On round 2's database and its
+  extraction (slow corner), ``q[8]``'s path runs from ``identifier.regularized[0]``
+  through a 36-stage compare and four ``sg13g2_buf_16`` on a fan-out net
+  (``place22133``, ``rebuffer34179``, ``place22132``, ``place22131``); its capture clock
+  arrives at 1.697 ns against 2.085 ns at the launch, the paths from ``q[8]`` have 4.9
+  ns of slack and its hold is 0.256 ns. Why the later-clock rule refused it was not
+  found.
 
 ``r37_patch2_route.png`` is round 2's routed database (``5_6_patch2.odb``), drawn by
 ``flow/picture.tcl`` (``ANCD_PICTURE_STAGE=5_6_patch2``).
