@@ -336,6 +336,99 @@ proc register_hold {inst} {
     return $worst
 }
 
+# Try a cell on the clock of the registers in regs (a list of {name end_name} pairs, all on
+# one leaf clock net), buf_1 and then the delay cell, and keep the first that fits; a cell
+# that fits no rule is taken out again. Returns the master kept, or "".
+proc try_later_clock {regs cell_name net_name margin wns tns latest hold_floor} {
+    set block [ord::get_db_block]
+    set slow [sta::find_scene slow]
+    set first [$block findInst [lindex $regs 0 0]]
+    set leaf [[$first findITerm CLK] getNet]
+    set own {}
+    foreach reg $regs {
+        lappend own [get_property [get_pins [lindex $reg 1]] slack_max]
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $cell_name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    # The connections are made (and taken back below) in the order of the first form of
+    # this stage, which placed one register's cell, so that its trials repeat
+    set clocks {}
+    foreach reg $regs {
+        lappend clocks [[$block findInst [lindex $reg 0]] findITerm CLK]
+    }
+    foreach clock $clocks {
+        $clock disconnect
+    }
+    [$cell findITerm A] connect $leaf
+    [$cell findITerm X] connect $net
+    foreach clock $clocks {
+        $clock connect $net
+    }
+    lassign [[$first findITerm CLK] getAvgXY] found x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set kept ""
+    foreach delay_master {sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
+        if {[[$cell getMaster] getName] ne $delay_master} {
+            $cell swapMaster [[ord::get_db] findMaster $delay_master]
+        }
+        set fits [expr {[sta::worst_slack_scene $slow max] >= $wns - 0.5e-12
+            && [sta::total_negative_slack_scene_cmd $slow max] >= $tns - 0.5e-12
+            && [worst_hold] >= $hold_floor}]
+        set all_met 1
+        foreach reg $regs old $own {
+            lassign $reg name end_name
+            set inst [$block findInst $name]
+            set new_own [get_property [get_pins $end_name] slack_max]
+            set arrival [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
+            set fits [expr {$fits && $new_own > $old + 0.0005 && [register_hold $inst] >= 0.1
+                && $arrival <= $latest}]
+            if {$new_own < $margin} {
+                set all_met 0
+            }
+            puts [format "Register %s: %s on its clock%s, clock %.3f ns (latest %.3f), end %.3f -> %.3f ns, out %.3f ns, inputs' hold %.3f ns" \
+                $name $delay_master [expr {[llength $regs] > 1 ? " (shared by [llength $regs] registers)" : ""}] \
+                $arrival $latest $old $new_own [get_property [sta::find_pin "$name/Q"] slack_max] [register_hold $inst]]
+        }
+        if {!$fits} {
+            puts "  not kept"
+        }
+        if {$fits} {
+            set kept $delay_master
+            if {$all_met} {
+                break
+            }
+        }
+    }
+    if {$kept eq ""} {
+        foreach clock $clocks {
+            $clock disconnect
+        }
+        [$cell findITerm A] disconnect
+        foreach clock $clocks {
+            $clock connect $leaf
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        return ""
+    }
+    if {[[$cell getMaster] getName] ne $kept} {
+        $cell swapMaster [[ord::get_db] findMaster $kept]
+    }
+    dict set ::clock_nets_changed [$leaf getName] 1
+    dict set ::clock_nets_changed $net_name 1
+    return $kept
+}
+
+# Registers at failing ends are tried one at a time, worst end first. A cell on one
+# register's clock pin changes the leaf clock net that it shares with others, and with
+# it their clocks: in round 2 of r37, identifier.reciprocal.q[8] and q[5] (one leaf net,
+# ends at -0.029 and -0.030 ns) each gained 0.08 ns from a buf_1 on its clock, and
+# neither was kept; on the patched database a buf_1 on q[8]'s clock took q[5] from
+# -0.027 to -0.028 ns, so the worst slack got worse. The registers
+# that the first pass refuses are then tried again in groups of those on one leaf net,
+# with one cell driving all their clock pins and the same rules for each.
 proc delay_captures {margin} {
     set block [ord::get_db_block]
     set slow [sta::find_scene slow]
@@ -348,6 +441,7 @@ proc delay_captures {margin} {
     }
     set hold_floor [expr {min(0.05e-9, [worst_hold])}]
     set delayed {}
+    set refused {}
     set index 0
     set ends {}
     foreach path_end [failing_ends $margin 100] {
@@ -371,57 +465,30 @@ proc delay_captures {margin} {
         }
         set wns [sta::worst_slack_scene $slow max]
         set tns [sta::total_negative_slack_scene_cmd $slow max]
-        set own [get_property [get_pins $end_name] slack_max]
-        set cell_name patch_clock_$index
-        set net_name patch_clock_net_$index
+        set kept [try_later_clock [list [list $name $end_name]] patch_clock_$index patch_clock_net_$index \
+            $margin $wns $tns $latest $hold_floor]
         incr index
-        set leaf [$clock getNet]
-        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $cell_name]
-        set net [odb::dbNet_create $block $net_name]
-        $net setSigType CLOCK
-        $clock disconnect
-        [$cell findITerm A] connect $leaf
-        [$cell findITerm X] connect $net
-        $clock connect $net
-        lassign [$clock getAvgXY] found x y
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        set kept ""
-        foreach delay_master {sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
-            if {[[$cell getMaster] getName] ne $delay_master} {
-                $cell swapMaster [[ord::get_db] findMaster $delay_master]
-            }
-            set new_own [get_property [get_pins $end_name] slack_max]
-            set arrival [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
-            set fits [expr {$new_own > $own + 0.0005
-                && [sta::worst_slack_scene $slow max] >= $wns - 0.5e-12
-                && [sta::total_negative_slack_scene_cmd $slow max] >= $tns - 0.5e-12
-                && [worst_hold] >= $hold_floor && [register_hold $inst] >= 0.1
-                && $arrival <= $latest}]
-            puts [format "Register %s: %s on its clock, clock %.3f ns (latest %.3f), end %.3f -> %.3f ns, out %.3f ns, inputs' hold %.3f ns%s" \
-                $name $delay_master $arrival $latest $own $new_own [get_property [sta::find_pin "$name/Q"] slack_max] \
-                [register_hold $inst] [expr {$fits ? "" : ", not kept"}]]
-            if {$fits} {
-                set kept $delay_master
-                if {$new_own >= $margin} {
-                    break
-                }
-            }
-        }
         if {$kept eq ""} {
-            $clock disconnect
-            [$cell findITerm A] disconnect
-            $clock connect $leaf
-            odb::dbInst_destroy $cell
-            odb::dbNet_destroy $net
+            dict lappend refused [[$clock getNet] getName] [list $name $end_name]
+        } else {
+            lappend delayed $name
+        }
+    }
+    dict for {leaf regs} $refused {
+        if {[llength $regs] < 2} {
             continue
         }
-        if {[[$cell getMaster] getName] ne $kept} {
-            $cell swapMaster [[ord::get_db] findMaster $kept]
+        puts "Registers on leaf clock net $leaf tried together: [llength $regs]"
+        set wns [sta::worst_slack_scene $slow max]
+        set tns [sta::total_negative_slack_scene_cmd $slow max]
+        set kept [try_later_clock $regs patch_clock_$index patch_clock_net_$index \
+            $margin $wns $tns $latest $hold_floor]
+        incr index
+        if {$kept ne ""} {
+            foreach reg $regs {
+                lappend delayed [lindex $reg 0]
+            }
         }
-        lappend delayed $name
-        dict set ::clock_nets_changed [$leaf getName] 1
-        dict set ::clock_nets_changed $net_name 1
     }
     puts "Registers given a later clock: [llength $delayed] ($delayed)"
     return $delayed
