@@ -228,7 +228,7 @@ test-pin-order: $(BUILD)/6_final.odb
 		grep "FAIL res_in\[5\] at .* faces res_out\[5\]" $(BUILD)/pin_order_bad.log && echo "pin_order rejected the moved pin"; \
 	fi
 
-.PHONY: check-models test-check-models abut-models test-abut-models test-pin-order test-eco-guard test-patch-guard test-patch-antenna
+.PHONY: check-models test-check-models abut-models test-abut-models test-pin-order test-eco-guard test-patch-guard test-patch-antenna test-patch-diode-move
 
 # Every stage from the netlist to the GDS
 layout: final
@@ -297,6 +297,26 @@ test-patch-antenna: $(BUILD)/6_final.odb
 	else \
 		grep -E "antenna report .*: pin .* is not on net " $(BUILD)/patch_antenna_bad.log && \
 			echo "the antenna pass rejected the pin on another net"; \
+	fi
+
+# The patch stage's diode move: a diode named by a route violation goes at least 4 sites
+# off, and the move stops on a violation that names no diode of the stage and on a diode
+# that the legalizer shifts from its free place
+test-patch-diode-move: $(BUILD)/6_final.odb
+	$(OPENROAD) tests/cases/patch_diode_move.tcl > $(BUILD)/patch_diode_move_good.log 2>&1 || \
+		{ tail -5 $(BUILD)/patch_diode_move_good.log; echo "the diode move failed on a good report"; exit 1; }
+	grep -E "^diode move: patch_diode_[0-9]+ [0-9]+ sites west" $(BUILD)/patch_diode_move_good.log
+	if ANCD_CASE=foreign $(OPENROAD) tests/cases/patch_diode_move.tcl >$(BUILD)/patch_diode_move_foreign.log 2>&1; then \
+		echo "the diode move passed a violation that names no diode"; exit 1; \
+	else \
+		grep -E "a violation of the patch route names no diode of the stage" $(BUILD)/patch_diode_move_foreign.log && \
+			echo "the diode move rejected the violation without a diode"; \
+	fi
+	if ANCD_CASE=moved $(OPENROAD) tests/cases/patch_diode_move.tcl >$(BUILD)/patch_diode_move_moved.log 2>&1; then \
+		echo "the diode move passed a diode that the legalizer shifted"; exit 1; \
+	else \
+		grep -E "the legalizer moved diode patch_diode_[0-9]+ from its free place" $(BUILD)/patch_diode_move_moved.log && \
+			echo "the diode move rejected the shifted diode"; \
 	fi
 
 # Flat timing of two abutted instances, one corner a session
