@@ -71,9 +71,9 @@ reason = "the scan chains are stitched after global placement, so scan_in is unr
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["reset_sync.stage1", "reset_sync.stage2"]
+to = ["reset_sync.stage1"]
 modes = ["func"]
-reason = "an outside pin that may change at any time, sampled by the two-stage synchronizer on both edges"
+reason = "an outside pin that may change at any time, sampled on both edges by the two-stage synchronizer, whose first stage alone takes it: neither stage has an asynchronous clear"
 
 [[crossing]]
 scheme = "other"
