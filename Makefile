@@ -27,7 +27,7 @@ STAGE_OPENROAD = NUM_CORES=$(LAYOUT_CORES) openroad -exit -no_init -threads $(LA
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(LAYOUT_CORES)
 
-.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 patch patch2 final layout views signoff report-place picture check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
+.PHONY: synth floorplan grid place repair-place cts hold global-route detail-route eco eco2 eco3 patch patch2 patch3 final layout views signoff report-place picture check-floorplan test-check-floorplan check-clock test-check-clock abut-timing test-abut-timing netsim netsim-self-test early ci-flow clean-flow
 
 # Synthesis
 synth: $(SYNTH_ODB)
@@ -146,7 +146,18 @@ PATCH2_CORES ?= 8
 $(BUILD)/5_6_patch2.odb: $(BUILD)/5_5_patch.odb flow/patch.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
 	ANCD_PATCH_ROUND=2 NUM_CORES=$(PATCH2_CORES) openroad -exit -no_init -threads $(PATCH2_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_6_patch2.log
 
-FINAL_INPUT ?= $(BUILD)/5_6_patch2.odb
+# Round 3 of the patch (5_7_patch3), in the chain: the buffers between scan_en and the
+# memory enable gates sized with the test pins free, since the ECO and patch rounds time
+# mode func, where scan_en is held (r37's final database failed make check-scan-enable
+# at -0.227 ns); the changed nets routed with every other wire held
+patch3: $(BUILD)/5_7_patch3.odb
+
+PATCH3_CORES ?= 8
+
+$(BUILD)/5_7_patch3.odb: $(BUILD)/5_6_patch2.odb flow/patch.tcl flow/patch_route.py flow/eco_common.tcl flow/extract.tcl flow/common.tcl flow/ancd.sdc
+	ANCD_PATCH_ROUND=3 NUM_CORES=$(PATCH3_CORES) openroad -exit -no_init -threads $(PATCH3_CORES) flow/patch.tcl 2>&1 | tee $(BUILD)/5_7_patch3.log
+
+FINAL_INPUT ?= $(BUILD)/5_7_patch3.odb
 
 $(BUILD)/6_final.odb: $(FINAL_INPUT) flow/final.tcl flow/common.tcl flow/ancd.sdc
 	ANCD_FINAL_INPUT=$(FINAL_INPUT) $(STAGE_OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log

@@ -12,6 +12,8 @@
 #  - in round 2 it gives each register at a failing setup end whose own outputs have
 #    slack a later clock through a cell beside it (ANCD_PATCH_SKEW, on by default there;
 #    delay_captures below), and routes the leaf clock nets that this changes,
+#  - in round 3 it sizes the buffers between scan_en and the memory enable gates with
+#    the test pins free (ANCD_PATCH_SCAN_ENABLE, on by default there),
 #  - it legalizes the changed cells alone, takes the wires off their nets and writes
 #    the layout as DEF,
 #  - flow/patch_route.py routes those nets in a session of its own, with the signal
@@ -26,11 +28,12 @@ source flow/eco_common.tcl
 set ::ANCD_MODE func
 set ::clock_tree_built 1
 # ANCD_PATCH_ROUND 1 (the default) reads round 2's 5_4_eco2 and writes 5_5_patch, sizing
-# with the resizer; round 2 reads 5_5_patch and writes 5_6_patch2, delaying the clocks of
+# with the resizer; round 3 reads 5_6_patch2 and writes 5_7_patch3, sizing the scan_en
+# buffers; round 2 reads 5_5_patch and writes 5_6_patch2, delaying the clocks of
 # failing ends' registers, and with ANCD_PATCH_SIZE=1 also moving buffers to weak far
 # drivers (unless ANCD_PATCH_RELOCATE=0) and sizing with swap_sizing below
 set round [expr {[info exists ::env(ANCD_PATCH_ROUND)] ? $::env(ANCD_PATCH_ROUND) : 1}]
-set rounds {1 {5_4_eco2 5_5_patch} 2 {5_5_patch 5_6_patch2}}
+set rounds {1 {5_4_eco2 5_5_patch} 2 {5_5_patch 5_6_patch2} 3 {5_6_patch2 5_7_patch3}}
 if {![dict exists $rounds $round]} {
     error "patch round $round is not defined"
 }
@@ -69,6 +72,12 @@ if {$antenna_pass > 0} {
 }
 set skew_margin [expr {[info exists ::env(ANCD_PATCH_SKEW_MARGIN)] ? $::env(ANCD_PATCH_SKEW_MARGIN) : 0.03}]
 set ::clock_nets_changed [dict create]
+# Round 3 sizes the buffers from scan_en to the memory enable gates (ANCD_PATCH_SCAN_ENABLE)
+set scan_enable [expr {[info exists ::env(ANCD_PATCH_SCAN_ENABLE)] ? $::env(ANCD_PATCH_SCAN_ENABLE) : ($round == 3)}]
+if {$antenna_pass > 0} {
+    set scan_enable 0
+}
+set scan_enable_margin 0.2
 # Round 2 also puts antenna diodes beside the TAP memories' address inputs (ANCD_PATCH_DIODES)
 set diodes [expr {[info exists ::env(ANCD_PATCH_DIODES)] ? $::env(ANCD_PATCH_DIODES) : ($round == 2 && $antenna_pass == 0)}]
 set margin [expr {[info exists ::env(ANCD_PATCH_MARGIN)] ? $::env(ANCD_PATCH_MARGIN) : 0.05}]
@@ -125,10 +134,15 @@ proc path_stages {path_end} {
     return $stages
 }
 
-# The failing setup path ends at the slow corner, worst first
+# The failing setup path ends at the slow corner, worst first (with ::patch_ends_filter
+# set, only those of the paths that its -from and -to arguments select)
 proc failing_ends {margin count} {
+    set filter {}
+    if {[info exists ::patch_ends_filter]} {
+        set filter $::patch_ends_filter
+    }
     return [sta::find_timing_paths -path_delay max -corner slow -group_path_count $count \
-        -endpoint_path_count 1 -slack_max $margin]
+        -endpoint_path_count 1 -slack_max $margin {*}$filter]
 }
 
 # Move a buffer that a weak cell drives over a long wire to beside that cell
@@ -810,6 +824,51 @@ if {$skew} {
     report_flow_hold "clocks delayed, on the routed parasitics"
 }
 
+# Size the buffers between scan_en and the memory enable gates
+# The gates put scan_en on the path to each MEN pin, which the specification times in
+# the flow's mode (scan_en changing 0 ns after the clock, at the func period;
+# scripts/check_scan_enable.tcl). The ECO and patch rounds time mode func, where scan_en
+# is held at 0, so they do not see these paths. On r37's final database 6 of the 12
+# failed at the slow corner (worst -0.227 ns, scheduler.coef_memory's A_MEN): scan_en
+# reaches the gates through ten buffers of its fan-out tree to the scan cells, five of
+# them sg13g2_buf_1 at 0.43 to 0.60 ns each, and a buf_4 that the ECO left driving
+# 0.22 pF (0.99 ns). With the test pins free, this round swaps the buffers on those
+# paths to stronger twins (swap_sizing, above) until each path has the margin, keeping
+# a swap only where the end gains and no setup or hold figure gets worse. Registers and
+# memory loads, the enable gates among them, keep their cells. The scan enable pins of
+# the scan cells that these buffers also drive are held constant in both sign-off modes.
+# The paths from scan_en to the memory enables; scan_en also reaches the bus slot fill,
+# whose paths the specification does not time in this mode, and which this round leaves
+proc scan_enable_filter {} {
+    return [list -from [get_ports scan_en] \
+        -to [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_MEN"]]
+}
+proc scan_enable_slack {} {
+    set worst ""
+    foreach path_end [sta::find_timing_paths -path_delay max -corner slow {*}[scan_enable_filter] \
+            -group_path_count 12 -endpoint_path_count 1] {
+        set slack [expr {[$path_end slack] * 1e9}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+if {$scan_enable} {
+    test_pins free
+    puts [format "scan_en paths to the memory enables before sizing: worst setup %.3f ns (slow corner, test pins free)" [scan_enable_slack]]
+    set ::patch_ends_filter [scan_enable_filter]
+    set swaps [swap_sizing $scan_enable_margin [concat [all_registers -cells] [memory_loads]]]
+    unset ::patch_ends_filter
+    puts [format "scan_en paths to the memory enables after sizing: worst setup %.3f ns (slow corner, test pins free)" [scan_enable_slack]]
+    test_pins held
+    if {[llength $swaps] == 0} {
+        error "no buffer between scan_en and the memory enable gates could be sized"
+    }
+    report_slack "scan_en buffers sized, on the routed parasitics"
+    report_flow_hold "scan_en buffers sized, on the routed parasitics"
+}
+
 # Legalize only the resized and moved cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -947,6 +1006,9 @@ if {$antennas > 0} {
 # just read are the patched layout's
 report_slack "patched, extracted"
 report_flow_hold "patched, extracted"
+test_pins free
+puts [format "patched, extracted: scan_en paths to the memory enables, worst setup %.3f ns (slow corner, test pins free)" [scan_enable_slack]]
+test_pins held
 report_electrical "patched" $build/${stage}_electrical.rpt
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
