@@ -531,11 +531,19 @@ test-netsim-ungated-final: $(BUILD)/6_final.odb
 signoff: final views
 	@status=0; \
 	signoff run signoff/ancd.toml -D layout=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	[ $$status = 0 ] && echo "signoff: every check passed" || echo "signoff: some checks FAILED"; \
+	exit $$status
+
+# The own checks of make signoff alone, each on the final database (they can run beside
+# a sign-off run of the same build folder, which writes only under build/signoff)
+own-checks: final views
+	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
-	[ $$status = 0 ] && echo "signoff: every check passed" || echo "signoff: some checks FAILED"; \
+	[ $$status = 0 ] && echo "own checks: every check passed" || echo "own checks: some checks FAILED"; \
 	exit $$status
 
-.PHONY: netsim-final netsim-final-self-test test-netsim-strap-final test-netsim-ungated-final
+.PHONY: netsim-final netsim-final-self-test test-netsim-strap-final test-netsim-ungated-final own-checks
