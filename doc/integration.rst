@@ -17,22 +17,26 @@ Release  Commit        Layout run  State
 1.5      5ae809c       r29         signed off, views in ``views/`` at that commit
 1.6      3d771cc       r31E        signed off, a functional ECO of r29, views in ``eco/views/``
                                    at that commit
-2.0      main branch   none yet    in progress, to add clock gating of the register banks
+1.7      main branch   r37         release 1.6's design with five function faults mended, laid
+                                   out anew; views in ``views/``; not signed off while
+                                   ``power_mw`` is open
+2.0      none yet      none yet    not started: clock gating of the register banks
 =======  ============  ==========  ============================================================
 
 Release 1.6 keeps the outline, the pins and the pin order of release 1.5, and works as
 release 1.5 does in mode ``func``. It differs only in what a scan shift does to the
-memories and to the register that holds ``inst_tag`` (Scan, below). Release 2.0 keeps
-that behaviour, since its sources hold release 1.6's changes. Each release has a netlist,
+memories and to the register that holds ``inst_tag`` (Scan, below). Release 1.7 keeps
+that behaviour, since its sources hold release 1.6's changes, and keeps the outline, the
+pins and the pin order; it mends five function faults (the README lists them) and is a
+new layout, so its timing figures are its own. Each release has a netlist,
 parasitics, models and an abstract of its own. Use the views of the release whose GDS you
 place, and do not mix them.
 
 Releases 1.5 and 1.6 were signed off under the limits and testbench committed with them,
-which set no power budget. The locked limits of release 2.0 add one (Power, below), which
-release 1.6 does not meet. The layout of release 2.0 has not been built yet, so no figure
-on this page is of it. The measured figures come from run r29, built from a clean
-checkout (``runs/r29_clean_rebuild.rst``), unless a line names r31E
-(``runs/r31_release.rst``).
+which set no power budget. The locked limits add one (Power, below), which neither
+release 1.6 nor release 1.7 meets. The measured figures come from run r29, built from a
+clean checkout (``runs/r29_clean_rebuild.rst``), unless a line names r31E
+(``runs/r31_release.rst``) or r37, the layout of release 1.7 (``runs/r37_mends.rst``).
 
 Pins
 ----
@@ -104,19 +108,24 @@ Corner  Pin (pF)     Earliest (ns)     Latest (ns)        Mean of registers   So
 slow    0.020        1.516             1.976              1.777               r29 models
 typ     0.020        0.977             1.275              1.147               r29 models
 fast    0.021        0.681             0.878              0.794               r29 models
+slow    0.020        1.563             2.040              1.796               r37 models
+typ     0.020        1.027             1.311              1.161               r37 models
+fast    0.021        0.718             0.901              0.806               r37 models
 ======  ===========  ================  =================  ==================  =============
 
 The mean arrival is taken over every register, the memories aside, from the clock pin with
 no driver in front of it. Each model also records it in its ``comment`` attribute. The
 models of release 1.6 (r31E) record the same mean arrivals, and their clock tree arcs lie
-within 1 ps of r29's.
+within 1 ps of r29's. Release 1.7 (r37) has a tree of its own, about 20 ps later on
+average and 64 ps later at its latest register at the slow corner: use the rows of the
+release that you place.
 
 Deliver the clock to every instance of a row at the same time. In a row the joint paths
 run from the east port registers of one instance to the west port registers of the next.
 The specification's budget allows the clock of the west instance to be up to 0.819 ns
 later than that of its east neighbour. The other way, the east instance may be no later
 than the joint's hold slack, which was 0.272 ns at the fast corner in the flat timing of
-r29.
+r29 and is 0.161 ns on r37 (release 1.7).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -298,10 +307,12 @@ and 0.17% on VSS (2.05 mV). The block and the chip share the 3% allowed on each 
 because their drops add, which leaves your grid 2.81% on VDD and 2.83% on VSS up to the
 stripes.
 
-Release 1.6 draws the same 104.2 mW, with a static drop of 0.19% (2.31 mV, r31E). The
-locked limits of release 2.0 allow at most 80 mW on the same run, which release 2.0 is to
-reach by gating the clocks of its register banks. Until a layout of release 2.0 has been
-measured, plan your supply for release 1.6's figure.
+Release 1.6 draws the same 104.2 mW, with a static drop of 0.19% (2.31 mV, r31E).
+Release 1.7 draws 105.3 mW on the same run (about 88 mA; a row of four about 421 mW),
+with a static drop of 0.20% on VDD (2.41 mV) and 0.18% on VSS (2.12 mV, r37). The locked
+limits allow at most 80 mW on that run, which release 2.0 is to reach by gating the
+clocks of its register banks. Until a layout of release 2.0 has been measured, plan your
+supply for release 1.7's figure.
 
 Layers and abstract
 -------------------
@@ -317,17 +328,16 @@ given.
 The LEF of releases 1.5 and 1.6 marks ``clk`` ``USE SIGNAL``, like every other signal pin.
 If you place either release, declare ``clk`` as the clock in your router and timer
 set-up, because a tool that takes pin use from the LEF would treat it as data. The
-Liberty models mark ``clk`` as a clock pin in every release. From release 2.0 the LEF
+Liberty models mark ``clk`` as a clock pin in every release. From release 1.7 the LEF
 marks ``clk`` ``USE CLOCK``.
 
 Hand-off files
 --------------
 
 ``make views`` writes them into ``build/flow/views`` from the layout in the checkout. The
-committed ``views/`` holds the LEF and Liberty files of release 1.6 (r31E) until release
-2.0's replace them. Release 1.5's are in ``views/`` at commit 5ae809c. At commit 3d771cc
-release 1.6's were in ``eco/views/``, built by ``make eco-views`` from the ECO's
-database.
+committed ``views/`` holds the LEF and Liberty files of release 1.7 (r37). Release 1.5's
+are in ``views/`` at commit 5ae809c. At commit 3d771cc release 1.6's were in
+``eco/views/``, built by ``make eco-views`` from the ECO's database.
 
 =========================  ==============================================================
 File                       Content
@@ -386,6 +396,18 @@ standard-cell inputs within 220 (200.5 to 200.7), none behind a memory pin (see 
 README). The block puts an antenna diode at each address input of its TAP memories. A
 chip-level antenna check sees the block's own pin nets only through the
 ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` of the LEF.
+
+On release 1.7 (r37, the views in ``views/``), ``make own-checks`` at commit 70e9cde ran
+the same checks on the final layout after the third patch round: the setup and hold arcs
+agreed exactly, and clock to output within 0.9 ps at every corner (the check failed, as
+it must, on a model from parasitics scaled by 1.5: 246 pins at the slow corner). On the
+models two instances met setup by 3.432 ns (slow) and hold by 0.363 ns (fast) across
+the joint; at the ends facing your logic, setup had 1.114 ns at the west end and 0.770
+ns at the east end (slow), and hold 0.259 ns at the west end and 0.047 ns at the east
+end (fast). Flat timing of two routed instances (``make abut-timing``) met setup by
+3.316 ns and hold by 0.161 ns across the joint. None of the chip-level checks listed
+above as not run has been run with release 1.7's views. The stricter antenna deck on
+its GDS is reported in the README.
 
 On release 1.6 (r31E), ``make eco-signoff`` at commit 3d771cc ran the same two checks on
 the ECO's layout and views, and both passed. The setup and hold arcs agreed exactly, and

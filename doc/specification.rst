@@ -608,7 +608,9 @@ constant, so ``make check-scan-enable`` times these 12 paths in the flow's own m
 (``scan_en`` free, changing 0 ns after the clock, at the ``func`` period). On r31E,
 release 1.6's layout, the same check (``make eco-check-scan-enable`` at commit 3d771cc)
 met them by at least 2.019 ns of setup at the slow corner and 0.531 ns of hold at the
-fast corner.
+fast corner. On r37, release 1.7's layout, it met them by at least 0.782 ns of setup and
+0.698 ns of hold, once the third patch round had sized the buffers between ``scan_en``
+and the gates; before that round 6 of them failed by up to 0.227 ns at the slow corner.
 
 ========  =========================================  ================
 Memory    Macro instance                             Gated pins

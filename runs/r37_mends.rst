@@ -159,11 +159,155 @@ database; make rebuilt no earlier stage.
   through a 36-stage compare and four ``sg13g2_buf_16`` on a fan-out net
   (``place22133``, ``rebuffer34179``, ``place22132``, ``place22131``); its capture clock
   arrives at 1.697 ns against 2.085 ns at the launch, the paths from ``q[8]`` have 4.9
-  ns of slack and its hold is 0.256 ns. Why the later-clock rule refused it was not
-  found.
+  ns of slack and its hold is 0.256 ns.
+- Why the rule refused them: ``q[8]`` and ``q[5]`` share the leaf clock net
+  ``clknet_leaf_37_clock_south_west_tap_net`` (nine loads). On round 2's database with
+  its extraction, a ``sg13g2_buf_1`` on ``q[8]``'s clock took its end from -0.027 to
+  +0.057 ns and ``q[5]``'s from -0.027 to -0.028 ns, so the worst slack got worse by
+  1 ps and the cell was not kept; the same held the other way round. From 44e999a the
+  stage tries the registers that the first pass refuses again, in groups of those on
+  one leaf net, with one cell driving all their clock pins and the same rules for each.
+  On round 2's database that group took both ends to +0.07 ns (estimated worst setup
+  +0.023 ns), with the inputs' hold at 0.14 ns and the clock at 1.98 ns against the
+  latest register clock of 2.137 ns.
+- Round 2 again at 44e999a, from round 1's database (its code path unchanged, so the
+  database was kept, and ``flow/patch.tcl`` was given a date before it in the run's
+  clone so that make did not rebuild it): the first pass gave the same 18 registers the
+  same cells as before, then one ``sg13g2_buf_1`` on the clocks of ``q[8]`` and
+  ``q[5]`` together (20 registers; estimated +0.021 ns with the new clock nets
+  unrouted). The first route left the same 2 violations at ``patch_diode_51``, which
+  went to (1977.12, 173.88) um as before, and the second route ended with 0
+  violations and 0 antenna nets. Extracted: setup +0.023 ns, TNS 0, hold 0.082 ns
+  (fast corner), 0.261 ns (slow); 22 slew misses against the flow's 1.0 ns limit
+  (sign-off keeps the library's), 0 capacitance misses. ``make final`` read the same:
+  setup +0.023 ns, hold 0.082 ns.
 
-``r37_patch2_route.png`` is round 2's routed database (``5_6_patch2.odb``), drawn by
-``flow/picture.tcl`` (``ANCD_PICTURE_STAGE=5_6_patch2``).
+``r37_patch2_route.png`` is round 2's routed database at f8d32d2 (``5_6_patch2.odb``),
+drawn by ``flow/picture.tcl`` (``ANCD_PICTURE_STAGE=5_6_patch2``), and
+``r37_final.png`` the final database after patch round 3 (``make picture`` at 53dcd6c).
+
+First final database and sign-off (44e999a)
+-------------------------------------------
+
+``make NUM_CORES=8 signoff SIGNOFF_ARGS="--record -j 8"`` in the same clone at f35290e
+(the commits after 44e999a add a test target only), from round 2's database: ``make
+final`` (setup +0.023 ns, hold 0.082 ns extracted), the GDS, ``make views``, then the
+recording run of ``signoff run signoff/ancd.toml`` and every own check in
+``SIGNOFF_CHECKS``. The recording run ended::
+
+    SIGNOFF FAIL ancd (not signed off): 26 passed; failed: crossings, rebuilt, faults; open: goals; not applicable: lock, frozen, levels, record
+
+- ``rebuilt``: the committed ``views/`` were still release 1.6's; r37's views are
+  committed at eb29ef4.
+- ``crossings`` (3 of 4): the reset entry named ``reset_sync.stage2``, which since the
+  reset mend takes no ``rst_n``. With ``to = ["reset_sync.stage1"]`` (ef758c4), ``signoff
+  run --only crossings`` on r37 passes 4 of 4.
+- ``faults`` (9 of 10, an error): the command of ``strap_on_chain`` named the faulted
+  chain log, which only the fault's build writes, so it failed on the clean copy
+  (``netsim: missing file build/flow/strap_chains.log``). The build now moves the faulted
+  chains over the placement log (2fc9b7c). By hand in two copies of the sources with
+  r37's final database and placement log, the command passed on the clean copy and
+  failed on the faulted one with ``scan: bus_if.own_tag[0] differs from inst_tag[0]``.
+  The other nine faults were caught as their entries say.
+- ``goals``: ``power_mw`` 105.27 mW against 80, on the pending list.
+
+Every other check passed. Its figures, all from this run:
+
+- setup 0.02324 ns (``identifier.clip[1]`` to ``lanes[2].lane.tap_sum[23]``, slow
+  corner), hold 0.082094 ns (``identifier.read_addr[6]`` to lane 1's ``A_ADDR[6]``, fast
+  corner), recovery 0.491 ns; mode ``shift``: hold 0.0876 ns (an output, fast corner);
+- clock: mean register arrival 1.851 ns at the slow corner, port skew 0.181 ns, clock
+  slew 61 ps at the typical corner;
+- power 105.27 mW on the workload at the typical corner (clock 40.0 mW, registers
+  41.7 mW, memories 14.9 mW, combinational 8.7 mW); static IR drop 0.201% on VDD
+  (2.41 mV), 0.177% on VSS (2.12 mV);
+- electrical: no pin over the libraries' limits; closest capacitance lane 2's TAP
+  ``A_DOUT[10]`` 62.39 fF against 64 (slow corner);
+- routing 0 violations, 0 opens, 0 shorts; antenna 0 nets; DRC 3 of 3 (862 KLayout rules
+  with the kit's extra rules, density not checked, memories as black boxes); LVS 12 of 12
+  (213,775 instances, 93,505 nets, 256 ports);
+- synthesized cells 78,245 (73,362 logic cells, 8,720 registers), cell area 1,372,873
+  um2, utilization 63.0%, wire length 4,690,805 um;
+- bench 15 of 15 (busy 544 cycles, latency 3), lines 96.8%, branches 94.6%, mutants 29 of
+  30 and 19 of 20, gatesim 24 of 24, equivalence and ``rtl`` passed.
+
+The own checks that followed all passed but one: ``make check-scan-enable`` failed at the
+slow corner, 6 of the 12 memory enables (worst -0.227 ns, ``scheduler.coef_memory``'s
+``A_MEN``; hold and the fast corner met), and ``make test-check-scan-enable`` failed as it
+must. The path from ``scan_en`` to that enable, in the flow's mode at the slow corner::
+
+    scan_en (in)                         1.944
+    input31669/X  (sg13g2_buf_2)  0.424  2.369
+    fanout33815/X (sg13g2_buf_4)  0.430  2.798
+    fanout33684/X (sg13g2_buf_1)  0.598  3.396
+    fanout33639/X (sg13g2_buf_1)  0.595  3.991
+    fanout33632/X (sg13g2_buf_1)  0.538  4.530
+    fanout33631/X (sg13g2_buf_1)  0.427  4.957
+    fanout33630/X (sg13g2_buf_1)  0.438  5.395
+    fanout11156/X (sg13g2_buf_4)  0.447  5.842
+    place31623/X  (sg13g2_buf_2)  0.412  6.254
+    place31622/X  (sg13g2_buf_4)  0.240  6.494
+    eco_drive37235/X (sg13g2_buf_8) 0.192 6.687
+    place31621/X  (sg13g2_buf_4)  0.990  7.677   (0.224 pF)
+    _138504_/Y    (sg13g2_nor2_2) 0.281  7.957   required 7.730
+
+The enable gates hang deep in ``scan_en``'s fan-out tree to the 8,369 scan enables. The
+ECO and patch rounds time mode ``func``, where ``scan_en`` is held at 0, so none of them
+saw these paths, and ECO round 1's ``eco_drive37235`` left ``place31621`` driving
+0.224 pF. Release 1.6 (r31E) met them by 2.019 ns, with its gates placed by hand beside
+the memories.
+
+Patch round 3 (3a7fee4)
+-----------------------
+
+A third round of the patch stage, in the chain between round 2 and ``make final``
+(``5_6_patch2`` to ``5_7_patch3``): with the test pins free it swaps the cells on the
+paths from ``scan_en`` to the MEN pins to stronger twins until each has 0.2 ns
+(``swap_sizing`` on those ends alone), keeping a swap only where its end gains and no
+setup or hold figure gets worse; registers and memory loads, the enable gates among
+them, keep their cells. ``scan_en`` also reaches the bus slot fill, whose paths the
+specification does not time in this mode and which this round leaves. It ran in a copy
+of r37's build folder (``make NUM_CORES=8 patch3``, clone at 3a7fee4, ``flow/patch.tcl``
+dated before round 1's database, whose code path the round does not change):
+
+- six swaps (``place31621`` buf_4 to buf_8, ``fanout33684``, ``fanout33639``,
+  ``fanout33632`` and ``fanout33630`` buf_1 to buf_2, ``fanout11156`` buf_4 to buf_8)
+  took the worst of the 12 paths from -0.227 to +0.745 ns on the routed parasitics;
+- the route of their nets, every other wire held, ended with 0 violations and 0 antenna
+  nets; extracted: setup +0.024 ns, TNS 0, hold 0.082 ns (fast), 0.256 ns (slow), the 12
+  paths at +0.782 ns or more (slow corner, test pins free).
+
+With the test pins free, the flow's mode has other failing paths: a trial of the round
+without the MEN filter, on round 2's database, listed paths from ``scan_en`` to the bus
+queue store (``bus_if.store``) and swapped 60 cells for them, and the worst slack of that
+mode read -3.1 ns before the swaps, on a path that was not read. Sign-off's modes hold
+both test pins, the specification times only the MEN paths in this mode, and the round
+leaves the rest as they are.
+
+Final database after round 3 and sign-off (70e9cde)
+---------------------------------------------------
+
+In the copy of the build folder: ``make NUM_CORES=8 final views`` at 53dcd6c (setup
++0.024 ns, hold 0.082 ns extracted; about 10 minutes with the GDS and views), the views
+committed (70e9cde), then ``signoff run signoff/ancd.toml -D layout=build/flow --record
+-j 8`` and ``make NUM_CORES=4 own-checks`` side by side at 70e9cde::
+
+    SIGNOFF OPEN ancd (not signed off): 29 passed; open: goals; not applicable: lock, frozen, levels, record
+
+- ``goals``: ``power_mw`` 105.27 mW against 80, on the pending list; the other four
+  goals pass (busy 544 cycles, 0 overruns, latency 3, die 3,477,225 um2).
+- setup 0.023995 ns (``identifier.clip[1]`` to ``lanes[2].lane.tap_sum[23]``), hold
+  0.0821 ns (fast corner), recovery 0.493 ns, mode ``shift`` hold 0.0876 ns; power,
+  IR drop and electrical as on the first final database; cell area 1,372,898 um2, wire
+  length 4,690,724 um; routing 0 violations; DRC 3 of 3 (3,490 s); LVS 12 of 12
+  (213,772 instances); faults 10 of 10, ``strap_on_chain`` among them; crossings 4 of 4;
+  ``rebuilt`` 4 of 4. The run took 98 minutes beside the own checks.
+- ``make own-checks``: every own check passed (23 minutes). ``check-scan-enable``: setup
+  at least 0.782 ns (slow), hold at least 0.698 ns (fast); clock check as on the first
+  final database; ``abut-timing``: joint 3.316 ns setup (slow), 0.161 ns hold (fast),
+  whole row 0.024 ns and 0.006 ns (the west input port ``smp_in[72]`` at the fast
+  corner); models exact on setup and hold, clock to output within 0.9 ps; on the models
+  the joint 3.432 ns and 0.363 ns, the east end's hold 0.047 ns (fast).
 
 Checks on the placed databases
 ------------------------------
@@ -188,12 +332,25 @@ On r36 and r37 alike (the same checks ran on r35 where named):
 Not run
 -------
 
-The closing of r37's last two setup ends, its final database, views and sign-off; the
-detailed routes of r35 and r36. The new stops of the patch stage's diode move (a
-violation that names no diode of the stage, a diode that the legalizer moves from the
-place found for it) have not been seen to fail on a bad input. The
-faults that ``signoff/ancd.toml`` plants in a final database, the own checks on a final
-database and sign-off's layout, timing and decks checks have not run on these sources.
+The detailed routes of r35 and r36. A clean run of the committed flow from an empty
+build folder to r37's figures: r37's stages ran in one build folder across several
+commits (above), each stage from its input's database, and its rounds 1 and 2 of the
+patch were not run again after the later changes to ``flow/patch.tcl`` (round 3's
+path filter, which rounds 1 and 2 do not set, and a report line after the database is
+written), which by a reading of the code leave their databases as they were. ``make signoff`` as
+one command on the final database after round 3: its two halves, the sign-off run and
+``make own-checks``, ran side by side. A ``--release`` run, which fails on the open
+``power_mw``.
+
+The stricter antenna deck
+-------------------------
+
+The kit's antenna deck made stricter as the closing guide gives it ran on the GDS of the
+first final database (44e999a) and on the final GDS after round 3 (KLayout, 1 thread,
+about 30 minutes each), with the same result: 2 gate shapes over the ratio of 200, at
+(2253.2, 371.0) and (2253.2, 372.6) um, both 201.8 from Metal4 up (184.3 on Metal3),
+inside ``bus_if.smp_middle[23]`` (``sg13g2_dfrbpq_1``), within the 220 that may stand,
+and none inside a memory.
 
 r37 at global route, judged before its detailed route: the flow's -0.836 ns lies between
 r35's -0.775 ns and release 1.5's -0.891 ns (r29), which the ECO and patch rounds took to

@@ -73,6 +73,8 @@ r32   c5131e9  folded sources, placement   -1.390    -45.2     --      --       
 r35   629df1c  before the mends, GRT       -0.775    -236.4    0.031   0         --   --
 r36   feecf89  mends, global route         -1.187    -220.3    0.033   0         --   --
 r37   f8d32d2  mends, patch round 2        -0.027    -0.1      0.082   0         0    --
+r37   44e999a  patch round 2 again, GDS    +0.023    0.0       0.082   0         0    1,372,873
+r37   3a7fee4  patch round 3, sign-off     +0.024    0.0       0.082   0         0    1,372,898
 ====  =======  ==========================  ========  ========  ======  ========  ===  ===============
 
 Records: ``r01_first_synthesis.rst`` (cell count and lane count), ``r02_first_placement.rst``,

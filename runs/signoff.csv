@@ -2,19 +2,19 @@ name,figure,value
 ancd,bench_bus_latency_cycles,3
 ancd,bench_sample_busy_cycles,544
 ancd,bench_sample_overruns,0
-ancd,cell_area_um2,1.36791e+06
+ancd,cell_area_um2,1.3729e+06
 ancd,core_area_um2,3.31262e+06
 ancd,die_area_um2,3.47723e+06
-ancd,excepted_endpoints,12294
+ancd,excepted_endpoints,12292
 ancd,exceptions,6
-ancd,hold_slack_ns,0.077358
+ancd,hold_slack_ns,0.0821
 ancd,max_delays_ns,46.781
 ancd,period_ns,6.781
-ancd,power_mw,104.212
-ancd,setup_slack_ns,0.007775
-ancd,synth_cells,78087
-ancd,timed_endpoints,47682
-ancd,wire_length_um,4.63041e+06
+ancd,power_mw,105.266
+ancd,setup_slack_ns,0.023995
+ancd,synth_cells,78245
+ancd,timed_endpoints,47154
+ancd,wire_length_um,4.69072e+06
 ancd_eco,bench_bus_latency_cycles,3
 ancd_eco,bench_sample_busy_cycles,544
 ancd_eco,bench_sample_overruns,0

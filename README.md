@@ -9,10 +9,10 @@ limited rate. It runs at 147.456 MHz (768 cycles per 192 kHz sample) and is hard
 IHP SG13G2 as one flat, abuttable macro with eight SRAMs, so that four instances abut in a
 row on a headset die and one stands alone on an earbud die.
 
-![Routed layout](runs/r31_eco_route.png)
+![Routed layout](runs/r37_final.png)
 
-The picture is the routed design of release 1.6 (run r31E; release 1.5, run r29, looks
-the same at this scale, `runs/r29_route.png`): memories TAP0/TAP1 on the
+The picture is the final layout of release 1.7 (run r37, `make picture`; release 1.6,
+run r31E, is `runs/r31_eco_route.png`): memories TAP0/TAP1 on the
 north edge, HIST_SPK/SPEC and HIST_FF/COEF in the inner rows, TAP2/TAP3 on the south
 edge, the bus pins on the west and east edges of the centre band, clock and test pins on
 the north edge, and the TopMetal1 supply stripes over the whole height.
@@ -21,7 +21,7 @@ the north edge, and the TopMetal1 supply stripes over the whole height.
 
 | Release | Built by | Layout | Views | Sign-off |
 |---|---|---|---|---|
-| 1.7 | this branch, in progress | run r37 from a clean checkout of d770712 (patch round 2 at f8d32d2), through both patch rounds so far, setup -0.027 ns | none yet (`views/` still holds release 1.6's) | not signed off yet; `power_mw` is open |
+| 1.7 | this branch (figures at 70e9cde) | r37, from a clean checkout of d770712, resumed through three patch rounds (the last at 3a7fee4) | `views/` from 70e9cde (LEF with `clk` USE CLOCK) | `SIGNOFF OPEN ancd: 29 passed; open: goals` (`power_mw` 105.27 mW against 80; recording run, `runs/r37_mends.rst`); every own check passed |
 | 1.6 | commit 3d771cc | r31E, an ECO of release 1.5's final database (`make eco-layout eco-final eco-views`) | `eco/views/` at 3d771cc, and `views/` here | `SIGNOFF PASS ancd_eco: 33 passed; not applicable: levels` (`--release`, `runs/r31_release.rst`) |
 | 1.5 | commit 5ae809c | r29, built from a clean checkout | `views/` at 5ae809c | `SIGNOFF PASS ancd: 31 passed; not applicable: lock, frozen, levels` (`--release`, `runs/r29_clean_rebuild.rst`) |
 
@@ -32,7 +32,8 @@ figure on the workload run at the typical corner), and the bench and vectors are
 each is still built by its own commit with its own `make signoff`.
 
 Release 1.7 is release 1.6's design folded into the sources, with five function faults
-mended, laid out as a new base from a clean checkout. Release 2.0, which gates the clocks
+mended, laid out as a new base from a clean checkout (r37). Its sign-off is open on
+`power_mw` alone (105.27 mW), and every own check passes. Release 2.0, which gates the clocks
 of the register banks to bring `power_mw` under 80 mW in the same footprint, has not
 started on this branch.
 
@@ -71,76 +72,92 @@ passes 5 of 5: bench 15 of 15 (busy 544 cycles, latency 3 cycles), lines 96.7% a
 branches 94.3% by the locked runs alone, mutants 29 of 30 and 19 of 20, survivors 12 and
 96 (argued under Open items), with every extra run passing.
 
-Run r37 is the layout of these sources, `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`
-in a clean checkout of d770712 with an empty build folder. On its placed database:
+Run r37 is the layout of these sources. It started as `make NUM_CORES=8 signoff
+SIGNOFF_ARGS=--record` in a clean checkout of d770712 with an empty build folder and was
+resumed in that folder as the flow changed: patch round 2 at f8d32d2 and again at
+44e999a, a first final database and sign-off at f35290e, and patch round 3 at 3a7fee4 in
+a copy of the folder, every stage at its pinned thread count (`runs/r37_mends.rst`). On
+the final database after round 3 (`make final views` at 53dcd6c), `signoff run
+signoff/ancd.toml --record -j 8` and `make own-checks` ran side by side at 70e9cde:
 
-- `make check-floorplan` passes every item (starting utilization 53.15%, aspect 1.6000,
-  densities at synthesis 39.8%, 41.2%, 38.9% and 48.6%, 351 unscanned registers); scan
-  replacement gave 8,369 scan registers in 7 chains of 1,047 and one of 1,040.
-- `make check-reset` passes (`rst_n` reaches the synchronizer's first stage alone and
-  clears no register), and `make test-check-reset` fails with 1,145 cells named once the
-  second stage is cleared by `rst_n` again, as the sources before the mend had it.
-- `make netsim` passes: every chain and bus chain, all 12 MEN pins low in each of 1,110
-  shift cycles, `own_tag` following the strap, latency 3 in every mode, and no bus output
-  bit unknown in the 1,000 cycles after a four-state reset, in which a read, a residual
-  and a band coherence fill the instance's own slots. `make netsim-self-test` fails every
-  check on its faulted netlist, among them a result holding register without its reset,
-  and `make test-netsim-strap` fails with `own_tag[0]` on a chain.
-- `signoff run --early` gives 3 passed (exceptions, constrained, sdc); lock is not
-  applicable in a clone with no locked copy beside it.
+- sign-off: `SIGNOFF OPEN ancd (not signed off): 29 passed; open: goals; not applicable:
+  lock, frozen, levels, record`. The one open item is `power_mw`, 105.27 mW against 80,
+  on the pending list; lock is not applicable in a clone with no locked copy beside it.
+  Setup 0.023995 ns (slow corner), hold 0.0821 ns (fast corner), DRC 3 of 3 with the
+  kit's extra rules, LVS 12 of 12, faults 10 of 10, crossings 4 of 4, the committed
+  views equal to the built ones (`runs/signoff.csv` holds the recorded figures).
+- `make own-checks`: every own check passed, each failing on its bad input as it must.
+  The clock check passes (insertion 2.137 ns, skew 0.415 ns, port registers within
+  0.213 ns, every memory clock 0.100 to 0.179 ns ahead of its read registers); the
+  netlist simulations of the final netlist pass (8 chains, 116 bus chains, all 12 MEN
+  pins low in each of 1,111 shift cycles, `own_tag` following the strap, latency 3 in
+  every mode, no bus output bit unknown in the 1,000 cycles after a four-state reset);
+  `make check-reset-final` passes; `make check-scan-enable` passes (setup at least 0.782
+  ns slow, hold at least 0.698 ns fast); two abutted instances meet setup by 3.316 ns
+  and hold by 0.161 ns across the joint, and the whole row by 0.024 ns and 0.006 ns (the
+  west input port's hold at the fast corner); the models agree with the netlist at every
+  corner, and two instances, the row of four and the earbud meet every joint and end on
+  them.
+- `make test-patch-diode-move` (on the first final database) moves a diode named by a
+  violation 4 sites and stops on a violation that names no diode of the stage and on a
+  diode that the legalizer shifts.
 
-Runs r35 (the sources before the mends) and r36 (the mends with the fixed division
+How r37 got there: r35 (the sources before the mends) and r36 (the fixed division
 length in the reciprocal, whose identifier path lost 0.55 ns) were stopped before their
-detailed routes (`runs/r37_mends.rst`). r37 reached global route with setup at -0.836 ns
-(flow figure, slow corner; release 1.5 had -0.891 ns there) and no overflow, and its
-clock tree passes the clock check on placement wires (insertion 2.399 ns, skew 0.401
-ns, port registers within 0.297 ns, memory clocks 0.093 to 0.182 ns ahead). Its detailed
-route ended with 0 violations, one antenna net for the ECO stage and setup at -1.143 ns
-extracted (release 1.5: -1.030 ns). ECO round 1 took it to -0.483 ns, round 2 to -0.149
-ns (TNS -1.5 ns, hold 0.073 ns) and patch round 1 to -0.145 ns, all extracted (release
-1.5: -0.761, -0.161 and -0.161 ns). Patch round 2 (18 registers given a later clock, 64
-diodes at the TAP memories' address inputs) first stopped on 2 Metal2 spacing violations
-between one diode's net and a held clock wire; the stage now moves such a diode and
-routes again. At f8d32d2 the round ended with 0 router violations and 0 antenna nets,
-setup -0.027 ns (TNS -0.1 ns) and hold 0.082 ns extracted, with two ends failing,
-`identifier.reciprocal.q[8]` and `q[5]` (-0.03 ns each; release 1.5 ended this round at
-+0.008 ns). The final database, views and sign-off of r37 have not run
-(`runs/r37_mends.rst`).
+detailed routes. r37 reached global route at -0.836 ns (flow figure, slow corner;
+release 1.5: -0.891 ns) with no overflow; its detailed route ended with 0 violations at
+-1.143 ns extracted. ECO round 1 took it to -0.483 ns, round 2 to -0.149 ns and patch
+round 1 to -0.145 ns (release 1.5: -0.761, -0.161 and -0.161 ns). Patch round 2 gives
+later clocks and puts 64 diodes at the TAP memories' address inputs; a diode whose net
+the route's violations name now moves and the nets are routed again. At f8d32d2 it left
+`identifier.reciprocal.q[8]` and `q[5]` at -0.03 ns: the two share a leaf clock net, and
+a cell on either clock made the other 1 ps worse, so the rule kept neither. From 44e999a
+the registers refused one at a time are tried together on one cell per leaf net, and
+the round ended at +0.023 ns, hold 0.082 ns. The first final database then failed `make
+check-scan-enable` (6 of 12 memory enables, -0.227 ns at the slow corner), as the ECO
+and patch rounds time mode `func`, where `scan_en` is held; patch round 3 sizes the
+buffers between `scan_en` and the enable gates (six swaps) with the test pins free. Its
+first sign-off run (at f35290e, on the first final database) failed three items of the
+project's configuration, each mended since: `rebuilt` (release 1.6's views still
+committed), `crossings` (the reset entry still named the synchronizer's second stage)
+and `faults` (the `strap_on_chain` fault's command named a chain log that only the
+fault's build writes).
 
-`tb/pending` lists what stands open under sign-off: `ancd:goals:power_mw`, at 104.2 mW
-against 80 (release 1.6, r31E).
+`tb/pending` lists what stands open under sign-off: `ancd:goals:power_mw`. Its reason
+gives release 1.6's 104.2 mW (r31E); r37 draws 105.27 mW on the same run.
 
 ## Targets
 
-Figures name their run. r37 is this branch (release 1.7) placed, and r31E and r29 are the
-layouts of releases 1.6 and 1.5. The figures of the routed layout are still release 1.6's.
+Figures name their run. r37 is this branch's layout (release 1.7: final database
+after patch round 3, `make final views` at 53dcd6c, sign-off's recording run and `make
+own-checks` at 70e9cde), and r31E and r29 are the layouts of releases 1.6 and 1.5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sample period, busy cycles (`bench_sample_busy_cycles`) | at most 768 | 544 | `signoff --only bench`, this branch's sources |
 | Sample overruns (`bench_sample_overruns`) | 0 | 0 | same |
 | West-to-east latency (`bench_bus_latency_cycles`) | at most 3, same in every mode | 3 in func, capture and shift, on the RTL and on the synthesized and routed r29 netlists (run `modes`) | bench, sign-off's gatesim on r29 (24 of 24 runs pass) |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | every bench run passes, the five extra runs included; 96.8% of lines, 94.6% of branches; 28 of 30 and 19 of 20 mutants, survivors 12, 30 and 96 (argued under Open items) | `signoff --only lock,design,bench,coverage,mutants` on this branch's sources, and sign-off on r29 and r31E |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | r37's sign-off: bench 15 of 15, the five extra runs included; 96.8% of lines, 94.6% of branches; 29 of 30 and 19 of 20 mutants, survivors 12 and 96 (argued under Open items); gatesim 24 of 24 on the final netlist | sign-off on r37 (and on r29 and r31E) |
 | Row of four flushed by the minimum reset (16 cycles) | no valid beat after release | none | `make ci-row` |
-| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r37 placed: 7 chains of 1,047 and one of 1,040, 116 bus chains of 3, all pass; r31E: chains 3 and 4 of 1,045, six of 1,046; r29: 8 of 1,046 | `make netsim` (r37), `make netsim-final` (r29), the ECO's netlist checks (r31E) |
-| No memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r37 placed and r31E: all 12 low in each of 1,110 shift cycles; r32 with TAP2's B_MEN ungated: fails; release 1.5 (r30) not held low, by design of that release | `make netsim`, `make test-netsim-ungated` (r32); `make eco-netsim` at 3d771cc (r31E) |
+| Scan shift, 8 internal and 116 bus chains | every pattern at its chain's end | r37 final and placed: 7 chains of 1,047 and one of 1,040, 116 bus chains of 3, all pass; r31E: chains 3 and 4 of 1,045, six of 1,046; r29: 8 of 1,046 | `make netsim-final` and `make netsim` (r37), `make netsim-final` (r29), the ECO's netlist checks (r31E) |
+| No memory access while `scan_en` is 1 | every one of the 12 MEN pins 0 in every shift cycle | r37 final: all 12 low in each of 1,111 shift cycles; r37 placed and r31E: all 12 low in each of 1,110; r32 with TAP2's B_MEN ungated: fails; release 1.5 (r30) not held low, by design of that release | `make netsim-final`, `make test-netsim-ungated-final` (r37), `make netsim`, `make test-netsim-ungated` (r32); `make eco-netsim` at 3d771cc (r31E) |
 | No slot of another tag filled after a shift | none | the locked bench's `modes` passes on the RTL; r31E's routed netlist passes it (gatesim 24 of 24); release 1.5's placed netlist fails it from every start; r32 placed: `own_tag` follows the strap in every shift cycle, and fails with `own_tag[0]` put back on a chain | bench, sign-off's `gatesim` (r31E), `make netsim` and `make test-netsim-strap` (r32) |
-| `scan_en` through the enable gates to MEN | setup and hold met with `scan_en`'s 0 ns budget, `func` period | r31E: setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast corner), 12 of 12 enables | `make eco-check-scan-enable` at 3d771cc, now `make check-scan-enable` |
-| Outputs after a four-state reset | none unknown after release | r37 placed (and r35, the sources before the reset mend): none of the 116 bus bits, among them valid, tag, kind and type of both buses, unknown in any of the 1,000 cycles after release, which run past the memory sweep into a configuration read, a sample and a band pair whose read data, residual and band coherence fill the instance's own slots. Fails with `bus_if.hold_valid[1]` left without its reset (36 bits, 4 of them control bits, unknown from edge 264). Not run on a routed netlist | `make netsim`, `make netsim-self-test`, r37 and r35 |
-| No register samples `rst_n`, or a register that it clears, between clock edges | only the synchronizer's first stage samples `rst_n` | r37 placed: passes, `rst_n` clears no register; the sources before the mend (r35 synthesized and placed) fail with 1,145 cells, among them `bus_if.fill_en`, the queue head and pointers, the queue store and 560 operand registers | `make check-reset`, `make test-check-reset`, r37 and r35 |
-| Setup, func, slow corner | WNS 0 | release 1.6 (r31E): met, 0.007774 ns; r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r29 and r31E |
-| Hold, every mode and corner | WNS 0 | release 1.6 (r31E): met, 0.08168 ns (mode func, fast corner), 0.0986 ns in mode shift; r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r29 and r31E |
-| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r29 and r31E: 2.133 ns, 0.484 ns, 0.191 ns (r28: 2.132, 0.497, 0.194 ns; r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r29 and r31E |
-| Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r29 (0.099 to 0.180 ns) | `make check-clock`, r29 |
-| Flow's last figures against sign-off's | within 25 ps | r29: setup +0.008 ns (sign-off 0.007775 ns); hold at the fast corner 0.077 ns (sign-off 0.077358 ns) | `make final` and sign-off, r29 |
-| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r37: 53.15%, 1.6000; r29: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan`, r37; sign-off `goals`, r29 |
+| `scan_en` through the enable gates to MEN | setup and hold met with `scan_en`'s 0 ns budget, `func` period | r37: setup at least 0.782 ns (slow corner), hold at least 0.698 ns (fast corner), 12 of 12 enables, after patch round 3 (before it 6 of 12 failed, worst -0.227 ns); r31E: setup at least 2.019 ns (slow corner), hold at least 0.531 ns (fast corner), 12 of 12 enables | `make check-scan-enable` (r37); `make eco-check-scan-enable` at 3d771cc (r31E) |
+| Outputs after a four-state reset | none unknown after release | r37 final and placed (and r35, the sources before the reset mend): none of the 116 bus bits, among them valid, tag, kind and type of both buses, unknown in any of the 1,000 cycles after release, which run past the memory sweep into a configuration read, a sample and a band pair whose read data, residual and band coherence fill the instance's own slots. Fails with `bus_if.hold_valid[1]` left without its reset (36 bits, 4 of them control bits, unknown from edge 264) | `make netsim-final`, `make netsim`, `make netsim-self-test`, r37 and r35 |
+| No register samples `rst_n`, or a register that it clears, between clock edges | only the synchronizer's first stage samples `rst_n` | r37 final and placed: passes, `rst_n` clears no register; the sources before the mend (r35 synthesized and placed) fail with 1,145 cells, among them `bus_if.fill_en`, the queue head and pointers, the queue store and 560 operand registers | `make check-reset-final`, `make check-reset`, `make test-check-reset`, r37 and r35 |
+| Setup, func, slow corner | WNS 0 | r37: met, 0.023995 ns (`identifier.clip[1]` to `identifier.lanes[2].lane.tap_sum[23]`), recovery 0.493 ns; release 1.6 (r31E): met, 0.007774 ns; r29: met, 0.008 ns (0.007775 ns, `scheduler.factor[1]` to `factor[2]`), no endpoint misses; recovery met, 0.229 ns (r28: 0.024 ns on stored databases; r26: -0.078 ns; r14: -0.508 ns) | sign-off, r37, r29 and r31E |
+| Hold, every mode and corner | WNS 0 | r37: met, 0.0821 ns (mode func, fast corner, `identifier.read_addr[6]` to lane 1's TAP memory `A_ADDR[6]`), 0.0876 ns in mode shift; release 1.6 (r31E): met, 0.08168 ns (mode func, fast corner), 0.0986 ns in mode shift; r29: met, worst 0.077 ns (0.077358 ns, mode func, fast corner, lane 1's TAP memory `A_ADDR[7]`; r28: 0.082 ns) | sign-off, r37, r29 and r31E |
+| Insertion delay, skew, port-register skew | 2.7 ns, 0.6 ns, 0.3 ns | r37: 2.137 ns, 0.415 ns, 0.213 ns (232 port registers, 1.769 to 1.982 ns); r29 and r31E: 2.133 ns, 0.484 ns, 0.191 ns (r28: 2.132, 0.497, 0.194 ns; r14: 2.137, 0.497, 0.341 ns) | `make check-clock`, r37, r29 and r31E |
+| Memory clock ahead of its read registers | 0 to 0.3 ns | 8 of 8 memories within on r37 (0.100 to 0.179 ns) and on r29 (0.099 to 0.180 ns) | `make check-clock`, r37 and r29 |
+| Flow's last figures against sign-off's | within 25 ps | r37: setup +0.024 ns (sign-off 0.023995 ns), hold at the fast corner 0.082 ns (sign-off 0.0821 ns); r29: setup +0.008 ns (sign-off 0.007775 ns); hold at the fast corner 0.077 ns (sign-off 0.077358 ns) | `make final` and sign-off, r37 and r29 |
+| Starting utilization, aspect ratio, die | 53%, 1.6, at most 3,477,300 um2 | r37: 53.15%, 1.6000, die 2,358.72 x 1,474.20 um (3,477,225 um2); r29: 53.13%, 1.6000, die 2,358.72 x 1,474.20 um | `make check-floorplan` and sign-off `goals`, r37; sign-off `goals`, r29 |
 | Region density at synthesis | below 60% | r37: 39.8%, 41.2%, 38.9%, 48.6%; r29: 39.9%, 41.1%, 38.5%, 49.0% | `make check-floorplan`, r37 and r29 |
-| Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | 73,225 in the synthesized netlist of r14, r16, r26, r28 and r29 without its buffers, 58,437 (plain Yosys) | r14, run r01 |
-| Abutted timing, two instances | setup and hold met across the joint and across the whole row | r30 (release 1.5 rebuilt, equal to r29): joint 3.105 ns setup (slow), 0.272 ns hold (fast); whole row 0.008 ns setup (slow), 0.077 ns hold (fast), the block's own worst paths; r31E joint 3.104 ns, 0.272 ns. On the models (r29 and r31E) 3.269 ns (slow) and 0.339 ns (fast); row of four and single instance met on both (east end hold 0.201 ns slow, 0.059 ns fast) | `make abut-timing` (r30), `make abut-models` (r29, r31E) |
-| Liberty models against the routed netlist | within 3% or 30 ps | r31E (`views/`): setup and hold exact, clock to output within 1.3 ps; r29: setup and hold exact, clock to output within 1.3 ps at every corner | `make check-models`, r29 and r31E |
-| Power (`power_mw`), static IR drop | at most 80 mW; IR drop at most 3% per rail | r31E: 104.2 mW (open, `tb/pending`), 0.19% on VDD (2.31 mV); r29: 104.2 mW (sum of sign-off's instance table, typical corner, workload run), 0.19% on VDD (2.31 mV), 0.17% on VSS (2.05 mV) | sign-off `power`, `ir`, r29 and r31E |
-| Slew, capacitance, fanout | the libraries' limits | r29: none over; closest `band_stats.spec_memory.macro/A_DOUT[42]` 63.95 fF against 64 fF at the slow corner (r16: `A_DOUT[34]` 71.93 fF) | sign-off `electrical`, r29 |
-| DRC, LVS, antennas | clean | r31E: DRC 3 of 3 (recording run with the kit's extra rules; release mode), LVS 12 of 12, router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 4 gates over 200: release 1.5's three and a gate inside TAP1 at 216.0 (`A_REN`, an open item), within the 220 that may stand. r29: DRC passes (in the recording run with the kit's extra rules, density not checked, memories as black boxes; in release mode too), LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 3 gates over 200, at most 200.7, within the 220 that may stand (r28: 3, up to 203.6; r26: 6, up to 256.5) | sign-off, r29 and r31E; stricter deck on r29's and r31E's GDS |
+| Logic cells | about 60,000 planned (72,000 with the flow's synthesis); size check allows 96,000 | r37: 73,362 logic cells (78,245 synthesized cells, 8,720 registers; cell area 1,372,898 um2 placed, 63.0% of the core); 73,225 in the synthesized netlist of r14, r16, r26, r28 and r29 without its buffers, 58,437 (plain Yosys) | sign-off `size`, r37; r14, run r01 |
+| Abutted timing, two instances | setup and hold met across the joint and across the whole row | r37: joint 3.316 ns setup (slow), 0.161 ns hold (fast); whole row 0.024 ns setup (slow, the block's own worst path), 0.006 ns hold (fast, the west input port `smp_in[72]`); on the models 3.432 ns (slow) and 0.363 ns (fast), row of four and single instance met (east end hold 0.203 ns slow, 0.047 ns fast). r30 (release 1.5 rebuilt, equal to r29): joint 3.105 ns setup (slow), 0.272 ns hold (fast); whole row 0.008 ns setup (slow), 0.077 ns hold (fast), the block's own worst paths; r31E joint 3.104 ns, 0.272 ns. On the models (r29 and r31E) 3.269 ns (slow) and 0.339 ns (fast); row of four and single instance met on both (east end hold 0.201 ns slow, 0.059 ns fast) | `make abut-timing` (r37, r30), `make abut-models` (r37, r29, r31E) |
+| Liberty models against the routed netlist | within 3% or 30 ps | r37 (`views/`): setup and hold exact, clock to output within 0.9 ps at every corner; r31E: setup and hold exact, clock to output within 1.3 ps; r29: setup and hold exact, clock to output within 1.3 ps at every corner | `make check-models`, r37, r29 and r31E |
+| Power (`power_mw`), static IR drop | at most 80 mW; IR drop at most 3% per rail | r37: 105.27 mW (open, `tb/pending`; clock 40.0 mW, registers 41.7 mW, memories 14.9 mW, combinational 8.7 mW), 0.201% on VDD (2.41 mV), 0.177% on VSS (2.12 mV); r31E: 104.2 mW (open, `tb/pending`), 0.19% on VDD (2.31 mV); r29: 104.2 mW (sum of sign-off's instance table, typical corner, workload run), 0.19% on VDD (2.31 mV), 0.17% on VSS (2.05 mV) | sign-off `power`, `ir`, r37, r29 and r31E |
+| Slew, capacitance, fanout | the libraries' limits | r37: none over; closest lane 2's TAP memory `A_DOUT[10]` 62.39 fF against 64 fF at the slow corner; r29: none over; closest `band_stats.spec_memory.macro/A_DOUT[42]` 63.95 fF against 64 fF at the slow corner (r16: `A_DOUT[34]` 71.93 fF) | sign-off `electrical`, r37 and r29 |
+| DRC, LVS, antennas | clean | r37: DRC 3 of 3 (recording run, 862 KLayout rules with the kit's extra rules, density not checked, memories as black boxes), LVS 12 of 12, router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 2 gate shapes over 200 on r37's final GDS, both at 201.8 from Metal4 up (184.3 of it on Metal3) on one input of `bus_if.smp_middle[23]` (a `sg13g2_dfrbpq_1` at (2252.6, 370.4) um), within the 220 that may stand, and none inside a memory (the same on the first final database). r31E: DRC 3 of 3 (recording run with the kit's extra rules; release mode), LVS 12 of 12, router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 4 gates over 200: release 1.5's three and a gate inside TAP1 at 216.0 (`A_REN`, an open item), within the 220 that may stand. r29: DRC passes (in the recording run with the kit's extra rules, density not checked, memories as black boxes; in release mode too), LVS clean (12 of 12), router 0 violations, 0 antenna nets (sign-off); the stricter antenna deck finds 3 gates over 200, at most 200.7, within the 220 that may stand (r28: 3, up to 203.6; r26: 6, up to 256.5) | sign-off, r37, r29 and r31E; stricter deck on r37's, r29's and r31E's GDS |
 
 ## Release 1.6
 
@@ -184,6 +201,7 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
 | Run | Time | Source |
 |---|---|---|
 | Release 1.5, `make NUM_CORES=8 signoff` from an empty build folder, one invocation | 411 min, to `SIGNOFF PASS ancd: 31 passed` and every own check passed, every figure equal to r29's | clean checkout of 5ae809c |
+| r37 (release 1.7), stages on the routed database | ECO rounds 1 and 2 about 125 min each (full routes with two antenna rounds); patch round 1 about 10 min; round 2 about 21 min (two routes of the changed nets, extraction before and after); round 3 10 min; final database, GDS and views 10 min (8 threads); `signoff run --record -j 8` 89 min alone (DRC 51 min, faults 38 min) and 98 min beside `make own-checks`; the own checks of `make signoff` 23 min after it, and `make own-checks NUM_CORES=4` 23 min beside a sign-off run | r37, make logs |
 | Release 1.6's ECO half on a finished release 1.5 build | ECO stage 7 min, final database and GDS 3 min, views 3 min (8 threads); `signoff run --record` 55 min (`-j 8`, DRC with the kit's extra rules 50 min); `signoff run --release` 47 min (`-j 6`, DRC in release mode 20 min) | r31E |
 | `.ci/run` | about 22 to 30 min | CI and local runs |
 
@@ -192,24 +210,30 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
 - `power_mw` is at 104.2 mW against 80 (release 1.6, r31E). Registers take 41.5 mW and
   the clock tree 38.1 mW of it (release 1.5's breakdown). Release 2.0 is to gate the
   clocks of the register banks; until it is laid out the goal stays in `tb/pending`.
-- Release 1.7 (r37) is laid out through both patch rounds, with setup at -0.027 ns
-  extracted (`identifier.reciprocal.q[8]` and `q[5]`; the patch's later clock was tried
-  on both and kept on neither). Those two ends need a further repair on the routed
-  database before the final database, the views, the full sign-off, the own checks on
-  its final database and the faults that act on a final database can run.
-- The patch stage's new stops (a route violation that names no diode of the stage, a
-  diode that the legalizer moves from the place found for it) have not been seen to
-  fail on a bad input. The netlist simulations, the reset check and
-  the floorplan check have run on its placed database only.
+- The ECO and patch rounds time mode `func`, in which `scan_en` is held at 0, so they
+  do not see the paths from `scan_en` to the memory enables; on r37 they left 6 of them
+  failing (-0.227 ns) until patch round 3 sized their buffers. With the test pins free
+  the flow's mode also has failing paths from `scan_en` and `test_mode` to the bus slot
+  fill and queue store (worst about -3.1 ns on r37's round-2 database, on a path that was
+  not read), which neither sign-off mode nor the specification times.
+- The specification puts the bus middle stage on the spine, but neither the flow nor a
+  check places or checks it there: on r37's final database `bus_if.smp_middle` lies at x
+  2,003 to 2,326 um and `bus_if.res_middle` at 1,849 to 2,240 um, near the east port
+  registers, against a spine at about 1,179 um. Setup and hold of the bus meet sign-off
+  and the abutment checks as placed; earlier layouts were not measured for this.
+- The r37 layout comes from one clean build resumed in its folder as the flow changed
+  (`runs/r37_mends.rst`); the committed flow has not been run from a clean checkout to
+  the same figures, as release 1.5's was. By r37's stage times a clean build takes about
+  8 hours to the final database and about 2 more for the sign-off run and the own checks
+  (an estimate: the stages ran in separate sessions).
 - Sign-off's `--release` run leaves the extra bench out, so a release run alone does not
   show the five runs of the mended faults; the non-release run of `make signoff` and CI
   run them through coverage and mutants.
-- `views/` holds release 1.6's LEF and Liberty files, which mark `clk` USE SIGNAL;
-  `flow/views.tcl` now writes USE CLOCK, so the next views differ from them in that line.
-- Setup is met by 0.008 ns only (r29, r31E). The margin rests on four later clocks, and
-  the long compares are still the slowest logic: `scheduler.factor[1]` to `factor[2]`,
-  and the divider's 37-bit remainder compare (`band_stats.divider.remainder[34]` to
-  `[35]`, given later clocks in r28 and r29). A faster compare is an RTL change.
+- Setup is met by 0.023 ns only on r37 (0.008 ns on r29 and r31E). r37's margin rests
+  on later clocks for 20 registers from the patch's second round, and the long compares are still the
+  slowest logic: the identifier's reciprocal quotient bits behind a 36-stage compare,
+  `scheduler.factor[1]` to `factor[2]` on r29, and the divider's 37-bit remainder
+  compare. A faster compare is an RTL change.
 - The patch route holds every other net as fixed special shapes. Its antenna passes put
   a diode at the gate pin and route that net again; they stop after three passes. Clock
   nets that cross a changed cell stay held; only leaf nets that the stage itself changes
@@ -230,10 +254,10 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
   counts it (`runs/r31_release.rst`).
 - Sign-off's modes hold `scan_en` constant (0 in `func`, 1 in `shift`), so sign-off does
   not time `scan_en` switching through the enable gates to MEN, as it does not at the
-  scan cells' SCE pins. `make check-scan-enable` stands in (r31E: setup at least 2.019
-  ns slow, hold at least 0.531 ns fast); `make test-check-scan-enable` fails with TAP2's
-  port-B enable ungated and with `scan_en` 6.0 ns late. Neither has run on this branch,
-  which has no routed layout.
+  scan cells' SCE pins. `make check-scan-enable` stands in (r37: setup at least 0.782
+  ns slow, hold at least 0.698 ns fast; r31E: 2.019 ns and 0.531 ns); `make
+  test-check-scan-enable` fails with TAP2's port-B enable ungated and with `scan_en`
+  6.0 ns late.
 - The locked bench changes the test pins a quarter period after the clock edge. Its
   `modes` run checks slots of tag 3 only, after a shift of ones; the shift simulation
   samples MEN once a cycle without delays, so it sees no glitch.
@@ -268,11 +292,12 @@ SG13G2 kit in `$PDK_ROOT`. `BUILD=DIR` puts a build in another folder.
 |---|---|
 | `make ci NUM_CORES=8` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the row test, and the flow through placement with the floorplan check, the reset check and its failure on a bad database, `signoff run --early`, the netlist simulations, their self-test and `make test-netsim-strap` |
 | `make signoff NUM_CORES=8` | every stage from a clean checkout to GDS and the views, then `signoff run signoff/ancd.toml` and every own check below on the final database; it fails if any fails (`SIGNOFF_ARGS=--record` records the figures; `--release` needs a run of its own) |
+| `make own-checks` | the own checks of `make signoff` alone, on the final database; it can run beside a `signoff run` of the same build folder |
 | `make netsim`, `make netsim-final`, `make netsim-self-test` | scan shift (every chain, all 12 MEN pins low in every shift cycle, `own_tag` following the strap), bus latency and four-state reset simulations of the placed or the final netlist with the placement's chain lengths, and their failure on a faulted netlist |
 | `make test-netsim-strap`, `make test-netsim-ungated` | the shift simulation's failure with `bus_if.own_tag[0]` put back on chain 0 as its scan twin, and with TAP2's port-B enable put back on its ungated net (`NETSIM_ODB=` another database) |
 | `make check-scan-enable`, `make test-check-scan-enable` | the paths from `scan_en` through the enable gates to the 12 MEN pins, timed in the flow's mode (`scan_en` free) with the routed parasitics at the slow and fast corners, one a session, and its failure with an ungated enable and with a late `scan_en` |
 | `make abut-timing`, `make test-abut-timing` | flat timing of two abutted routed instances at the slow and fast corners, constrained by the block's SDC: setup and hold across the joint and across the whole row, and the failure with scaled parasitics |
-| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `patch2`, `final` | the flow stages, each saving a database under `build/flow/`; `floorplan` replaces every register but the bus stages, the synchronizer's first stage and `bus_if.own_tag` with its scan twin, and `place` stitches the chains; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`); it stops on a driver left open, and where nets break the antenna rule it runs up to three antenna passes (a diode at each gate pin over the ratio, its net routed again the same way) before it stops; `patch2` (8 threads, `PATCH2_CORES`) gives registers at failing setup ends whose outputs have slack a later clock through a cell beside them and puts an antenna diode at each address input of the TAP memories, routing only their nets in the same way (a diode whose net the route's violations name goes to a free place at least 4 sites from where it was, and the nets are routed again, at most twice; with `ANCD_PATCH_SIZE=1` it also moves buffers to weak far drivers and swaps cells to stronger twins, which is not in the chain); `final` takes the second patch round's database and writes the netlist, DEF, SPEF at each corner and GDS |
+| `make synth`, `floorplan`, `grid`, `place`, `repair-place`, `cts`, `hold`, `global-route`, `detail-route`, `eco`, `eco2`, `patch`, `patch2`, `patch3`, `final` | the flow stages, each saving a database under `build/flow/`; `floorplan` replaces every register but the bus stages, the synchronizer's first stage and `bus_if.own_tag` with its scan twin, and `place` stitches the chains; `eco` sizes for setup and repairs hold, slew and capacitance on the extracted routed database, then routes the whole design again and stops on open nets; `eco2` (and the optional `eco3`, not in the chain) takes delay cells off failing setup paths, buffers an early port register's clock, moves an over-limit memory output's buffer to its pin, sizes for setup, mends hold at register inputs and routes the whole design again (`ANCD_ECO_ROUTE=changed` routes only the changed nets, then the clock nets that the route left open); `patch` (8 threads, `PATCH_CORES`) moves an over-limit memory output's buffer to its pin and sizes up cells on the failing setup paths on the extracted round-2 database, then routes only the changed nets with every other wire held as fixed special shapes (`flow/patch_route.py`); it stops on a driver left open, and where nets break the antenna rule it runs up to three antenna passes (a diode at each gate pin over the ratio, its net routed again the same way) before it stops; `patch2` (8 threads, `PATCH2_CORES`) gives registers at failing setup ends whose outputs have slack a later clock through a cell beside them and puts an antenna diode at each address input of the TAP memories, routing only their nets in the same way (a diode whose net the route's violations name goes to a free place at least 4 sites from where it was, and the nets are routed again, at most twice; with `ANCD_PATCH_SIZE=1` it also moves buffers to weak far drivers and swaps cells to stronger twins, which is not in the chain; registers that it refuses one at a time are tried again together, one cell for those on one leaf clock net); `patch3` (8 threads, `PATCH3_CORES`) swaps the buffers between `scan_en` and the memory enable gates to stronger twins with the test pins free, until each of those paths has 0.2 ns, and routes their nets in the same way; `final` takes the third patch round's database and writes the netlist, DEF, SPEF at each corner and GDS |
 | `NETLIST=file openroad -exit scripts/time_netlist.tcl` | times a synthesized netlist alone (slow corner, no wires) and prints its cell area and the worst arithmetic ends |
 | `make picture` | the picture of the final layout (`flow/picture.tcl`, every layer, 3.5 um a pixel) as `build/flow/6_final.png`, the source of the routed pictures in `runs/` from r37 on |
 | `make views` | Liberty and SPEF at the slow, typical and fast corners (one corner a session), the SDC of each mode, the LEF abstract (`clk` USE CLOCK), the netlist, the pin table and the GDS, in `build/flow/views/` |
@@ -284,6 +309,7 @@ SG13G2 kit in `$PDK_ROOT`. `BUILD=DIR` puts a build in another folder.
 | `make check-clock`, `make test-check-clock` | insertion delay, skew, port registers, memory clocks and hold buffers on the routed database (`ANCD_SPEF=placement` judges a tree on placement wires), and the check's failure on a late memory clock |
 | `make test-eco-guard` | the ECO stage's open-net check, and its failure on a routed design with one register moved off its wires |
 | `make test-patch-guard` | the patch stage's open-driver stop (`stop_on_open_drivers`), and its failure on the same bad design |
+| `make test-patch-diode-move` | the patch stage's diode move (`move_diodes_off_violations`) on the final design: a diode named by a route violation goes at least 4 sites off, and the move stops on a violation that names no diode of the stage and on a diode that the legalizer shifts |
 | `make test-patch-antenna` | the patch stage's antenna pass (`protect_antenna_pins`) on the routed design: one diode on a named pin's net, and a stop on a report whose pin is on another net |
 | `python3 scripts/fit_layer_rc.py BUILD` | fits each routing layer's capacitance per micron to a routed build's extraction |
 | `signoff run signoff/ancd.toml` | the whole sign-off on `build/flow`; `-D layout=DIR` judges another layout folder |
