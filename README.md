@@ -213,9 +213,10 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
 - The ECO and patch rounds time mode `func`, in which `scan_en` is held at 0, so they
   do not see the paths from `scan_en` to the memory enables; on r37 they left 6 of them
   failing (-0.227 ns) until patch round 3 sized their buffers. With the test pins free
-  the flow's mode also has failing paths from `scan_en` and `test_mode` to the bus slot
-  fill and queue store (worst about -3.1 ns on r37's round-2 database, on a path that was
-  not read), which neither sign-off mode nor the specification times.
+  the flow's mode also has failing paths, among them paths from `scan_en` to the bus
+  queue store (`bus_if.store`); its worst slack read about -3.1 ns on r37's round-2
+  database, on a path that was not read. Neither sign-off mode nor the specification
+  times them.
 - The specification puts the bus middle stage on the spine, but neither the flow nor a
   check places or checks it there: on r37's final database `bus_if.smp_middle` lies at x
   2,003 to 2,326 um and `bus_if.res_middle` at 1,849 to 2,240 um, near the east port
