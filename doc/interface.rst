@@ -101,8 +101,10 @@ of its 16-entry result queue, keeping the tag, and passes every other beat uncha
 Slots are never filled while ``scan_en`` is 1. After ``rst_n`` falls, the fill goes on for
 three edges with complete results from the queue. Counting the first rising edge at which
 the synchronizer samples ``rst_n`` low as edge 1, an own empty slot sampled into the west port register at the last
-rising edge before edge 1, at edge 1 or at edge 2 can still be filled. From edge 4 on, no
-slot is filled until the memory sweep after the release ends.
+rising edge before edge 1, at edge 1 or at edge 2 can still be filled. At power-up the queue
+holds no result, so these fills carry undefined contents, which the minimum reset flushes
+with the bus stages. From edge 4 on, no slot is filled until the memory sweep after the
+release ends.
 
 The register that holds ``inst_tag`` is on no scan chain, so an instance fills only slots
 of its own tag, also in the cycles after a shift. The result beats that follow a shift

@@ -250,8 +250,8 @@ result. Counting as edge 1 the first rising edge at which the synchronizer's fir
 samples ``rst_n`` low, the synchronized reset falls at edge 2 and the fill registers clear
 at edge 3. Until then the instance runs on, so the own empty slots sampled into the west
 port register at the last rising edge before edge 1, at edge 1 and at edge 2 can still be
-filled, each with the complete result at the head of the queue. From edge 4 on, no slot is
-filled until the sweep ends.
+filled, each with the complete result at the head of the queue, or at power-up with
+undefined contents. From edge 4 on, no slot is filled until the sweep ends.
 
 Internal interfaces
 -------------------

@@ -57,8 +57,8 @@ The sources are release 1.6's design without its ECO, with these mends:
 - Neither stage of the reset synchronizer has an asynchronous clear, so the synchronized
   reset changes only just after a clock edge and no register samples `rst_n`, or a
   register that it clears, between edges. The fill can act at three edges after `rst_n`
-  is sampled low, each time with a complete result, and not after that until the sweep
-  ends (`make check-reset`).
+  is sampled low, each time with a complete result (at power-up, with undefined
+  contents), and not after that until the sweep ends (`make check-reset`).
 
 The five runs are an extra bench of the locked testbench in `signoff/ancd.toml`, since
 sign-off allows twelve runs in `design.json` and the twelve locked runs fill them.
