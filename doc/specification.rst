@@ -435,13 +435,16 @@ macros line up as a central spine from north to south, 311 um wide at the inner 
 sequencer, residual, step and guard logic, and it joins the lane channels to the centre
 band.
 
-The centre band carries both buses straight across, with the west port registers at the
-west edge, the middle stage on the spine and the east port registers at the east edge.
-Its west half holds the bus interface, the configuration registers, the result queue and
-the evaluator. Its east half holds the band statistics below SPEC and the scheduler above
-COEF. The bus thus never shares a channel with the read-modify-write traffic of the lanes,
-which stays between each lane and its memories, and neither half of the band is much
-fuller than the other.
+The bus pins lie in the centre band at the west and east die edges. The bus stages lie
+where placement puts them: on r37's final database the west port registers within 300 um
+of the west edge (106 of 116 bits), the middle stage and the east port registers within
+300 um of the east edge (101 and 109 of 116), the result bus's two stages south of COEF.
+The result queue (``bus_if.store``) lies at the east end of the south lane channel beside
+lane 3's logic, so the bus shares that channel with lane 3. The band's west half holds
+the evaluator, its east half the band statistics below SPEC and the scheduler above COEF;
+the configuration registers lie along the spine, most of them north and south of the
+band. On r37's placement the floorplan check gives the west half 38.9% at synthesis
+(47.3% placed) and the east half 48.6% (59.0% placed).
 
 Every region must stay below 60% density with the cells of the synthesized netlist,
 before clock tree synthesis and repair add cells. The estimates below use 0.5 mm2 of cells
@@ -608,9 +611,8 @@ constant, so ``make check-scan-enable`` times these 12 paths in the flow's own m
 (``scan_en`` free, changing 0 ns after the clock, at the ``func`` period). On r31E,
 release 1.6's layout, the same check (``make eco-check-scan-enable`` at commit 3d771cc)
 met them by at least 2.019 ns of setup at the slow corner and 0.531 ns of hold at the
-fast corner. On r37, release 1.7's layout, it met them by at least 0.782 ns of setup and
-0.698 ns of hold, once the third patch round had sized the buffers between ``scan_en``
-and the gates; before that round 6 of them failed by up to 0.227 ns at the slow corner.
+fast corner. On r37, release 1.7's layout, it meets them by at least 0.782 ns of setup and
+0.698 ns of hold.
 
 ========  =========================================  ================
 Memory    Macro instance                             Gated pins

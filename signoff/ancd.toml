@@ -151,8 +151,7 @@ needs = ["build/flow/6_final.odb"]
 # bus_if.own_tag[0] put back on chain 0 as its scan twin: the shift simulation sees the
 # tag change, and the locked bench's run modes sees a slot of tag 3 filled after the shift.
 # The build writes the faulted chains over the placement log, so that the command reads
-# the placement's chains on the clean copy (r37's recording run: the command named the
-# faulted chain log, which a clean copy does not have, and failed there)
+# the placement's chains on the clean copy.
 [[fault]]
 name = "strap_on_chain"
 build = "ANCD_ODB=build/flow/6_final.odb ANCD_BAD_ODB=build/flow/strap.odb ANCD_CHAIN_LOG=build/flow/3_place.log ANCD_BAD_CHAIN_LOG=build/flow/strap_chains.log openroad -exit -no_init tests/cases/strap_on_chain.tcl && mv build/flow/strap.odb build/flow/6_final.odb && mv build/flow/strap_chains.log build/flow/3_place.log"
