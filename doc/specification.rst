@@ -815,6 +815,9 @@ same top in ``signoff/ancd.toml``, which coverage and mutants run.
    * - ``form_restart``
      - a commit that restarts the sweep just as a filter pass starts, so that K is formed
        again at the new factor
+   * - ``reset_commit``
+     - a reset while a commit waits behind a stalled set, and after it two sets sent by
+       command during a sweep that goes on to its reports at the 64th sample
    * - ``tests/row``
      - four abutted instances with random bus contents, all reset for the minimum 16
        cycles with the source idle, and no valid beat reaching the east end afterwards

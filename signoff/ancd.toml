@@ -50,13 +50,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# The bench may list twelve runs in design.json, and these five are more. Coverage and
+# The bench may list twelve runs in design.json, and these six are more. Coverage and
 # mutants run them, and each must pass with no mutant on. A release run leaves them out.
 [[extra_bench]]
 top = "ancd_tb"
 files = ["tb/ancd_tb.sv"]
 plusargs = ["+test=pair_spacing", "+test=release_send", "+test=cut_set", "+test=factor_wait",
-            "+test=form_restart"]
+            "+test=form_restart", "+test=reset_commit"]
 
 [[inserted]]
 hold = { scan_en = 0 }

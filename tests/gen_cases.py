@@ -1551,12 +1551,65 @@ def form_restart():
     case.save()
 
 
+# Run 18: a reset that ends a remembered commit
+
+def reset_commit():
+    case = Case("reset_commit", 18)
+    rng = case.rng
+    case.command(CMD_FILLER, 1)
+    paths = Paths(rng, SPEAKER_PATH, FEEDFORWARD_PATH)
+    case.write(CONTROL, 0x8, at=8)
+    write_coefficients(case, random_coefficients(rng), random_coefficients(rng),
+                       at=case.cursor + 300)
+    case.write(COMMAND_REG, COMMIT)
+    case.read(STATUS, at=case.cursor + 800)
+
+    # A send stalls on a full result queue, and a commit during that set is remembered.
+    # The reset discards the queue, the stalled set and the remembered commit, so no beat
+    # of either set is expected.
+    case.command(CMD_SLOTS, 0, at=case.cursor + 100)
+    first = len(case.expected)
+    case.write(COMMAND_REG, SEND, at=case.cursor + 20)
+    case.write(COMMAND_REG, COMMIT, at=case.cursor + 300)
+    assert all(e[1] in (K_COEF, K_STATUS) for e in case.expected[first:])
+    del case.expected[first:]
+    length = 16
+    start = case.command(CMD_RESET, length, at=case.cursor + 100)
+    release = start + length
+    case.model = Ancd(inst_tag=DUT_TAG)
+    case.command(CMD_SLOTS, 1, at=start + 4)
+
+    # After the sweep, a send command in the middle of the evaluator's sweep sends a set
+    # that is no commit: the sweep goes on and ends at its 64th sample, whose margin and
+    # fit reports come next. A commit carried over the reset would restart the sweep when
+    # that set ends, and the reports would not come before the stimulus ends.
+    case.write(SETTLE, 0, at=release + FIRST_CONSUMED + 8)
+    case.write(COMMAND_REG, RELEASE)
+    at = case.cursor + 100
+    sends = (9, 30)
+    for n in range(64):
+        case.sample(*paths.next(), at=at)
+        if n in sends:
+            count = len(case.expected)
+            case.write(COMMAND_REG, SEND, at=at + 100)
+            assert [e[1] for e in case.expected[count:]] == [K_COEF] * 64 + [K_STATUS]
+        at += PERIOD
+    reports = [e for e in case.expected if e[1] in (K_MARGIN, K_FIT)]
+    assert len(reports) == 2 and all(e[2] >> 31 & 1 for e in reports)
+    case.read(STATUS, at=case.cursor + 700)
+    assert case.expected[-1][2] >> 19 & 1
+    print(f"reset_commit: reports {reports[0][2]:#010x} and {reports[1][2]:#010x} at the "
+          f"64th sample after the reset, sends at samples {sends[0]} and {sends[1]}")
+    case.save()
+
+
 RUNS = {
     "workload": workload, "config": config, "identify": identify, "guard": guard,
     "overrun": overrun, "bands": bands, "reset": reset, "modes": modes,
     "coefset": coefset, "margin": margin, "power": power,
     "sweeps": sweeps, "pair_spacing": pair_spacing, "release_send": release_send,
     "cut_set": cut_set, "factor_wait": factor_wait, "form_restart": form_restart,
+    "reset_commit": reset_commit,
 }
 
 if __name__ == "__main__":
