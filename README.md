@@ -60,14 +60,19 @@ The sources are release 1.6's design without its ECO, with these mends:
   is sampled low, each time with a complete result (at power-up, with undefined
   contents), and not after that until the sweep ends (`make check-reset`).
 
-The five runs are an extra bench of the locked testbench in `signoff/ancd.toml`, since
-sign-off allows twelve runs in `design.json` and the twelve locked runs fill them.
-Coverage and mutants run them, and each must pass with no mutant on. Each failed on the
-sources before its mend (`signoff run --only coverage,mutants` stopped on `pair_spacing`,
-and each run failed alone on the locked bench), and passes after it. A release run
-(`--release`) leaves the extra bench out.
+The five runs and `reset_commit` are an extra bench of the locked testbench in
+`signoff/ancd.toml`, since sign-off allows twelve runs in `design.json` and the twelve
+locked runs fill them. Coverage and mutants run them, and each must pass with no mutant
+on. Each of the five failed on the sources before its mend (`signoff run --only
+coverage,mutants` stopped on `pair_spacing`, and each run failed alone on the locked
+bench), and passes after it. `reset_commit` resets the block while a COMMIT waits behind
+a set stalled on a full result queue, then sends two sets by command during the next
+sweep. It passes on these sources, and fails on a copy of the RTL whose scheduler does
+not clear the remembered commit at reset: the first set after the reset then restarts
+the evaluator's sweep, STATUS reads 0x00000000 against 0x00080000, and the sweep's margin
+and fit reports never come. A release run (`--release`) leaves the extra bench out.
 
-On d770712, `signoff run signoff/ancd.toml --only lock,design,bench,coverage,mutants`
+On 23c318e, `signoff run signoff/ancd.toml --only lock,design,bench,coverage,mutants -j 4`
 passes 5 of 5: bench 15 of 15 (busy 544 cycles, latency 3 cycles), lines 96.7% and
 branches 94.3% by the locked runs alone, mutants 29 of 30 and 19 of 20, survivors 12 and
 96 (argued under Open items), with every extra run passing.
@@ -222,7 +227,7 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
   8 hours to the final database and about 2 more for the sign-off run and the own checks
   (an estimate: the stages ran in separate sessions).
 - Sign-off's `--release` run leaves the extra bench out, so a release run alone does not
-  show the five runs of the mended faults; the non-release run of `make signoff` and CI
+  show the six runs of the extra bench; the non-release run of `make signoff` and CI
   run them through coverage and mutants.
 - Setup is met by 0.023 ns only on r37 (0.008 ns on r29 and r31E). r37's margin rests
   on later clocks for 20 registers from the patch's second round, and the long compares are still the
@@ -266,7 +271,8 @@ figure equal to r29's (Run times). Setup is met by 0.008 ns (`scheduler.factor[1
   (review row V-3).
 - In r08 the supply stripes do not keep their pitch across a joint of two instances.
 - The reference model has no timing. It sends every set whole at its request, so
-  `cut_set` trims the model's beats to the set that the queue cuts short, and it handles
+  `cut_set` trims the model's beats to the set that the queue cuts short and
+  `reset_commit` drops the beats of the sets that the reset discards, and it handles
   a sample waiting in the buffer before a release, where the interface has the release
   first; no run puts a release beside a waiting sample.
 - `form_restart` reaches its window (a commit's restart 2 to 5 cycles after the
