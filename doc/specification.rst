@@ -349,91 +349,93 @@ along the pin edges of the memories. The region densities under Floorplan allow 
 Floorplan
 ---------
 
-The macros cover 715,097 um2. The standard cells are estimated at 0.5 mm2 from the unit
-estimates (about 30,000 cells), and this figure is an estimate until the first synthesis
-gives the area. At the starting utilization of 53%, taken as the cells and macros of the
-synthesized netlist over the core, the core needs (0.715 + 0.5) / 0.53 = 2.29 mm2. The
-aspect ratio of 1.6 makes that 1,915 by 1,197 um, which is rounded up to a die of 1,920
-by 1,200 um. The core is the die less a margin of about 2 um, trimmed to whole rows. When
-the first synthesis replaces the cell area, the die is derived again by the same rule.
+The macros cover 715,097 um2. The first estimate put the standard cells at 0.5 mm2 from
+the unit estimates (about 30,000 cells). At the starting utilization of 53%, taken as the
+cells and macros of the synthesized netlist over the core, and an aspect ratio of 1.6,
+that gave a die of 1,920 by 1,200 um. The synthesized cell area then replaced the
+estimate, and the die was derived again by the same rule, with the core on the row and
+site grid about 20 um inside the die.
 
 At RTL freeze the die was fixed at 2,358.72 by 1,474.20 um (3.477 mm2), with the core
 20.16 um (42 sites) inside the west and east edges and 22.68 um (6 rows) inside the north
-and south edges. The floorplan takes this outline as it stands. A netlist whose cells and
-macros fill between 52.5% and 53.5% of that core meets the starting-utilization target,
-and one outside that range needs a synthesis change, not a new outline.
+and south edges: 2,318.40 by 1,428.84 um (3.313 mm2), 4,830 sites by 378 rows. The
+floorplan takes this outline as it stands. A netlist whose cells and macros fill between
+52.5% and 53.5% of that core meets the starting-utilization target, and one outside that
+range needs a synthesis change, not a new outline.
 
-The rows are stacked from north to south as follows. Halos are 5 um on every macro edge
-that faces logic, and the edge rows keep 5 um from the north and south die edges.
+The rows are stacked from north to south as follows, their positions measured from the
+south die edge. The rows of the core are cut 10 um round every memory (``cut_rows``), so
+no cell lies within 10 um of a memory, and ``make check-floorplan`` checks that none does.
+TAP0 and TAP1 lie at the core's north edge and TAP2 and TAP3 on its south edge, at least
+22.68 um from the die edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 58
+   :widths: 22 22 12 44
 
    * - Region
+     - From, to (um)
      - Height (um)
      - Contents
-   * - clearance
-     - 5
-     -
-   * - north row
+   * - north margin
+     - 1,448.63 to 1,474.20
+     - 25.57
+     - the core margin of 22.68 um and 2.89 um of core above TAP0 and TAP1
+   * - north edge row
+     - 1,311.66 to 1,448.63
      - 136.97
      - TAP0, TAP1
-   * - halo
-     - 5
-     -
    * - north lane channel
-     - 150
+     - 1,101.58 to 1,311.66
+     - 210.08
      - lanes 0 and 1, read registers and hold cells of TAP0, TAP1 and HIST_SPK
-   * - halo
-     - 5
-     -
    * - north inner row
+     - 982.80 to 1,101.58
      - 118.78
      - HIST_SPK, SPEC
-   * - halo
-     - 5
-     -
    * - centre band
-     - 348.5
-     - both buses, bus interface, configuration, result queue, evaluator, band
-       statistics, scheduler
-   * - halo
-     - 5
-     -
+     - 485.44 to 982.80
+     - 497.36
+     - the evaluator in the west half, the band statistics and the scheduler in the east
+       half, read registers and hold cells of SPEC and COEF, the bus pins
    * - south inner row
+     - 366.66 to 485.44
      - 118.78
-     - HIST_FF, COEF
-   * - halo
-     - 5
-     -
+     - HIST_FF, and COEF from 421.08 um
    * - south lane channel
-     - 150
-     - lanes 2 and 3, read registers and hold cells of TAP2, TAP3 and HIST_FF
-   * - halo
-     - 5
-     -
-   * - south row
+     - 159.65 to 366.66
+     - 207.01
+     - lanes 2 and 3, read registers and hold cells of TAP2, TAP3 and HIST_FF, the result
+       queue at the east end
+   * - south edge row
+     - 22.68 to 159.65
      - 136.97
      - TAP2, TAP3
-   * - clearance
-     - 5
-     -
+   * - south margin
+     - 0 to 22.68
+     - 22.68
+     - the core margin
    * - total
-     - 1,200
+     -
+     - 1,474.20
      -
 
-The macro rows take 511.5 um and the halos and clearances 40 um. Each lane channel gets
-150 um, and the centre band takes the remaining 348.5 um. COEF is 54.42 um shorter than
+The memory rows take 2 x 136.97 + 2 x 118.78 = 511.50 um of the core's 1,428.84 um and
+leave 917.34 um. Each lane channel gets 22.5% of that, 206.40 um, and the centre band the
+rest. Each memory row is snapped to the row grid, so the lane channels come out at 210.08
+and 207.01 um and the centre band, between HIST_FF and HIST_SPK, at 497.36 um; the
+floorplan stage prints the share and the band. Each channel and the band lose a further
+10 um to the keep-out at every memory edge that they face. COEF is 54.42 um shorter than
 HIST_FF and is placed against the centre band, so the strip below it joins the south lane
 channel.
 
-Each row has one macro at its west end and one at its east end, at least 20 um inside
-the west and east die edges. With the outer macro edges at 20 um, the gaps between the
-macros line up as a central spine from north to south, 311 um wide at the inner rows and
-474 um at the edge rows. The spine carries the clock trunk and the identifier's
-sequencer, residual, step and guard logic, and it joins the lane channels to the centre
-band.
+Each row has one memory at its west end, against the core's west edge 20.16 um inside the
+die, and one at its east end, on the site grid 20.53 um (TAP1, TAP3) and 20.48 um (SPEC,
+COEF) inside the east die edge. The gaps between the memories line up as a central spine
+from north to south, 749.12 um wide at the inner rows (804.64 to 1,553.76 um) and
+912.37 um at the edge rows (722.99 to 1,635.36 um), less the keep-out of 10 um at each
+side. The spine carries the clock trunk and the identifier's sequencer, residual, step and
+guard logic, and it joins the lane channels to the centre band.
 
 The bus pins lie in the centre band at the west and east die edges. The bus stages lie
 where placement puts them: on r37's final database the west port registers within 300 um
@@ -447,24 +449,70 @@ band. On r37's placement the floorplan check gives the west half 38.9% at synthe
 (47.3% placed) and the east half 48.6% (59.0% placed).
 
 Every region must stay below 60% density with the cells of the synthesized netlist,
-before clock tree synthesis and repair add cells. The estimates below use 0.5 mm2 of cells
-and the unit estimates, and the floorplan check reports the real figures for the placed
-design. Because scan replacement and the placement's buffers grow the cells by about 19%,
-the check scales each region's placed cell area by the ratio of the synthesized to the
-placed cell area, and it prints both figures.
+before clock tree synthesis and repair add cells. The floorplan check measures the two
+lane channels and the two halves of the centre band on the placed design; it does not
+measure the spine or the strip below COEF, whose figure below is an estimate. Because
+scan replacement and the placement's buffers grow the cells by about 19%, the check scales
+each region's placed cell area by the ratio of the synthesized to the placed cell area,
+and it prints both figures.
 
-Global placement keeps the evaluator's registers, and the logic in front of them, inside
-a fence in the west half of the centre band. The fence is lifted before the placement's
-buffers are added, so that legalization moves them freely.
+Global placement keeps the registers of the evaluator, and the logic in front of them,
+inside the fence ``evaluator`` in the west half of the centre band (80.16 to
+1,159.36 um), and those of the band statistics and the scheduler inside the fence
+``statistics`` in the east half (1,189.36 to 2,308.56 um). Both fences reach from 10 um
+above HIST_FF to 10 um below HIST_SPK (495.44 to 972.80 um). The fences are lifted before
+the placement's buffers are added, so that legalization moves them freely.
 
-===============================  ==========  ==================
-Region                           Area (mm2)  Density (estimate)
-===============================  ==========  ==================
-each lane channel                0.29        29%
-centre band, west half           0.33        45%
-centre band, east half           0.33        41%
-spine, within the macro rows     0.22        33%
-===============================  ==========  ==================
+The region table gives each region's outline, the area of the rows in it after the
+keep-outs, as the floorplan check counts it, and its density at synthesis on r37's placed
+database (``make check-floorplan``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 10 12 36
+
+   * - Region
+     - Outline (um)
+     - Rows (mm2)
+     - Density at synthesis
+     - Contents
+   * - north lane channel
+     - 2,318.40 x 210.08
+     - 0.449
+     - 39.8%
+     - lanes 0 and 1, read registers and hold cells of TAP0, TAP1 and HIST_SPK
+   * - south lane channel
+     - 2,318.40 x 207.01
+     - 0.456
+     - 41.2%
+     - lanes 2 and 3, read registers and hold cells of TAP2, TAP3 and HIST_FF, the result
+       queue at the east end beside lane 3's logic
+   * - centre band, west half
+     - 1,159.20 x 497.36
+     - 0.557
+     - 38.9%
+     - the evaluator (fence ``evaluator``), the west bus pins
+   * - centre band, east half
+     - 1,159.20 x 497.36
+     - 0.557
+     - 48.6%
+     - the band statistics below SPEC and the scheduler above COEF (fence
+       ``statistics``), read registers and hold cells of SPEC and COEF, the east bus pins
+   * - spine, within the memory rows
+     - 912.37 wide in the edge rows, 749.12 in the inner rows
+     - 0.420
+     - 42% with the strip below COEF (estimate)
+     - the clock trunk, the identifier's sequencer, residual, step and guard logic, most
+       of the configuration registers
+   * - strip below COEF
+     - 784.80 x 54.42
+     - 0.033
+     - in the spine's figure
+     - the result bus's two stages, as part of the south lane channel
+
+The estimate for the spine and the strip is the synthesized cell area that the four
+measured regions do not hold, r37's 1,045,455 um2 less 853,911 um2, over their 0.453 mm2
+of rows; it rests on the rounded densities of the check.
 
 The bus pins are on Metal3 within the centre band. Each bit has the same offset from the
 south die edge on both sides (``smp_in[i]`` opposite ``smp_out[i]``, ``res_in[i]``
